@@ -1,0 +1,55 @@
+kind = "block"
+kit = "asap7"
+cells = 60000
+
+[timing]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.6896
+uncertainty_ns = [0.008, 0.0207]
+
+[[timing.clock]]
+name = "clk_fabric"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.0273]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+[[timing.port]]
+name = "req*"
+modes = ["func"]
+input_ns = [0.0, 0.280]
+output_ns = [0.0, 0.280]
+
+[[timing.port]]
+name = "rsp*"
+modes = ["func"]
+input_ns = [0.0, 0.310]
+output_ns = [0.0, 0.310]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["func"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[limits]
+ir_drop_pct = 2.25
+
+[routing]
+top_layer = "M7"
+
+[[goal]]
+figure = "bench_hit_latency_cycles"
+max = 8
+
+[[goal]]
+figure = "bench_beat_rate_pct"
+min = 100
