@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before any design work by engineers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported the faults that they could show. The plan was then
+fixed. A second reading of the plan and the requirements gave the cases S1 to
+S4. Each row names the test or run that covers it. Test names are the bench's
+runs (``+test=NAME``, see :doc:`verification`), and runs are records in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Lanes on map words 0 and 9 land in feedback bank 0, words 0 and 1. With
+       one read port a bank takes one read-modify-write a cycle, so that beat
+       needs two cycles and words 0, 9, 18 and 27 need four. No mapping of four
+       L1 banks onto two one-read banks avoids this.
+     - serious
+     - Each L1 bank keeps its current field in an accumulator, so repeated
+       lookups of one line cost no store access. Line changes go through an
+       update queue per feedback bank. The feedback banks count in the
+       full-rate rule, which the specification states exactly.
+     - ``workload`` (beat rate 100 under the rule); ``feedback`` (0/9 and
+       0/9/18/27 with feedback on and off, held to the predicted rate)
+   * - R2
+     - Slice 1's read of line X is outstanding in an L2 miss register when
+       slice 0 invalidates. Slice 0 misses X again, joins that register and
+       installs the old data under the new epoch.
+     - serious
+     - An invalidate marks every outstanding miss register stale. A stale
+       register takes no new waiters, answers only its earlier waiters and is
+       not written into the array.
+     - Message model (``make model``); ``invalidate`` (slow fabric read that
+       straddles an invalidate)
+   * - R3
+     - With the L2 valid bits in the tag macro, a lookup after reset reads an
+       unknown valid bit, and invalidation needs 256 writes per bank while
+       lookups can hit stale lines.
+     - serious
+     - L2 valid bits are 1,024 flops, cleared in one cycle. The spare tag bit
+       holds parity.
+     - Four-state run after reset (``scripts``: ``make xcheck``);
+       ``invalidate`` (invalidate under traffic)
+   * - R4
+     - After reset the feedback store and the tag macros hold arbitrary bits.
+       The first fill of each line sends a write-back built from a random tag.
+     - serious
+     - After ``rst_core_n`` the slice writes 15 into every field (128 cycles)
+       before ``req_ready`` rises. A reset discards unsent feedback.
+     - ``reset_random`` (random start, every line touched, no write-back
+       expected); four-state run
+   * - R5
+     - Words 0 and 1024 share bank 0 and index 0. With a whole-beat replay,
+       each fill evicts the other word and the beat never completes.
+     - serious
+     - A done bit per lane. Only lanes not yet done are replayed, so the two
+       words are served in turn.
+     - ``conflict`` (two words of one set, both cold and one warm)
+   * - R6
+     - ``rst_core_n`` alone clears the core-side write pointer of a crossing
+       FIFO while the fabric-side read pointer keeps its value. The fabric side
+       then pops entries that were never written.
+     - serious
+     - Each reset reaches both domains. Both pointers of every crossing FIFO
+       are held cleared while either reset is asserted, each side waits for the
+       other to leave reset, and the fabric's outstanding count is reset by
+       ``rst_fabric_n`` only. Minimum reset lengths are given in cycles of both
+       clocks.
+     - ``reset_core``, ``reset_fabric``, ``reset_both`` (each at its minimum
+       length, mid-traffic, from a random start, in each cycle of a crossing
+       transfer, first access after release)
+   * - R7
+     - ``rst_core_n`` falls just before an edge while ``req0_ready`` is a
+       registered 1. The sender hands over a beat at that edge while the port
+       register resets.
+     - serious
+     - Every ready and valid output is gated by the reset synchronizer's
+       output, which falls with the pin. AXI valids are low during a fabric
+       reset.
+     - Bench assertion that no hand-shake completes while the port's reset is
+       asserted, with resets at random phases (all ``reset_*`` runs)
+   * - R8
+     - Every macro has its pins on one 42 um edge on M4. In a data, tag, data
+       group abutted edge to edge, the tag's pins face a neighbour 0.2 um
+       away.
+     - serious
+     - Every pin edge faces a channel of about 6 um, with R0 and MY only: low
+       half (MY), channel, tag (R0) back to back with high half (MY), channel.
+     - Floorplan check in CI (orientation, pin-edge channels); routed slice
+       with no unreachable macro pin
+   * - R9
+     - At 3 to 4 W/mm2 in the slices, a 2% share for the top's mesh scales from
+       the kit's one measured point to about 2.7 to 3.4%.
+     - serious
+     - The 3% limit is split as 0.75% in the slice and 2.25% at the top. Feed
+       points sit on the straps under every bump, and M7 taps land on every M6
+       strap of each slice.
+     - Sign-off ``ir`` at both levels with the bump feed points
+   * - R10
+     - A 150 x 120 um slice with 4,871 um2 of macros and about 7,700 um2 of
+       cells is at 70% by the sign-off definition, not 63%.
+     - serious
+     - Utilization is cells plus macros over the core, and the slice is sized
+       from its synthesized area at 63%.
+     - Floorplan check in CI on the placed slice
+   * - R11
+     - Stage s2 held leader election, per-bank lowest-lane select, grant fan-out
+       and a 16-to-1 address select before the macro's setup: about 803 ps
+       against 689 at the slow corner.
+     - serious (estimate)
+     - Bank grants are computed in s1 beside the compare. s2 holds only the
+       address select and the wire, and leader election feeds no macro pin.
+     - Placed timing at the slow corner within 5% of the period; path report
+       in ``runs/``
+   * - R12
+     - The hit-latency figure counted hits queued behind conflicts and misses,
+       and with the spare stage the idle-pipe hit took exactly 8 cycles.
+     - minor
+     - The figure counts hits entering an idle pipe with ``rsp_ready`` high,
+       port hand-shake to port hand-shake. The spare stage is dropped, so the
+       plan gives 7.
+     - ``FIGURE hit_latency_cycles`` from ``workload``; goal of 8 or less
+   * - S1
+     - A line is evicted while its latest feedback is still in the bank's
+       accumulator, the update queue or the read-modify-write pipeline. The
+       eviction reads an all-15 field and sends nothing, and the late update
+       later lands on the new line.
+     - serious
+     - An eviction or flush step goes through the same ordered update path as
+       the updates. It merges the accumulator, the queued updates and the
+       in-flight write of that field before it reads, then clears them all
+       before the new tag can record feedback.
+     - Merger model (``make model``); ``evict`` (value only in the
+       accumulator, queued, and in the pipeline)
+   * - S2
+     - A reset of one domain was used as asynchronous data in the other,
+       running domain. Two flops that sample it can disagree, so a miss
+       register is freed while its fill is dropped.
+     - serious
+     - A reset reaches the other domain through a full two-stage synchronizer,
+       so assertion there is synchronous too. Crossing FIFO pointers are held
+       until the other side has seen the reset, then cleared together.
+     - ``reset_fabric`` (fabric reset while the core side takes a fill, in each
+       cycle of the transfer)
+   * - S3
+     - After a core reset alone, an outstanding count cannot tell an old read
+       response from a new one, since responses with different IDs may return
+       in any order.
+     - serious
+     - After a core reset the fabric side issues nothing new until every
+       transaction from before the reset has completed and been discarded.
+     - Message model; ``reset_core`` with an out-of-order memory
+   * - S4
+     - Alternating beats of words {0, 9, 18, 27} and {32, 41, 50, 59} send four
+       line changes a beat to one feedback bank. A four-entry queue overflows
+       before the coalescer can stop.
+     - serious
+     - A beat is held at the bank stage until its updates fit, and the merger's
+       ready counts every update already past the coalescer.
+     - Merger model; ``feedback`` (the alternating stream)

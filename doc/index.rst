@@ -1,0 +1,8 @@
+Residency and feedback unit
+===========================
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface

@@ -1,0 +1,425 @@
+Design plan
+===========
+
+The residency and feedback unit sits in the shader load path between the
+texture address units and the filter units. ``rfu_top`` holds four copies of
+the hardened slice ``rfu_slice``, one per texture pipe, stacked along the west
+edge of an L-shaped outline. A slice takes one beat of ``LANES`` lanes a
+cycle, finds the distinct map words among them, reads them from four
+direct-mapped residency banks, clamps each lane's LOD and folds each lane's
+requested mip into a feedback store. Misses go to the top's shared L2, and the
+L2's misses and the feedback write-backs go to memory over a 128-bit AXI4 port
+in the fabric clock domain. What is seen at the ports is specified in
+:doc:`interface`, and this document describes how the design achieves it, how
+it is placed and how it is clocked.
+
+Bank map
+--------
+
+Addresses are split as the interface specification gives. The slice's L1 bank
+is ``N[5:4]`` and its index ``N[13:6]``, and the top's L2 bank is ``N[6:5]``
+and its index ``N[14:7]``. Every macro sits behind a wrapper whose macro
+instance is ``u_macro``, and every macro has its pins on one long edge on M4,
+so that edge always faces a routing channel of about 6 um. Only R0 and MY are
+used.
+
+.. list-table:: Slice macros (14)
+   :header-rows: 1
+   :widths: 30 18 22 30
+
+   * - Instance
+     - Macro
+     - Contents
+     - Placement
+   * - ``u_bank<b>/u_low/u_macro``
+     - ``fakeram7_256x32``
+     - L1 bank ``b``, word bits [31:0], address ``N[13:6]``
+     - group ``b``, west, MY
+   * - ``u_bank<b>/u_tag/u_macro``
+     - ``fakeram7_256x34``
+     - L1 bank ``b``, tag ``N[47:14]``, address ``N[13:6]``
+     - group ``b``, middle, R0
+   * - ``u_bank<b>/u_high/u_macro``
+     - ``fakeram7_256x32``
+     - L1 bank ``b``, word bits [63:32], address ``N[13:6]``
+     - group ``b``, east, MY
+   * - ``u_merger/u_store<f>/u_macro``
+     - ``fakeregfile_128x64``
+     - feedback bank ``f`` = ``N[6]``, word ``N[13:7]``, field ``N[5:4]``
+     - centre, store 0 R0, store 1 MY
+
+.. list-table:: Top macros (8)
+   :header-rows: 1
+   :widths: 30 18 22 30
+
+   * - Instance
+     - Macro
+     - Contents
+     - Placement
+   * - ``u_l2/u_bank<b>/u_tag/u_macro``
+     - ``fakeram7_256x34``
+     - L2 bank ``b``, {parity, ``N[47:15]``}, address ``N[14:7]``
+     - southeast quarter, column ``b``, R0
+   * - ``u_l2/u_bank<b>/u_data/u_macro``
+     - ``fakeram_256x128``
+     - L2 bank ``b``, 16-byte line, address ``N[14:7]``
+     - southeast quarter, column ``b``, R0
+
+Here ``b`` is 0 to 3 and ``f`` is 0 or 1. The withdrawn ``fakeram_256x64`` is
+used nowhere. The release's ``fakeram7_128x64`` is single-port and cannot read
+and write in one cycle, so the feedback store uses the two-port
+``fakeregfile_128x64`` of the same size. The L1 and L2 valid bits are flops,
+1,024 at each level, so that reset and ``INVALIDATE`` clear them in one cycle
+and no lookup reads an uninitialised valid bit. The spare tag bit of the L2
+holds the parity of the 33-bit tag, and a parity mismatch reads as a miss.
+
+Pipeline
+--------
+
+The slice is a fixed-latency pipeline with elastic hand-offs. Counting the
+edge that loads the top's request register as edge 0, a hit on an idle pipe is
+on the top's result port after edge 6 and is transferred at edge 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 68
+
+   * - Edge
+     - Register
+     - Work in the cycle before it
+   * - 0
+     - top request register
+     - 280 ps of input delay from the west pins
+   * - 1
+     - slice s0, input
+     - wire from the request register column, one clean cycle
+   * - 2
+     - s1, match matrix and grants
+     - all-pairs compare of the lanes' words (120 pairs at 16 lanes), and
+       beside it each bank's grant to its lowest active lane, from the bank
+       bits and the mask
+   * - 3
+     - s2, SRAM address (in the macros)
+     - address select by the grants and the wire to the macro pins, with
+       leader election beside it off the macro path
+   * - 4
+     - s3, bank words and hit bits
+     - macro access (218 ps), the two halves joined with no select, tag
+       compare, valid flop, wire
+   * - 5
+     - s4, slice output register
+     - each lane picks its bank word and nibble, then the LOD clamp
+   * - 6
+     - top result register
+     - wire to the east edge below the notch
+   * - 7
+     - (port transfer)
+     - 310 ps of output delay to the east pins
+
+That is 7 cycles against the limit of 8. The spare cycle is kept as margin and
+is not used by the RTL. In the slice alone the count is 5, from the transfer
+into s0 to the transfer out of s4.
+
+Full rate and holding
+---------------------
+
+The full-rate rule of the interface specification follows from two limits. A
+single-port L1 bank can serve one word a cycle, and each feedback bank can
+start one read-modify-write a cycle.
+
+The coalescer issues a beat in as many cycles as its busiest bank needs. In
+each cycle every bank serves the not-yet-done word with the lowest lane, and
+the beat's input register holds it meanwhile with ``req_ready`` low. Each lane
+has a done bit, set when its word has been looked up and hit, so a lane that
+is done keeps its result and is never looked up again within the beat.
+
+A beat can be held at the bank stage (s3) for a miss, for a configuration
+packet, or because its feedback updates would not fit. Nothing stalls the
+earlier stages directly. They drain into a three-entry skid buffer behind the
+bank stage, which takes the beats in s1 and s2 and the one that the coalescer
+issues before its registered stop signal arrives, so the bank stage can
+restart without a bubble. For a feedback hold the beats in the skid buffer
+keep their bank words, because nothing has changed the banks. After a miss
+they are looked up again.
+
+Misses and replay
+-----------------
+
+A beat with a miss stays at the bank stage. The miss queue sends one line
+request per missing word to the top, at most one per bank, once the merger has
+taken the beat's completed lanes. It keeps the tag that the lookup read from
+each missing line. Each fill is taken into a four-entry fill buffer and waits
+for the merger's ``evict_ready``. The merger then retires the old line's
+feedback (below), and the fill writes the tag, both data halves and the valid
+flop. When every fill of the beat is in, the beat is issued again with its
+done bits, so only lanes that are not done are looked up. The beats behind it
+are looked up again from the skid buffer.
+
+Because only lanes that are not done are replayed, two words of one L1 line in
+one beat are served in turn and cannot evict each other forever. Results stay
+in order.
+
+Invalidate and epochs
+---------------------
+
+``INVALIDATE`` is executed when it reaches the bank stage. The coalescer
+issues nothing behind a configuration packet until it has left the bank stage,
+which also applies to the other opcodes. The slice clears its 1,024 valid
+flops, advances its 2-bit epoch and pulses ``ctl_inv_valid``. The result
+leaves when ``ctl_inv_ack`` returns, so later lookups only miss into an L2
+that has been invalidated.
+
+Every line request carries the epoch and every fill returns it. The slice
+writes a fill only when its epoch is current. Since a slice blocks on a miss
+and executes ``INVALIDATE`` in order, its own fills always carry the current
+epoch, and the check guards the L1 against a late fill in any case.
+
+The tag arrays are not cleared. The feedback of a line follows its tag, so a
+line's requests survive ``INVALIDATE`` and are written back when a fill next
+replaces the line, whether the line was valid or not.
+
+Feedback merger
+---------------
+
+The merger (``u_merger``, module ``rfu_fb_merger``) keeps four 4-bit minima
+for each L1 line in the two 128x64 feedback banks. Feedback bank ``f`` holds
+the lines whose index has ``index[0]`` = ``f``, word ``index[7:1]``, and the
+16-bit field of L1 bank ``b`` in bits ``[16b+15:16b]``.
+
+Accumulators. Each L1 bank has a 16-bit accumulator in flops for the line that
+it last served. The lanes of a beat that complete in a bank are folded, region
+by region, into one minimum and then into the accumulator, with no access to
+the store while the bank keeps serving the same line. When the bank moves to
+another line and the accumulator holds a request, the old value goes to its
+feedback bank's update queue as a line change. Line changes of one beat that
+fall in one feedback word become one queue entry with a field mask.
+
+Update queues. Each feedback bank has an eight-entry queue that starts one
+update a cycle. An update reads the word, takes the minimum of each field
+under its mask in a merge stage and writes the word back with the field mask
+from a write register. The read does not see the write waiting in that
+register, nor the write that commits at the read's own edge, because the macro
+returns the old word when it reads an address that is being written. Both are
+therefore forwarded field by field into the merge stage.
+
+Holding beats. ``look_ready`` is registered, so the merger decides a cycle
+ahead. It takes each queue's occupancy, less the one entry that starts at each
+coming edge, adds the updates of the beats already past the bank stage, which
+it knows exactly, and counts each beat that may still arrive before its
+decision takes effect as four updates into either queue. ``look_ready`` is
+high only when all of that fits in seven entries. No queue can overflow, and a
+beat at the bank stage waits while ``look_ready`` is low. A stream that sends
+at most one update to each feedback bank a beat keeps each queue at one entry
+and runs at full rate, and a stream of equal beats runs at one beat in
+``max(1, u0, u1)`` cycles, as the interface specification states. In the
+alternating stream of words {0, 9, 18, 27} and {32, 41, 50, 59}, each beat
+puts four entries into the queue of feedback bank 0, which starts one a cycle,
+so each beat is held for three cycles and no update is lost.
+
+Eviction. A fill that replaces line (``b``, ``i``) sends an eviction entry to
+the queue of feedback bank ``i[0]``. The accumulator of bank ``b`` is folded
+into it if it holds index ``i``, and it then runs through the
+read-modify-write pipeline behind every update queued before it, so it sees
+their writes by forwarding. It writes all 15 into the field, and its merged
+value becomes a write-back to ``fb_base + 2 {tag, i, b}`` if it holds a
+request. The accumulator is cleared at the same time. ``evict_ready`` is high
+only when the queue and the write-back buffer have room, and the fill's tag is
+written only after it, so no request for the new line can be recorded before
+the old line is retired.
+
+Flush. ``FLUSH`` steps through the 256 indexes with one eviction entry a step
+for all four fields of a word, the two feedback banks in parallel. Each entry
+takes any accumulator that holds its index on the way. Each step can produce
+up to four write-backs, which wait for write-back credits. The result leaves
+when the merger is idle, with no entry queued, no write in flight and every
+write-back acknowledged.
+
+Reset sweep. After ``rst_core_n`` the merger writes all 15 into every word of
+both feedback banks, one word of each bank a cycle for 128 cycles, and raises
+``sweep_done``. ``req_ready`` stays low until then. A reset therefore discards
+feedback that was not written back, and the arbitrary tags left in the tag
+arrays never cause a write-back.
+
+L2
+--
+
+Line requests and write-backs of the four slices enter per-slice four-entry
+buffers and are arbitrated round robin, so that the slices far from the
+southeast quarter keep their share. A slice more than one cycle of wire from
+the top's logic gets a repeater register in each direction of its hand-offs,
+which the credits absorb.
+
+A line request reads tag and data of its L2 bank together. A hit returns the
+requested 64-bit half as a fill. A miss looks for a miss register with the
+same line that is not stale and waits on it, or allocates one of eight free
+miss registers, or waits at the arbiter until one is free. Each register holds
+the line address, a stale bit and its waiters (slice, half and epoch). When
+its read returns, every waiter gets a fill, one a cycle per slice, and the
+line is written into the array with its tag, parity and valid flop, unless the
+register is stale.
+
+An ``INVALIDATE`` from any slice clears the 1,024 L2 valid flops and sets the
+stale bit of every busy miss register in one cycle, and the slice's
+acknowledgement follows. A stale register takes no new waiters and never
+writes the array, so data read before the invalidation reaches only requests
+that were waiting before it. A later request for the line allocates a new
+register and a new read.
+
+Fabric engine
+-------------
+
+Fill reads use the miss register number as ID (``{0, register}``). Write-backs
+pass through an eight-entry table in the core domain, which merges a new
+write-back into a waiting entry for the same address by nibble-wise minimum
+and counts, per slice, the write-backs that each entry answers. An entry whose
+address is already on the fabric does not start until that one ends, so one
+address never has two atomic minima in progress. Each entry is a slot (``{1,
+slot}``) whose exclusive read, minimum, exclusive write and retry run in the
+fabric domain without crossing back. The completion crosses back and each
+counted write-back is acknowledged to its slice.
+
+Requests and completions cross between the domains in gray-pointer FIFOs
+behind the synchronizer wrappers. The core side keeps every fill read and
+write-back until its completion has crossed back, so that it can send them
+again after a fabric reset.
+
+Clocks and resets
+-----------------
+
+``clk_core`` has a period of 689.6 ps and ``clk_fabric`` 909 ps, both with 3%
+setup uncertainty (20.7 ps and 27.3 ps) and 8 ps hold uncertainty. In scan
+shift both run at 10 ns. ``clk_fabric`` reaches only the fabric side of the
+crossing FIFOs, the write-back slots and the AXI registers, all in the
+southeast quarter near the south edge. The core clock pin is at the middle of
+the west edge, where the slices are the main load, and the fabric clock pin is
+on the south edge beside the AXI pins. The top's tree is balanced against the
+slices' own insertion delay, and the SRAM clock pins are on the register tree.
+
+Each reset is asserted asynchronously at its pin and released through its own
+domain's ``rfu_reset_sync`` (``u_reset_sync`` in the slice,
+``u_core_reset_sync`` and ``u_fabric_reset_sync`` in the top). Every other
+flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous
+one. Every valid and ready output is ANDed with its domain's synchronizer
+output, so it falls with the pin and no transfer completes at the next edge.
+
+A reset reaches the other domain as a request level, which the resetting side
+holds low from its reset until the other side has echoed it. The request and
+its echo each pass through a full two-stage ``rfu_sync``, so the receiving
+domain, which keeps running, sees both assertion and release at a clean edge.
+The crossing FIFOs follow three rules:
+
+#. A side neither pushes nor pops while its own reset or the other side's
+   request is asserted, and resumes only when it has seen the other side
+   leave reset. Its pointers stay unchanged until it may clear them.
+#. A side clears its pointers while it sees the other side's request, since
+   the other side has then stopped, and when the echo of its own request
+   arrives. It releases its request one cycle after that clear, so that the
+   cleared pointers cross ahead of the release. Both pointers of every FIFO
+   are then zero before either side resumes.
+#. A response is either popped whole before the edge at which the core side
+   sees a fabric reset, and is then complete, or it is lost in the FIFO and
+   its request is sent again.
+
+After ``rst_core_n`` alone, the fabric side marks the ID of every transaction
+that it has started as old and finishes each by AXI rules. It takes and
+discards their responses and starts no next step, such as the write after an
+exclusive read. It starts no new transaction until no ID is old, because AXI
+lets a new response with another ID overtake an old one. Its slots are reset
+only by ``rst_fabric_n`` for the same reason. After ``rst_fabric_n`` alone,
+the core side sends every fill read and write-back that had not completed
+again, once the echo shows that the fabric has left reset.
+
+The minimum reset length covers this hand-shake within the reset. The
+resetting side lowers its request at its first edge. The other domain sees it
+within three of its own edges (one edge of sampling uncertainty and two
+stages) and clears its pointers at the next. The echo, which is the other
+domain's synchronized copy, reaches the resetting side within three of its
+edges, and that side clears at the next. The longest path is five edges of the
+resetting clock and three of the other, at most ``5 Tfabric + 3 Tcore``, which
+is 4.55 + 2.07 = 6.61 ns for a fabric reset and 6.18 ns for a core reset.
+Holding a reset for 8 cycles of each clock covers it for any ratio of the two
+periods, since ``max(8 Ta, 8 Tb)`` is never less than ``5 Ta + 3 Tb``, and is
+7.27 ns at the functional clocks. A shorter reset is still seen in full,
+because the request is held until it is echoed, but the hand-shake then ends
+after the release and the first transfers come later.
+
+The slice's logic leaves reset on the second ``clk_core`` edge after the pin
+rises, or the third if the pin rises close to an edge, and the slices and the
+top may therefore leave reset one edge apart. Nothing crosses between them
+during the sweep, so that is harmless. The sweep adds 128 cycles, and
+``req_ready`` and then ``reqK_ready`` rise about 132 edges after the pin. The
+top's request register does not take a beat until its slice's ``req_ready``
+has risen.
+
+Scan and clock gating
+---------------------
+
+Every functional flop is a scan flop except the stages of ``rfu_sync`` and
+``rfu_reset_sync``. Each slice has 12 chains and the top 6 of its own, each
+chain in one clock domain and balanced within it. The top's six are shared
+between the domains in proportion to their flops, at least one for the fabric
+domain. No chain ends on a synchronizer's first stage. Clock gates are
+``rfu_clock_gate`` wrappers around the kit's ICG cell, enabled by the valid of
+the stage they feed, with ``scan_en`` as the test enable, so every gate is
+open during shift. They gate the wide payload registers: the request
+registers, the lane payload of s0 to s2, the skid buffer and the accumulators.
+
+Floorplan
+---------
+
+The outline is an L, the bounding box less its northeast quarter, where the
+texture filter block sits. The four slices stand in a column along the west
+edge, ``u_slice0`` at the south, with channels of at most 12 um between them.
+The request registers stand in a narrow column between the west pins and the
+slices. Each slice's request pins face west, and its result, line request,
+fill and write-back pins face east onto a corridor about 15 um wide that runs
+down the slices' east side to the southeast quarter. The southeast quarter
+holds the L2 with its four banks in a row of columns, the arbiter near the
+corridor, the fabric engine near the south edge and the result registers along
+the east edge. Each L2 column is the data macro with its tag macro to the
+north, both R0, with their pins facing a channel of about 6 um to the west.
+Top wires cross the slices north to south on M7 only, since the slices route
+M1 to M6, and M8 and M9 carry power.
+
+In the slice, data flows west to east. The coalescer sits at the west edge. A
+bank group is the low data half (MY, pins east), a channel of about 6 um, the
+tag array (R0, pins west) back to back with the high data half (MY, pins
+east), and a second channel, about 38 x 42 um in all. Groups 0 and 1 stand
+along the south edge and groups 2 and 3 along the north edge, with their
+channels opening onto the middle band, where the bank logic and the merger
+run. The two feedback banks stand back to back near the centre of the middle
+band, store 0 with its pins west and store 1 with its pins east. The lane
+result logic and the output registers are at the east edge.
+
+Sizes and margins
+-----------------
+
+Utilization is standard-cell area plus macro area over the core area, as the
+flow and the sign-off checks count it. The slice's macros take 4 x 375.1 + 8 x
+351.1 + 2 x 280.9 = 4,871 um2. At 63% the slice core is ``(4,871 um2 + cell
+area) / 0.63``, and the cell area is set by first synthesis. With a first
+estimate of 9,000 um2 of cells that is about 22,000 um2, for example 160 x 138
+um. Four slices with three channels of at most 12 um and the corridor make the
+west arm about 190 um wide and 600 um tall, so the die is about 380 x 600 um.
+The top's macros take 4 x 375.1 + 4 x 1,404.5 = 7,118 um2, which leaves most
+of the southeast quarter for the return buses and their repeaters.
+
+A slice has about 1,350 pins, 923 of them on the west edge for the request at
+16 lanes, about 0.15 um apart over 138 um, spread over two layers.
+
+The port budgets leave, after the 3% uncertainty, 389 ps from a west pin to
+the request register (689.6 - 280 - 20.7), 359 ps from the result register to
+an east pin (689.6 - 310 - 20.7), and 427 ps on each side of the AXI registers
+(909 - 455 - 27.3). The macro timing views are typical only (clock to data 218
+ps, setup 50 ps), so slack through a macro is an estimate and is taken with a
+10% derate. The read cycle into s3 then has 689.6 - 20.7 - 240 = 429 ps for
+the join, the tag compare, the valid flop and the wire.
+
+Macro power is taken as 3 mW for each 256x34, 256x32 and 128x64 and 6 mW for
+each 256x128, which is 42 mW a slice and 36 mW at the top. With an estimated
+20 to 30 mW of logic on 0.022 mm2 a slice draws about 2.8 to 3.3 W/mm2, up to
+twice the 1.6 W/mm2 at which an M8 and M9 mesh drops about 1.3% on this kit.
+The 3% static drop per rail is therefore split as 0.75% in the slice, whose
+own grid from the M1 rails to M5 and M6 straps is short and dense, and 2.25%
+at the top, whose M7 straps tap every M6 strap of each slice and whose M8 and
+M9 mesh is fed from the straps under every bump.
