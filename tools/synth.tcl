@@ -1,0 +1,43 @@
+# Slow-corner synthesis of one level
+# words: TOP LANES NETLIST REPORT_DIR SDC PLATFORM_DIR MACROS THREADS RTL..
+
+lassign $argv top lanes netlist reports sdc platform macros threads
+set sources [lrange $argv 8 end]
+
+set_thread_count $threads
+
+# Libraries: LVT and RVT at SS, the macros' typical views last
+set libs $platform/lib/NLDM
+foreach vt {L R} {
+    foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty [glob $libs/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib.gz]
+    }
+    read_liberty $libs/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+foreach macro $macros {
+    read_liberty $libs/$macro.lib
+}
+
+# Cells
+# DFFHQx4 has no scan twin, so flops map to DFFHQN, which the floorplan
+# stage swaps for SDFH.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL*}
+unset_dont_use ICGx1_ASAP7_75t_R
+set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
+
+# Registers stay as written, for the sign-off's RTL checks and the scan chains
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Design: package first, macros as black boxes
+read_rtl -top $top -parameter LANES=$lanes {*}$sources
+
+read_sdc -read_dir /opt/signoff $sdc
+
+synthesize -stages $reports/stages
+report_results > $reports/results.txt
+report_estimate > $reports/estimate.txt
+report_cell_usage > $reports/cells.txt
+report_design_area > $reports/area.txt
+write_netlist $netlist
