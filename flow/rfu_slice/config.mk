@@ -1,0 +1,30 @@
+# rfu_slice settings, by stage
+
+# Synthesis
+DESIGN_TOP = rfu_slice
+MACROS = fakeram7_256x34 fakeram7_256x32 fakeregfile_128x64
+SYNTH_SOURCES ?= rtl/rfu_pkg.sv $(filter-out rtl/rfu_pkg.sv rtl/rfu_top%.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILE = constraints/rfu_slice.sdc
+
+# Floorplan
+CORE_UTILIZATION = 63
+CORE_ASPECT_RATIO = 0.86
+CORE_MARGIN = 1.08
+# Two macro rows (42 um) and the feedback store (33.6 um) with room around it
+CORE_MIN_HEIGHT = 130
+MACRO_HALO_X = 1.0
+MACRO_HALO_Y = 1.0
+ROW_MIN_WIDTH = 14
+TAP_DISTANCE = 25
+
+# Scan
+SCAN_CHAINS = clk_core 12
+SCAN_FIRST_CHAIN = 0
+SCAN_EXCLUDE = *reset_sync* *u_sync* *_sync.*
+
+# Placement and routing
+PLACE_DENSITY = 0.70
+CELL_PAD = 0
+MIN_ROUTING_LAYER = M2
+MIN_CLOCK_LAYER = M4
+MAX_ROUTING_LAYER = M6

@@ -1,0 +1,34 @@
+# rfu_top settings, by stage
+
+# Synthesis
+# The slices are hardened blocks, so their RTL stays out and their Liberty stands in for them.
+DESIGN_TOP = rfu_top
+MACROS = fakeram_256x128 fakeram7_256x34 rfu_slice
+SYNTH_SOURCES = rtl/rfu_pkg.sv $(filter-out rtl/rfu_pkg.sv rtl/rfu_slice.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILE = constraints/rfu_top_func.sdc
+
+# Floorplan
+# The die is the bounding box of the L. Its west arm holds the request register column (16.2 um),
+# the four slices with three 10.8 um channels and 8.1 um at either end, and a 16.2 um corridor.
+# At a slice of 160.056 x 138.24 um that is 194.4 um wide and 601.56 um tall, and the box is twice as wide.
+DIE_AREA = 0 0 388.8 601.56
+CORE_AREA = 1.08 1.08 387.72 600.48
+CORE_MARGIN = 1.08
+MACRO_HALO_X = 1.08
+MACRO_HALO_Y = 1.08
+ROW_MIN_WIDTH = 14
+TAP_DISTANCE = 25
+
+# Scan
+# Five chains of the top's own shift in clk_core and one in clk_fabric, after the slices' 48.
+SCAN_CHAINS = clk_core 5 clk_fabric 1
+SCAN_FIRST_CHAIN = 48
+SCAN_EXCLUDE = *reset_sync* *u_sync* *_sync.*
+
+# Placement and routing
+# Top wires cross the slices on M7 only; M8 and M9 carry the power mesh.
+PLACE_DENSITY = 0.60
+CELL_PAD = 0
+MIN_ROUTING_LAYER = M2
+MIN_CLOCK_LAYER = M4
+MAX_ROUTING_LAYER = M7

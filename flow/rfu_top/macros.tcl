@@ -1,0 +1,124 @@
+# rfu_top macros: four slices in a column on the west, the L2 in the southeast, the northeast quarter blocked
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.27
+
+proc snap_up {value grid} {
+  expr {ceil($value / $grid - 1e-6) * $grid}
+}
+
+proc to_dbu {value} {
+  global dbu
+  expr {round($value * $dbu)}
+}
+
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+set core_margin [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set notch_x [expr {$die_width / 2}]
+set notch_y [expr {$die_height / 2}]
+
+# West arm
+# The request registers stand in a column between the west pins and the slices, and the slices' east
+# pins open onto a corridor that carries the results, line requests and fills to the southeast quarter.
+set slice_master [[ord::get_db] findMaster rfu_slice]
+set slice_width [expr {double([$slice_master getWidth]) / $dbu}]
+set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
+set register_column 16.2
+set corridor_min 15.0
+set slice_channel 10.8
+set slice_x [expr {$core_margin + $register_column}]
+set corridor [expr {$notch_x - $slice_x - $slice_width}]
+set slice_margin [expr {($die_height - 4 * $slice_height - 3 * $slice_channel) / 2}]
+if {$corridor < $corridor_min || $slice_margin < 2 * $core_margin} {
+  error [format "macros: a %.3f x %.3f um slice leaves a %.2f um corridor and %.2f um at the ends; resize the die" \
+    $slice_width $slice_height $corridor $slice_margin]
+}
+puts [format "macros: slice %.3f x %.3f um, corridor %.2f um, channels %.2f um" $slice_width $slice_height $corridor $slice_channel]
+
+# Northeast quarter
+# The die must be a rectangle, so the texture filter block's quarter is taken out of the L by hand:
+# its rows are shortened to the west arm, and it gets a placement blockage and an obstruction on every
+# layer. The obstruction starts one row inside the quarter, to leave the rails of the last full row whole.
+set notch_lx [to_dbu $notch_x]
+set notch_ly [to_dbu [snap_up $notch_y $row_height]]
+set notch_ux [to_dbu $die_width]
+set notch_uy [to_dbu $die_height]
+set inset [to_dbu $row_height]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $notch_ly} continue
+  set name [$row getName]
+  set site [$row getSite]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  set sites [expr {($notch_lx - [lindex $origin 0]) / [$site getWidth]}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites [$site getWidth]
+}
+odb::dbBlockage_create $block $notch_lx $notch_ly $notch_ux $notch_uy
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  odb::dbObstruction_create $block $layer [expr {$notch_lx + $inset}] [expr {$notch_ly + $inset}] $notch_ux $notch_uy
+}
+
+# Slices
+# u_slice0 sits at the south and each next slice one channel above; all are R0, so the request pins face west.
+for {set index 0} {$index < 4} {incr index} {
+  set inst [$block findInst u_slice$index]
+  set y [expr {$slice_margin + $index * ($slice_height + $slice_channel)}]
+  $inst setOrient R0
+  $inst setLocation [to_dbu $slice_x] [to_dbu [snap_up $y 0.54]]
+  $inst setPlacementStatus FIRM
+}
+
+# L2 macros
+# Every L2 macro is R0 with its pins on the west edge, facing the L2 logic. The four tag arrays stand in one
+# column and the data arrays in two columns east of it, each with a channel in front of its pins. The band
+# south of them is left to the fabric engine, and the strip east of them to the result registers.
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }
+}
+
+set tags [macros_of fakeram7_256x34]
+set datas [macros_of fakeram_256x128]
+set l2_south [expr {$core_margin + 75.6}]
+set tag_x [expr {$notch_x + 40.0}]
+set tag_pitch 48.6
+set data_channel 16.2
+set data_pitch 97.2
+set data_x [list \
+  [expr {$tag_x + 8.93 + $data_channel}] \
+  [expr {$tag_x + 8.93 + 2 * $data_channel + 16.72}]]
+
+foreach inst $tags index {0 1 2 3} {
+  $inst setOrient R0
+  $inst setLocation [to_dbu [snap_up $tag_x $site_width]] [to_dbu [snap_up [expr {$l2_south + $index * $tag_pitch}] $row_height]]
+  $inst setPlacementStatus FIRM
+}
+foreach inst $datas index {0 1 2 3} {
+  set column [expr {$index / 2}]
+  set x [lindex $data_x $column]
+  set y [expr {$l2_south + ($index % 2) * $data_pitch}]
+  $inst setOrient R0
+  $inst setLocation [to_dbu [snap_up $x $site_width]] [to_dbu [snap_up $y $row_height]]
+  $inst setPlacementStatus FIRM
+}
+
+# Keep-outs
+# Soft blockages over the channels in front of each data macro hold the placer back from packing logic
+# into the pin mouths, where global routing would otherwise overflow.
+foreach inst $datas {
+  set box [$inst getBBox]
+  set keepout [odb::dbBlockage_create $block [expr {[$box xMin] - [to_dbu 6.48]}] [$box yMin] [$box xMin] [$box yMax]]
+  $keepout setSoft
+}

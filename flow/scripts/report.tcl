@@ -1,0 +1,31 @@
+# Timing and area after a stage
+# env: STAGE_NAME
+
+set report_file $results/reports/$::env(STAGE_NAME).txt
+file mkdir [file dirname $report_file]
+report_wns > $report_file
+report_tns >> $report_file
+report_worst_slack -min >> $report_file
+report_design_area >> $report_file
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report_file
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+
+set counts {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    regexp {_ASAP7_75t_(\w+)$} $name -> vt
+    if {[[$inst getMaster] isBlock]} { set vt macro }
+    dict incr counts $vt
+}
+set instances [tcl::mathop::+ {*}[dict values $counts]]
+set summary [open $report_file a]
+puts $summary "instances $instances"
+dict for {vt count} $counts {
+    puts $summary [format "  %-6s %7d  %5.1f%%" $vt $count [expr {100.0 * $count / $instances}]]
+}
+close $summary
+puts "report: $report_file"
+report_wns
+report_tns
+report_design_area

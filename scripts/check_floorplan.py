@@ -1,0 +1,340 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF and the flow settings to the floorplan and scan targets."""
+
+import argparse
+import glob
+import re
+import sys
+
+UTILIZATION = 63.0
+UTILIZATION_TOLERANCE = 3.0
+SLICE_CHANNEL_MAX = 12.0
+PIN_CHANNEL_MIN = 5.0
+CHAINS = {"rfu_slice": 12, "rfu_top": 6}
+TOP_LAYER = {"rfu_slice": "M6", "rfu_top": "M7"}
+POWER_ONLY = ("M8", "M9")
+ORIENTS = ("N", "FN")
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"^\s*([A-Z_]+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lefs(paths):
+    masters = {}
+    name = None
+    pin_layers = {}
+    for path in paths:
+        pin = None
+        layer = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"size": (0.0, 0.0), "class": "", "pins": []}
+            elif name and words[0] == "SIZE":
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "CLASS" and not masters[name]["class"]:
+                masters[name]["class"] = words[1]
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif name and words[0] == "LAYER" and pin:
+                layer = words[1]
+            elif name and words[0] == "RECT" and pin and pin not in ("VDD", "VSS"):
+                masters[name]["pins"].append((pin, layer, [float(word) for word in words[1:5]]))
+            elif name and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return masters
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "special_layers": set()}
+    section = None
+    statement = []
+    for line in open(path):
+        words = line.replace("\\", "").split()
+        if not words:
+            continue
+        if words[0] == "UNITS":
+            design["dbu"] = float(words[3])
+        elif words[0] == "DIEAREA":
+            numbers = [float(word) for word in re.findall(r"-?\d+", line)]
+            design["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+        elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS"):
+            section = words[0]
+            statement = []
+        elif words[0] == "END" and len(words) > 1 and words[1] == section:
+            section = None
+        elif section:
+            statement.extend(words)
+            if words[-1] == ";":
+                take(design, section, statement)
+                statement = []
+    return design
+
+
+def take(design, section, words):
+    text = " ".join(words)
+    if section == "COMPONENTS":
+        match = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
+        design["components"][words[1]] = {
+            "master": words[2],
+            "location": (float(match.group(2)), float(match.group(3))) if match else None,
+            "orient": match.group(4) if match else None,
+        }
+    elif section == "PINS":
+        if re.search(r"\+ (SPECIAL|USE (POWER|GROUND))\b", text):
+            return
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
+        design["pins"][words[1]] = {
+            "layer": layer.group(1) if layer else None,
+            "location": (float(place.group(2)), float(place.group(3))) if place else None,
+        }
+    elif section == "BLOCKAGES":
+        box = [float(number) for number in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)[0]]
+        layer = re.search(r"- LAYER (\S+)", text)
+        design["blockages"].append((layer.group(1) if layer else "PLACEMENT", box))
+    elif section == "NETS":
+        design["nets"][words[1]] = re.findall(r"\( (\S+) (\S+) \)", text)
+    elif section == "SPECIALNETS":
+        for layer in re.findall(r"(?:ROUTED|NEW|FIXED|SHIELD) (M\d+)", text):
+            design["special_layers"].add(layer)
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, ok, message):
+        print(("pass: " if ok else "FAIL: ") + message)
+        if not ok:
+            self.failures += 1
+
+
+def micron(value, design):
+    return value / design["dbu"]
+
+
+def box_of(component, masters, design):
+    width, height = masters[component["master"]]["size"]
+    x, y = (micron(value, design) for value in component["location"])
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def check_placement(design, masters, level, report):
+    dbu = design["dbu"]
+    die = [value / dbu for value in design["die"]]
+    unplaced = [name for name, component in design["components"].items() if component["location"] is None]
+    report.check(not unplaced, f"every component is placed ({len(unplaced)} not)")
+    missing = {component["master"] for component in design["components"].values()} - set(masters)
+    report.check(not missing, "every master has a LEF" + (f" (missing {sorted(missing)[:5]})" if missing else ""))
+    if missing or unplaced:
+        return None
+
+    # Utilization
+    cells = 0.0
+    blocks = 0.0
+    for component in design["components"].values():
+        master = masters[component["master"]]
+        area = master["size"][0] * master["size"][1]
+        if master["class"] == "BLOCK":
+            blocks += area
+        elif not component["master"].startswith(("FILLER", "DECAP")):
+            cells += area
+    core_area = (die[2] - die[0]) * (die[3] - die[1])
+    if level == "rfu_top":
+        core_area *= 0.75
+    utilization = 100.0 * (cells + blocks) / core_area
+    print(f"info: cells {cells:.1f} um2, macros {blocks:.1f} um2, core {core_area:.1f} um2, utilization {utilization:.1f}%")
+    if level == "rfu_slice":
+        report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"slice utilization {utilization:.1f}% within {UTILIZATION} +/- {UTILIZATION_TOLERANCE}%")
+    return die
+
+
+def check_macros(design, masters, report):
+    macros = {}
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if master["class"] == "BLOCK" and master["pins"] and component["master"].startswith("fake"):
+            macros[name] = component
+    boxes = {name: box_of(component, masters, design) for name, component in design["components"].items()
+             if masters[component["master"]]["class"] == "BLOCK"}
+    for name, component in sorted(macros.items()):
+        report.check(component["orient"] in ORIENTS, f"{name} orientation {component['orient']} is R0 or MY")
+        width = masters[component["master"]]["size"][0]
+        left_pins = all(rect[0] < 0.5 for _, _, rect in masters[component["master"]]["pins"])
+        x0, y0, x1, y1 = boxes[name]
+        facing_west = left_pins == (component["orient"] == "N")
+        gap = None
+        for other, (ox0, oy0, ox1, oy1) in boxes.items():
+            if other == name or oy1 <= y0 or oy0 >= y1:
+                continue
+            distance = x0 - ox1 if facing_west else ox0 - x1
+            if distance >= -0.001 and (gap is None or distance < gap):
+                gap = distance
+        gap_text = "open" if gap is None else f"{gap:.2f} um"
+        report.check(gap is None or gap >= PIN_CHANNEL_MIN,
+                     f"{name} pin edge ({'west' if facing_west else 'east'}) faces a channel of {gap_text}, at least {PIN_CHANNEL_MIN}")
+
+
+def check_top_outline(design, masters, die, report):
+    boxes = []
+    for index in range(4):
+        component = design["components"].get(f"u_slice{index}")
+        report.check(component is not None, f"u_slice{index} is present")
+        if component is None:
+            return
+        boxes.append(box_of(component, masters, design))
+        report.check(component["orient"] == "N", f"u_slice{index} is R0")
+    report.check(all(boxes[index][1] < boxes[index + 1][1] for index in range(3)), "u_slice0 to u_slice3 stack south to north")
+    for index in range(3):
+        channel = boxes[index + 1][1] - boxes[index][3]
+        report.check(0 <= channel <= SLICE_CHANNEL_MAX, f"channel u_slice{index} to u_slice{index + 1} {channel:.2f} um, at most {SLICE_CHANNEL_MAX}")
+    notch = (die[2] / 2, die[3] / 2, die[2], die[3])
+    report.check(all(box[2] <= notch[0] for box in boxes), "the slices stand in the west arm")
+
+    # Northeast quarter
+    inside = [name for name, component in design["components"].items()
+              if (lambda box: box[2] > notch[0] + 0.01 and box[3] > notch[1] + 0.01)(box_of(component, masters, design))]
+    report.check(not inside, f"no component in the northeast quarter ({len(inside)} found)")
+    dbu = design["dbu"]
+
+    def covers(box):
+        x0, y0, x1, y1 = (value / dbu for value in box)
+        return x0 <= notch[0] + 0.6 and y0 <= notch[1] + 0.6 and x1 >= notch[2] and y1 >= notch[3]
+
+    placement = [box for layer, box in design["blockages"] if layer == "PLACEMENT" and covers(box)]
+    report.check(bool(placement), "a placement blockage covers the northeast quarter")
+    routed = {layer for layer, box in design["blockages"] if layer != "PLACEMENT" and covers(box)}
+    wanted = {f"M{index}" for index in range(1, 10)}
+    report.check(wanted <= routed, f"routing obstructions cover the northeast quarter on M1 to M9 (missing {sorted(wanted - routed)})")
+
+
+def check_pins(design, level, die, report):
+    dbu = design["dbu"]
+    if level == "rfu_top":
+        rules = [(r"^req\d_", "west"), (r"^rsp\d_", "east"), (r"^axi_", "south")]
+    else:
+        rules = [(r"^req_", "west"), (r"^(rsp|miss|fill|wb|ctl)_", "east")]
+    for pattern, side in rules:
+        names = [name for name in design["pins"] if re.match(pattern, name)]
+        wrong = []
+        for name in names:
+            location = design["pins"][name]["location"]
+            if location is None:
+                wrong.append(name)
+                continue
+            x, y = (value / dbu for value in location)
+            on_side = {"west": x <= die[0] + 0.5, "east": x >= die[2] - 0.5, "south": y <= die[1] + 0.5}[side]
+            if level == "rfu_top" and side == "east":
+                on_side = on_side and y <= die[3] / 2
+            if level == "rfu_top" and side == "south":
+                on_side = on_side and x >= die[2] / 2
+            if not on_side:
+                wrong.append(name)
+        report.check(names and not wrong, f"{len(names)} pins {pattern} on the {side} edge ({len(wrong)} not, e.g. {wrong[:3]})")
+
+
+def check_layers(design, settings, level, report):
+    top = TOP_LAYER[level]
+    report.check(settings.get("MAX_ROUTING_LAYER") == top, f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')} is {top}")
+    report.check(settings.get("MIN_ROUTING_LAYER") in ("M1", "M2"), f"MIN_ROUTING_LAYER {settings.get('MIN_ROUTING_LAYER')} is M1 or M2")
+    limit = int(top[1:])
+    high = sorted({pin["layer"] for pin in design["pins"].values() if pin["layer"] and int(pin["layer"][1:]) > limit})
+    report.check(not high, f"no signal pin above {top} ({high})")
+    power_high = sorted(layer for layer in design["special_layers"] if int(layer[1:]) > 9)
+    report.check(not power_high, "supply wires stay within M1 to M9")
+    if level == "rfu_slice":
+        above = sorted(layer for layer in design["special_layers"] if int(layer[1:]) > limit)
+        report.check(not above, f"slice supply wires stay within M1 to {top} ({above})")
+
+
+def check_scan(design, settings, level, report):
+    counts = settings.get("SCAN_CHAINS", "").split()
+    planned = sum(int(count) for count in counts[1::2])
+    report.check(planned == CHAINS[level], f"SCAN_CHAINS plans {planned} chains, {CHAINS[level]} wanted")
+    first = int(settings.get("SCAN_FIRST_CHAIN", "0"))
+    report.check(first == (48 if level == "rfu_top" else 0), f"SCAN_FIRST_CHAIN is {first}")
+
+    # Stitched chains, followed from each scan input through SI and QN or Q
+    pins_of_net = design["nets"]
+    net_of_pin = {}
+    for net, pins in pins_of_net.items():
+        for instance, pin in pins:
+            net_of_pin[(instance, pin)] = net
+    stitched = 0
+    for name in design["pins"]:
+        if not name.startswith("scan_in["):
+            continue
+        net = net_of_pin.get(("PIN", name))
+        seen = set()
+        length = 0
+        while net and net not in seen:
+            seen.add(net)
+            follow = None
+            for instance, pin in pins_of_net[net]:
+                if instance == "PIN" and pin.startswith("scan_out["):
+                    follow = "out"
+                    break
+                master = design["components"].get(instance, {}).get("master", "")
+                if pin == "SI" and master.startswith("SDF"):
+                    length += 1
+                    follow = net_of_pin.get((instance, "QN")) or net_of_pin.get((instance, "Q"))
+                    break
+                if pin == "A" and re.match(r"(BUF|INV|HB)", master):
+                    follow = net_of_pin.get((instance, "Y"))
+                    break
+            if follow == "out":
+                if length:
+                    stitched += 1
+                break
+            net = follow
+    report.check(stitched == CHAINS[level], f"{stitched} stitched chains of the level's own, {CHAINS[level]} wanted")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--level", required=True, choices=sorted(CHAINS))
+    parser.add_argument("--settings", required=True, help="flow/LEVEL/config.mk")
+    parser.add_argument("--lef", action="append", default=[], help="LEF files or patterns")
+    args = parser.parse_args()
+
+    lefs = [path for pattern in args.lef for path in sorted(glob.glob(pattern))]
+    if not lefs:
+        print("FAIL: no LEF given")
+        return 1
+    report = Report()
+    masters = read_lefs(lefs)
+    design = read_def(args.def_file)
+    settings = read_settings(args.settings)
+    if "die" not in design or "dbu" not in design:
+        print("FAIL: no DIEAREA or UNITS in the DEF")
+        return 1
+
+    die = check_placement(design, masters, args.level, report)
+    if die is not None:
+        check_macros(design, masters, report)
+        if args.level == "rfu_top":
+            check_top_outline(design, masters, die, report)
+        check_pins(design, args.level, die, report)
+    check_layers(design, settings, args.level, report)
+    check_scan(design, settings, args.level, report)
+
+    print(f"check_floorplan: {args.level} {'FAIL' if report.failures else 'PASS'} ({report.failures} failed)")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
