@@ -1,0 +1,306 @@
+// Lane coalescer of the slice
+//
+// A beat waits in s0 (with one spare slot behind it, so that req_ready can
+// come from a flop) and then in s1, which holds the all-pairs match matrix of
+// the lanes' map words and, for each bank, a grant to its lowest pending lane.
+// Each cycle with a bank-stage credit the beat issues one pass: every bank reads
+// the word of its granted lane, and every pending lane on one of those words is
+// served. The beat leaves s1 with the pass that serves its last pending lane.
+module rfu_coalescer #(
+  parameter int LANES = 16
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+  input  logic                   sweep_done,
+
+  input  logic                   req_valid,
+  output logic                   req_ready,
+  input  logic                   req_kind,
+  input  logic [7:0]             req_tag,
+  input  logic [LANES-1:0]       req_mask,
+  input  logic [LANES-1:0][47:0] req_addr,
+  input  logic [LANES-1:0][7:0]  req_lod,
+
+  input  logic                   side_busy,
+  input  logic                   retire,
+  input  logic                   config_retire,
+
+  output logic [3:0]             bank_valid,
+  output logic [3:0][7:0]        bank_index,
+  output logic [3:0][33:0]       bank_tag,
+
+  output logic                   config_issue,
+  output logic [3:0]             config_opcode,
+  output logic [47:0]            config_operand,
+
+  output logic                   pass_valid,
+  output logic                   pass_kind,
+  output logic [7:0]             pass_tag,
+  output logic [LANES-1:0]       pass_mask,
+  output logic                   pass_first,
+  output logic                   pass_last,
+  output logic [LANES-1:0]       pass_served,
+  output logic [LANES-1:0][1:0]  pass_lane_bank,
+  output logic [LANES-1:0][3:0]  pass_lane_nibble,
+  output logic [LANES-1:0][7:0]  pass_lane_lod
+);
+
+  localparam int PAIRS = LANES * (LANES - 1) / 2;
+  localparam int STAGE_SLOTS = 4;
+
+  typedef struct packed {
+    logic                   kind;
+    logic [7:0]             tag;
+    logic [LANES-1:0]       mask;
+    logic [LANES-1:0][47:0] addr;
+    logic [LANES-1:0][7:0]  lod;
+  } beat_t;
+
+  function automatic int pair_index(input int high, input int low);
+    return high * (high - 1) / 2 + low;
+  endfunction
+
+  function automatic logic [3:0][LANES-1:0] lowest_lanes(
+    input logic [LANES-1:0]       active,
+    input logic [LANES-1:0][47:0] addr
+  );
+    logic [3:0][LANES-1:0] want;
+    logic [3:0][LANES-1:0] grant;
+    for (int bank_id = 0; bank_id < 4; bank_id++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        want[bank_id][lane] = active[lane] & (addr[lane][5:4] == 2'(bank_id));
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        grant[bank_id][lane] = want[bank_id][lane] & ~(|(want[bank_id] & ((LANES'(1) << lane) - LANES'(1))));
+      end
+    end
+    return grant;
+  endfunction
+
+  // Input slots
+  beat_t incoming;
+  beat_t s0_beat;
+  beat_t spare_beat;
+  logic s0_valid;
+  logic spare_valid;
+  logic accept;
+  logic s1_valid;
+  logic s1_load;
+  logic issue;
+  logic [1:0] held;
+  logic [1:0] held_next;
+  logic s0_load;
+  logic spare_load;
+  logic s0_open;
+  logic s0_clk;
+  logic spare_clk;
+
+  assign incoming = '{kind: req_kind, tag: req_tag, mask: req_mask, addr: req_addr, lod: req_lod};
+  assign accept = req_valid & req_ready;
+  assign held = 2'(s0_valid) + 2'(spare_valid);
+  assign held_next = held + 2'(accept) - 2'(s1_load);
+  assign s0_load = (~s0_valid | s1_load) & (spare_valid | accept);
+  assign spare_load = accept & s0_valid & (~s1_load | spare_valid);
+
+  // s1_load comes late, after the pass's lane cover, so the clock gates of
+  // s0 and s1 open on an early superset of their loads and the registers
+  // hold through their data input.
+  assign s0_open = (spare_valid | accept) & (~s0_valid | ~s1_valid | issue);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s0_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      req_ready <= 1'b0;
+    end else begin
+      s0_valid <= held_next != 2'd0;
+      spare_valid <= held_next == 2'd2;
+      req_ready <= sweep_done & (held_next != 2'd2);
+    end
+  end
+
+  rfu_clock_gate u_s0_gate (
+    .clk         (clk),
+    .enable      (s0_open),
+    .test_enable (scan_en),
+    .gated_clk   (s0_clk)
+  );
+
+  rfu_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge s0_clk) begin
+    if (s0_load) begin
+      s0_beat <= spare_valid ? spare_beat : incoming;
+    end
+  end
+
+  always_ff @(posedge spare_clk) begin
+    if (spare_load) begin
+      spare_beat <= incoming;
+    end
+  end
+
+  // Match matrix and first grants
+  logic [PAIRS-1:0] s0_match;
+  logic [LANES-1:0] s0_active;
+
+  always_comb begin
+    for (int i = 1; i < LANES; i++) begin
+      for (int j = 0; j < i; j++) begin
+        s0_match[pair_index(i, j)] = s0_beat.addr[i][47:4] == s0_beat.addr[j][47:4];
+      end
+    end
+  end
+
+  assign s0_active = s0_beat.kind ? '0 : s0_beat.mask;
+
+  // Coalescer state
+  beat_t s1_beat;
+  logic [PAIRS-1:0] s1_match;
+  logic [LANES-1:0] s1_pending;
+  logic [3:0][LANES-1:0] s1_grant;
+  logic s1_first;
+  logic s1_open;
+  logic s1_clk;
+  logic [2:0] credit;
+  logic config_busy;
+
+  // One pass
+  logic [LANES-1:0] leader;
+  logic [LANES-1:0] covered;
+  logic [LANES-1:0] served;
+  logic [LANES-1:0] remaining;
+  logic last_pass;
+  logic s1_done;
+
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      leader[j] = |{s1_grant[3][j], s1_grant[2][j], s1_grant[1][j], s1_grant[0][j]};
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      covered[i] = leader[i];
+      for (int j = 0; j < LANES; j++) begin
+        if (j < i) begin
+          covered[i] = covered[i] | (leader[j] & s1_match[pair_index(i, j)]);
+        end else if (j > i) begin
+          covered[i] = covered[i] | (leader[j] & s1_match[pair_index(j, i)]);
+        end
+      end
+    end
+  end
+
+  assign served = s1_pending & covered;
+  assign remaining = s1_pending & ~served;
+  assign last_pass = ~(|remaining);
+  assign issue = s1_valid & (credit != 3'd0) & ~side_busy & ~config_busy;
+  assign s1_done = issue & last_pass;
+  assign s1_load = s0_valid & (~s1_valid | s1_done);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+      s1_pending <= '0;
+      s1_grant <= '0;
+      s1_first <= 1'b0;
+    end else if (s1_load) begin
+      s1_valid <= 1'b1;
+      s1_pending <= s0_active;
+      s1_grant <= lowest_lanes(s0_active, s0_beat.addr);
+      s1_first <= 1'b1;
+    end else if (issue) begin
+      s1_valid <= ~last_pass;
+      s1_pending <= remaining;
+      s1_grant <= lowest_lanes(remaining, s1_beat.addr);
+      s1_first <= 1'b0;
+    end
+  end
+
+  assign s1_open = s0_valid & (~s1_valid | issue);
+
+  rfu_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (s1_open),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    if (s1_load) begin
+      s1_beat <= s0_beat;
+      s1_match <= s0_match;
+    end
+  end
+
+  // Bank-stage credits
+  // A credit is spent at issue and comes back one cycle after the pass leaves
+  // the bank stage, so four credits keep one pass a cycle moving.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit <= 3'(STAGE_SLOTS);
+      config_busy <= 1'b0;
+    end else begin
+      credit <= credit - 3'(issue) + 3'(retire);
+      config_busy <= config_issue | (config_busy & ~config_retire);
+    end
+  end
+
+  // Address select by the grants
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_valid[b] = issue & (|s1_grant[b]);
+      bank_index[b] = '0;
+      bank_tag[b] = '0;
+      for (int i = 0; i < LANES; i++) begin
+        bank_index[b] = bank_index[b] | ({8{s1_grant[b][i]}} & s1_beat.addr[i][13:6]);
+        bank_tag[b] = bank_tag[b] | ({34{s1_grant[b][i]}} & s1_beat.addr[i][47:14]);
+      end
+    end
+  end
+
+  // Configuration packet
+  assign config_issue = issue & s1_beat.kind;
+  assign config_opcode = s1_beat.lod[0][3:0];
+  assign config_operand = s1_beat.addr[0];
+
+  // s2 pass register
+  logic pass_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_valid <= 1'b0;
+    end else begin
+      pass_valid <= issue;
+    end
+  end
+
+  rfu_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    pass_kind <= s1_beat.kind;
+    pass_tag <= s1_beat.tag;
+    pass_mask <= s1_beat.kind ? '0 : s1_beat.mask;
+    pass_first <= s1_first;
+    pass_last <= last_pass;
+    pass_served <= served;
+    for (int i = 0; i < LANES; i++) begin
+      pass_lane_bank[i] <= s1_beat.addr[i][5:4];
+      pass_lane_nibble[i] <= s1_beat.addr[i][3:0];
+      pass_lane_lod[i] <= s1_beat.lod[i];
+    end
+  end
+
+endmodule

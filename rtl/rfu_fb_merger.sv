@@ -1,0 +1,581 @@
+// Feedback merger of one slice
+//
+// Each L1 bank keeps the region minima of the line it last served in an
+// accumulator, and only a change of line sends the old value to the update
+// queue of its feedback bank, from where a read-modify-write folds it into the
+// store. An eviction travels the same path behind every earlier update, takes
+// the line's accumulator on the way, reads and clears the fields, and sends a
+// write-back for each field that holds a request. After reset both banks are
+// swept to all 15 before anything else is accepted.
+module rfu_fb_merger #(
+  parameter int LANES = 16
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+  input  logic                  fb_enable,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [47:0]           fb_base,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                  look_valid,
+  input  logic [LANES-1:0]      look_lane_hit,
+  input  logic [LANES-1:0][1:0] look_lane_bank,
+  input  logic [LANES-1:0][1:0] look_lane_region,
+  input  logic [LANES-1:0][3:0] look_lane_mip,
+  input  logic [3:0][7:0]       look_bank_index,
+  output logic                  look_ready,
+  input  logic [3:0]            evict_valid,
+  input  logic [7:0]            evict_index,
+  input  logic [3:0][33:0]      evict_tag,
+  output logic                  evict_ready,
+  output logic                  wb_valid,
+  output logic [47:0]           wb_addr,
+  output logic [15:0]           wb_data,
+  input  logic                  wb_credit,
+  input  logic                  wb_ack,
+  output logic                  idle,
+  output logic                  sweep_done
+);
+
+  import rfu_pkg::WB_CREDITS;
+  import rfu_pkg::MIP_NONE;
+
+  localparam int QUEUE_DEPTH = 8;
+  localparam int COUNT_W = $clog2(QUEUE_DEPTH) + 1;
+  localparam int CREDIT_W = $clog2(WB_CREDITS + 1);
+  localparam logic [15:0] FIELD_NONE = {4{MIP_NONE}};
+
+  // Worst-case queue backlog allowed before a beat may be accepted. One
+  // entry of the depth is kept for the single eviction that can be in flight.
+  localparam int BACKLOG_LIMIT = QUEUE_DEPTH - 1;
+  localparam int ROOM_AFTER_BEAT = BACKLOG_LIMIT - 6;
+  localparam int ROOM_NO_BEAT = BACKLOG_LIMIT - 2;
+
+  function automatic logic [15:0] field_min(input logic [15:0] a, input logic [15:0] b);
+    for (int r = 0; r < 4; r++) begin
+      field_min[4*r +: 4] = (a[4*r +: 4] < b[4*r +: 4]) ? a[4*r +: 4] : b[4*r +: 4];
+    end
+  endfunction
+
+  // Lowest mip from a thermometer whose bit k says some lane asked for k or
+  // less. The mip is the number of clear bits, so bit j of it is set in runs
+  // of 2^j values, each run found from the two thermometer bits at its ends.
+  function automatic logic [3:0] lowest_mip(input logic [14:0] below);
+    logic [15:0] level;
+    level = {1'b1, below};
+    for (int j = 0; j < 4; j++) begin
+      lowest_mip[j] = 1'b0;
+      for (int start = 1 << j; start < 16; start += 2 << j) begin
+        lowest_mip[j] = lowest_mip[j] | (~level[start-1] & level[start+(1<<j)-1]);
+      end
+    end
+  endfunction
+
+  // Reset sweep
+  logic sweeping;
+  logic [6:0] sweep_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweeping <= 1'b1;
+      sweep_word <= '0;
+      sweep_done <= 1'b0;
+    end else if (sweeping) begin
+      sweeping <= sweep_word != 7'd127;
+      sweep_word <= sweep_word + 7'd1;
+      sweep_done <= sweep_word == 7'd127;
+    end
+  end
+
+  // Beat register, with bank and region decoded to shorten the fold
+  logic enable_q;
+  logic look_ready_q;
+  logic look_take;
+  logic [LANES-1:0][3:0] bank_hit;
+  logic [LANES-1:0][3:0] bank_hit_next;
+  logic [LANES-1:0][3:0] lane_region;
+  logic [LANES-1:0][3:0] lane_mip;
+  logic [3:0][7:0] line_index;
+
+  assign look_take = look_valid & look_ready_q;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      for (int b = 0; b < 4; b++) begin
+        bank_hit_next[i][b] = look_take & enable_q & look_lane_hit[i] & (look_lane_bank[i] == 2'(b));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enable_q <= 1'b0;
+      bank_hit <= '0;
+    end else begin
+      enable_q <= fb_enable;
+      bank_hit <= bank_hit_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (look_take) begin
+      for (int i = 0; i < LANES; i++) begin
+        for (int r = 0; r < 4; r++) begin
+          lane_region[i][r] <= look_lane_region[i] == 2'(r);
+        end
+      end
+      lane_mip <= look_lane_mip;
+      line_index <= look_bank_index;
+    end
+  end
+
+  // Fold lanes into region minima per bank
+  logic [15:0][LANES-1:0] group_lanes;
+  logic [14:0][LANES-1:0] below_lanes;
+  logic [15:0][14:0] group_below;
+  logic [3:0][15:0] beat_field;
+  logic [3:0] served;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      for (int g = 0; g < 16; g++) begin
+        group_lanes[g][i] = bank_hit[i][g/4] & lane_region[i][g%4];
+      end
+      for (int k = 0; k < 15; k++) begin
+        below_lanes[k][i] = lane_mip[i] <= 4'(k);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      for (int k = 0; k < 15; k++) begin
+        group_below[g][k] = |(group_lanes[g] & below_lanes[k]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      served[b] = |(group_lanes[4*b] | group_lanes[4*b+1] | group_lanes[4*b+2] | group_lanes[4*b+3]);
+      for (int r = 0; r < 4; r++) begin
+        beat_field[b][4*r +: 4] = lowest_mip(group_below[4*b+r]);
+      end
+    end
+  end
+
+  // Line changes, merged by feedback word
+  logic [3:0][7:0] acc_index;
+  logic [3:0][15:0] acc_value;
+  logic [3:0] acc_used;
+  logic [3:0] acc_folded_used;
+  logic [3:0] acc_used_next;
+  logic [3:0] line_change;
+  logic [3:0][3:0] same_line;
+  logic [3:0] change_leader;
+  logic [3:0][3:0] change_group;
+  logic [3:0] change_push;
+  logic [3:0] change_entry;
+  logic [1:0][2:0] change_count;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      line_change[b] = served[b] & (acc_index[b] != line_index[b]);
+      for (int c = 0; c < 4; c++) begin
+        same_line[b][c] = acc_index[b] == acc_index[c];
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      change_leader[b] = line_change[b];
+      for (int c = 0; c < b; c++) begin
+        change_leader[b] = change_leader[b] & ~(line_change[c] & same_line[c][b]);
+      end
+      for (int c = 0; c < 4; c++) begin
+        change_group[b][c] = line_change[c] & same_line[b][c];
+      end
+      change_push[b] = change_leader[b] & (|(change_group[b] & acc_used_next));
+      change_entry[b] = change_leader[b] & (|(change_group[b] & acc_folded_used));
+    end
+    // The count for look_ready ignores an eviction in the same cycle, which
+    // can only remove an entry, to keep the tag compare off that path.
+    change_count = '0;
+    for (int b = 0; b < 4; b++) begin
+      change_count[acc_index[b][0]] = change_count[acc_index[b][0]] + 3'(change_entry[b]);
+    end
+  end
+
+  logic [3:0] fold_served;
+  logic [3:0] fold_change;
+  logic [3:0] fold_push;
+  logic [3:0][3:0] fold_group;
+  logic [3:0][7:0] fold_line;
+  logic [3:0][15:0] fold_value;
+  logic [1:0][2:0] fold_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fold_served <= '0;
+      fold_push <= '0;
+      fold_count <= '0;
+      acc_index <= '0;
+    end else begin
+      fold_served <= served;
+      fold_push <= change_push;
+      fold_count <= change_count;
+      for (int b = 0; b < 4; b++) begin
+        if (served[b]) begin
+          acc_index[b] <= line_index[b];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fold_change <= line_change;
+    fold_group <= change_group;
+    fold_line <= acc_index;
+    fold_value <= beat_field;
+  end
+
+  // Eviction register
+  logic evict_ready_q;
+  logic evict_take;
+  logic evict_busy;
+  logic evict_finish;
+  logic evict_stage_a;
+  logic evict_stage_b;
+  logic evict_have;
+  logic [7:0] evict_line;
+  logic [3:0] evict_fields;
+  logic [3:0][33:0] evict_tag_q;
+  logic [3:0][15:0] evict_value;
+  logic [3:0] evict_sent;
+  logic [3:0] evict_pending;
+
+  assign evict_take = (|evict_valid) & evict_ready_q;
+
+  // Accumulators
+  logic [3:0][15:0] acc_folded;
+  logic [3:0] fold_used;
+  logic [3:0] evict_hit;
+  logic [3:0][15:0] evict_acc;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      fold_used[b] = fold_value[b] != FIELD_NONE;
+      acc_folded[b] = acc_value[b];
+      acc_folded_used[b] = acc_used[b];
+      if (fold_served[b]) begin
+        acc_folded[b] = fold_change[b] ? fold_value[b] : field_min(acc_value[b], fold_value[b]);
+        acc_folded_used[b] = fold_used[b] | (acc_used[b] & ~fold_change[b]);
+      end
+      evict_hit[b] = evict_stage_b & evict_fields[b] & (acc_index[b] == evict_line);
+      evict_acc[b] = evict_hit[b] ? acc_folded[b] : FIELD_NONE;
+      acc_used_next[b] = acc_folded_used[b] & ~evict_hit[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acc_value <= {4{FIELD_NONE}};
+      acc_used <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        acc_value[b] <= evict_hit[b] ? FIELD_NONE : acc_folded[b];
+        acc_used[b] <= acc_used_next[b];
+      end
+    end
+  end
+
+  // Queue entries: updates of the old lines in bank order, then the eviction.
+  // An update takes the data of every field from its own accumulator, and
+  // only the fields of its mask are written. Whether any of them holds a
+  // request was decided a cycle ahead, from the accumulators as this cycle
+  // leaves them, to keep the clock-gate enables of the queue short.
+  logic [3:0] update_valid;
+  logic [1:0][4:0] push_valid;
+  logic [4:0][6:0] push_word;
+  logic [4:0][3:0] push_mask;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      update_valid[b] = fold_push[b];
+      push_word[b] = fold_line[b][7:1];
+      push_mask[b] = fold_group[b];
+    end
+    push_word[4] = evict_line[7:1];
+    push_mask[4] = evict_fields;
+    for (int k = 0; k < 2; k++) begin
+      for (int b = 0; b < 4; b++) begin
+        push_valid[k][b] = update_valid[b] & (fold_line[b][0] == 1'(k));
+      end
+      push_valid[k][4] = evict_stage_b & (evict_line[0] == 1'(k));
+    end
+  end
+
+  // Update queues and read-modify-write pipelines
+  logic [1:0] queue_pop;
+  logic [1:0] queue_empty;
+  logic [1:0][COUNT_W-1:0] queue_count;
+  logic [1:0] head_evict;
+  logic [1:0][3:0] head_mask;
+  logic [1:0][6:0] head_word;
+  logic [1:0][63:0] head_data;
+  logic [1:0] read_enable;
+  logic [1:0][6:0] read_word;
+  logic [1:0][63:0] read_data;
+  logic [1:0] write_enable;
+  logic [1:0][6:0] write_word;
+  logic [1:0][63:0] write_data;
+  logic [1:0][63:0] write_mask;
+  logic [1:0] evict_done;
+  logic [1:0][63:0] evict_field;
+  logic [1:0] rmw_busy;
+
+  assign queue_pop = ~queue_empty & {2{sweep_done}};
+
+  rfu_fb_queue #(
+    .DEPTH (QUEUE_DEPTH)
+  ) u_queue0 (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .push_valid  (push_valid[0]),
+    .push_word   (push_word),
+    .push_mask   (push_mask),
+    .update_data (acc_value),
+    .evict_data  (evict_acc),
+    .pop         (queue_pop[0]),
+    .head_evict  (head_evict[0]),
+    .head_mask   (head_mask[0]),
+    .head_word   (head_word[0]),
+    .head_data   (head_data[0]),
+    .empty       (queue_empty[0]),
+    .count       (queue_count[0])
+  );
+
+  rfu_fb_queue #(
+    .DEPTH (QUEUE_DEPTH)
+  ) u_queue1 (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .push_valid  (push_valid[1]),
+    .push_word   (push_word),
+    .push_mask   (push_mask),
+    .update_data (acc_value),
+    .evict_data  (evict_acc),
+    .pop         (queue_pop[1]),
+    .head_evict  (head_evict[1]),
+    .head_mask   (head_mask[1]),
+    .head_word   (head_word[1]),
+    .head_data   (head_data[1]),
+    .empty       (queue_empty[1]),
+    .count       (queue_count[1])
+  );
+
+  rfu_fb_rmw u_rmw0 (
+    .clk          (clk),
+    .rst          (rst),
+    .sweep        (sweeping),
+    .sweep_word   (sweep_word),
+    .pop          (queue_pop[0]),
+    .head_evict   (head_evict[0]),
+    .head_mask    (head_mask[0]),
+    .head_word    (head_word[0]),
+    .head_data    (head_data[0]),
+    .read_enable  (read_enable[0]),
+    .read_word    (read_word[0]),
+    .read_data    (read_data[0]),
+    .write_enable (write_enable[0]),
+    .write_word   (write_word[0]),
+    .write_data   (write_data[0]),
+    .write_mask   (write_mask[0]),
+    .evict_done   (evict_done[0]),
+    .evict_field  (evict_field[0]),
+    .busy         (rmw_busy[0])
+  );
+
+  rfu_fb_rmw u_rmw1 (
+    .clk          (clk),
+    .rst          (rst),
+    .sweep        (sweeping),
+    .sweep_word   (sweep_word),
+    .pop          (queue_pop[1]),
+    .head_evict   (head_evict[1]),
+    .head_mask    (head_mask[1]),
+    .head_word    (head_word[1]),
+    .head_data    (head_data[1]),
+    .read_enable  (read_enable[1]),
+    .read_word    (read_word[1]),
+    .read_data    (read_data[1]),
+    .write_enable (write_enable[1]),
+    .write_word   (write_word[1]),
+    .write_data   (write_data[1]),
+    .write_mask   (write_mask[1]),
+    .evict_done   (evict_done[1]),
+    .evict_field  (evict_field[1]),
+    .busy         (rmw_busy[1])
+  );
+
+  rfu_rf_128x64 u_fb_bank0 (
+    .clk   (clk),
+    .ren   (read_enable[0]),
+    .raddr (read_word[0]),
+    .rdata (read_data[0]),
+    .wen   (write_enable[0]),
+    .waddr (write_word[0]),
+    .wdata (write_data[0]),
+    .wmask (write_mask[0])
+  );
+
+  rfu_rf_128x64 u_fb_bank1 (
+    .clk   (clk),
+    .ren   (read_enable[1]),
+    .raddr (read_word[1]),
+    .rdata (read_data[1]),
+    .wen   (write_enable[1]),
+    .waddr (write_word[1]),
+    .wdata (write_data[1]),
+    .wmask (write_mask[1])
+  );
+
+  // Look ready
+  //
+  // We model each queue as draining one entry an edge and ask whether the
+  // beats that are still unknown could overflow it: the one that may be taken
+  // at the coming edge and the one this decision admits, each counted as four
+  // entries into either queue. The beats in the two stages above are counted
+  // exactly. With the limit at depth less one, a beat stream that brings at
+  // most one entry per queue per beat keeps the queue at one entry and passes.
+  logic [1:0][COUNT_W+1:0] backlog;
+  logic [1:0][COUNT_W+1:0] room;
+  logic [1:0] queue_fits;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      backlog[k] = (COUNT_W+2)'(queue_count[k]);
+      if (backlog[k] != '0) begin
+        backlog[k] = backlog[k] - 1'b1;
+      end
+      backlog[k] = backlog[k] + (COUNT_W+2)'(fold_count[k]);
+      if (backlog[k] != '0) begin
+        backlog[k] = backlog[k] - 1'b1;
+      end
+      room[k] = look_ready_q ? (COUNT_W+2)'(ROOM_AFTER_BEAT) : (COUNT_W+2)'(ROOM_NO_BEAT);
+      queue_fits[k] = (backlog[k] <= room[k]) && ((COUNT_W+2)'(change_count[k]) <= room[k] - backlog[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      look_ready_q <= 1'b0;
+    end else begin
+      look_ready_q <= sweep_done & (~fb_enable | (&queue_fits));
+    end
+  end
+
+  assign look_ready = look_ready_q;
+
+  // Eviction control
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      evict_pending[b] = evict_have & evict_fields[b] & ~evict_sent[b] & (evict_value[b] != FIELD_NONE);
+    end
+  end
+
+  assign evict_finish = evict_have & ~(|evict_pending);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      evict_ready_q <= 1'b0;
+      evict_busy <= 1'b0;
+      evict_stage_a <= 1'b0;
+      evict_stage_b <= 1'b0;
+      evict_have <= 1'b0;
+    end else begin
+      evict_ready_q <= sweep_done & ~evict_take & (~evict_busy | evict_finish);
+      evict_busy <= evict_take | (evict_busy & ~evict_finish);
+      evict_stage_a <= evict_take;
+      evict_stage_b <= evict_stage_a;
+      evict_have <= (evict_have & ~evict_finish) | (|evict_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (evict_take) begin
+      evict_line <= evict_index;
+      evict_fields <= evict_valid;
+      evict_tag_q <= evict_tag;
+    end
+    if (evict_done[0]) begin
+      evict_value <= evict_field[0];
+    end else if (evict_done[1]) begin
+      evict_value <= evict_field[1];
+    end
+  end
+
+  assign evict_ready = evict_ready_q;
+
+  // Write-back issue: pick a field, then add the base
+  logic [CREDIT_W-1:0] credit_count;
+  logic [7:0] outstanding;
+  logic send;
+  logic [1:0] send_bank;
+  logic pick_valid;
+  logic [43:0] pick_word;
+  logic [15:0] pick_data;
+  logic wb_valid_q;
+  logic [47:0] wb_addr_q;
+  logic [15:0] wb_data_q;
+
+  always_comb begin
+    send_bank = 2'd0;
+    for (int b = 3; b >= 0; b--) begin
+      if (evict_pending[b]) begin
+        send_bank = 2'(b);
+      end
+    end
+  end
+
+  assign send = (|evict_pending) & (credit_count != '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      evict_sent <= '0;
+      pick_valid <= 1'b0;
+      wb_valid_q <= 1'b0;
+      credit_count <= CREDIT_W'(WB_CREDITS);
+      outstanding <= '0;
+    end else begin
+      if (evict_finish) begin
+        evict_sent <= '0;
+      end else if (send) begin
+        evict_sent[send_bank] <= 1'b1;
+      end
+      pick_valid <= send;
+      wb_valid_q <= pick_valid;
+      credit_count <= credit_count + CREDIT_W'(wb_credit) - CREDIT_W'(send);
+      outstanding <= outstanding + 8'(pick_valid) - 8'(wb_ack);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      pick_word <= {evict_tag_q[send_bank], evict_line, send_bank};
+      pick_data <= evict_value[send_bank];
+    end
+    if (pick_valid) begin
+      wb_addr_q <= {fb_base[47:1] + 47'(pick_word), 1'b0};
+      wb_data_q <= pick_data;
+    end
+  end
+
+  assign wb_valid = wb_valid_q;
+  assign wb_addr = wb_addr_q;
+  assign wb_data = wb_data_q;
+
+  // Idle
+  assign idle = ~(|bank_hit) & ~(|fold_served) & ~evict_busy & (&queue_empty) & ~(|rmw_busy) & ~pick_valid & ~wb_valid_q & (outstanding == '0);
+
+endmodule

@@ -1,0 +1,99 @@
+// One L1 residency bank: tag array, two data halves read together and the line valid flops
+module rfu_res_bank (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  input  logic        lookup_valid,
+  input  logic [7:0]  lookup_index,
+  input  logic [33:0] lookup_tag,
+
+  input  logic        side_ce,
+  input  logic        side_we,
+  input  logic [7:0]  side_index,
+  input  logic [33:0] side_tag,
+  input  logic [63:0] side_word,
+  input  logic        invalidate,
+
+  output logic        read_used,
+  output logic [7:0]  read_index,
+  output logic [33:0] read_tag,
+  output logic        read_hit,
+  output logic [63:0] read_word,
+  output logic [33:0] stored_tag
+);
+
+  logic ce;
+  logic we;
+  logic [7:0] address;
+  logic [255:0] line_valid;
+  logic read_clk;
+
+  // Macro port
+  // A side access (fill write or flush tag read) never meets a lookup, because
+  // the coalescer issues nothing while one is scheduled.
+  assign ce = lookup_valid | side_ce;
+  assign we = side_ce & side_we;
+  assign address = side_ce ? side_index : lookup_index;
+
+  rfu_sram_256x34 u_tag (
+    .clk   (clk),
+    .ce    (ce),
+    .we    (we),
+    .addr  (address),
+    .wdata (side_tag),
+    .rdata (stored_tag)
+  );
+
+  rfu_sram_256x32 u_data_lo (
+    .clk   (clk),
+    .ce    (ce),
+    .we    (we),
+    .addr  (address),
+    .wdata (side_word[31:0]),
+    .rdata (read_word[31:0])
+  );
+
+  rfu_sram_256x32 u_data_hi (
+    .clk   (clk),
+    .ce    (ce),
+    .we    (we),
+    .addr  (address),
+    .wdata (side_word[63:32]),
+    .rdata (read_word[63:32])
+  );
+
+  // Line valid flops
+  always_ff @(posedge clk) begin
+    if (rst || invalidate) begin
+      line_valid <= '0;
+    end else if (we) begin
+      line_valid[side_index] <= 1'b1;
+    end
+  end
+
+  // Lookup beside the macro address
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_used <= 1'b0;
+    end else begin
+      read_used <= lookup_valid;
+    end
+  end
+
+  rfu_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (lookup_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_index <= lookup_index;
+    read_tag <= lookup_tag;
+  end
+
+  // Hit
+  assign read_hit = read_used & line_valid[read_index] & (stored_tag == read_tag);
+
+endmodule

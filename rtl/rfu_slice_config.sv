@@ -1,0 +1,181 @@
+// Configuration packets of the slice
+//
+// A packet runs when it reaches the bank stage, where it is alone because the
+// coalescer issues nothing behind it. INVALIDATE clears the valid flops,
+// advances the epoch and waits for the top's acknowledgement. FLUSH reads the
+// four tags of each index and hands them to the merger as one eviction, then
+// waits until the merger is idle.
+module rfu_slice_config (
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic             config_issue,
+  input  logic [3:0]       config_opcode,
+  input  logic [47:0]      config_operand,
+  input  logic             head_valid,
+  input  logic             head_kind,
+  input  logic             retire,
+  output logic             done,
+
+  output logic             fb_enable,
+  output logic [47:0]      fb_base,
+  output logic [1:0]       epoch,
+  output logic             invalidate,
+  output logic             ctl_inv_valid,
+  input  logic             ctl_inv_ack,
+
+  output logic             flush_read,
+  output logic [7:0]       flush_index,
+  input  logic [3:0][33:0] stored_tag,
+  output logic [3:0]       evict_valid,
+  output logic [7:0]       evict_index,
+  output logic [3:0][33:0] evict_tag,
+  input  logic             evict_ready,
+  input  logic             merger_idle
+);
+
+  import rfu_pkg::OP_INVALIDATE;
+  import rfu_pkg::OP_SET_FB_BASE;
+  import rfu_pkg::OP_FB_ENABLE;
+  import rfu_pkg::OP_FLUSH;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    INVALIDATING,
+    FLUSHING,
+    DRAINING,
+    DONE
+  } state_t;
+
+  state_t state;
+  logic [3:0] opcode;
+  logic [47:0] operand;
+  logic ack_in;
+  logic start;
+
+  always_ff @(posedge clk) begin
+    if (config_issue) begin
+      opcode <= config_opcode;
+      operand <= config_operand;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_in <= 1'b0;
+    end else begin
+      ack_in <= ctl_inv_ack;
+    end
+  end
+
+  // A packet starts once the merger has finished the feedback of every
+  // earlier beat, so that a new fb_base or fb_enable never reaches it.
+  assign start = (state == IDLE) & head_valid & head_kind & merger_idle;
+
+  // Flush walk
+  // A tag read starts only when the eviction register will be empty when its
+  // data arrives, so the macro output is taken in the cycle after the read.
+  logic read_pending;
+  logic evict_free;
+  logic reads_left;
+  logic walk_end;
+
+  assign evict_free = ~(|evict_valid) | evict_ready;
+  assign flush_read = (state == FLUSHING) & reads_left & ~read_pending & evict_free;
+  assign walk_end = (state == FLUSHING) & ~reads_left & ~read_pending & ~(|evict_valid);
+
+  // Packet sequence
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      fb_enable <= 1'b0;
+      fb_base <= '0;
+      epoch <= '0;
+      invalidate <= 1'b0;
+      ctl_inv_valid <= 1'b0;
+      read_pending <= 1'b0;
+      reads_left <= 1'b0;
+      flush_index <= '0;
+      evict_valid <= '0;
+    end else begin
+      invalidate <= 1'b0;
+      ctl_inv_valid <= 1'b0;
+      read_pending <= flush_read;
+
+      if (flush_read) begin
+        flush_index <= flush_index + 8'd1;
+        reads_left <= flush_index != 8'd255;
+      end
+
+      if (read_pending) begin
+        evict_valid <= '1;
+      end else if (evict_ready) begin
+        evict_valid <= '0;
+      end
+
+      case (state)
+        IDLE: begin
+          if (start) begin
+            case (opcode)
+              OP_INVALIDATE: begin
+                invalidate <= 1'b1;
+                epoch <= epoch + 2'd1;
+                ctl_inv_valid <= 1'b1;
+                state <= INVALIDATING;
+              end
+              OP_SET_FB_BASE: begin
+                fb_base <= operand;
+                state <= DONE;
+              end
+              OP_FB_ENABLE: begin
+                fb_enable <= operand[0];
+                state <= DONE;
+              end
+              OP_FLUSH: begin
+                flush_index <= '0;
+                reads_left <= 1'b1;
+                state <= FLUSHING;
+              end
+              default: begin
+                state <= DONE;
+              end
+            endcase
+          end
+        end
+        INVALIDATING: begin
+          if (ack_in) begin
+            state <= DONE;
+          end
+        end
+        FLUSHING: begin
+          if (walk_end) begin
+            state <= DRAINING;
+          end
+        end
+        DRAINING: begin
+          if (merger_idle) begin
+            state <= DONE;
+          end
+        end
+        DONE: begin
+          if (retire) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      evict_index <= flush_index - 8'd1;
+      evict_tag <= stored_tag;
+    end
+  end
+
+  assign done = state == DONE;
+
+endmodule

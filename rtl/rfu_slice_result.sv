@@ -1,0 +1,165 @@
+// Lane results and the slice output register
+//
+// Each lane served by the pass leaving the bank stage picks its bank word and
+// nibble, and the clamp gives its result. Results of a beat collect in the
+// output register s4. A spare slot behind it takes the next beat while s4
+// waits for rsp_ready, so the bank stage is released by a flop (room) rather
+// than by rsp_ready.
+module rfu_slice_result #(
+  parameter int LANES = 16
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+
+  input  logic                   advance,
+  input  logic                   head_kind,
+  input  logic [7:0]             head_tag,
+  input  logic [LANES-1:0]       head_mask,
+  input  logic                   head_first,
+  input  logic                   head_last,
+  input  logic [LANES-1:0]       head_served,
+  input  logic [LANES-1:0][1:0]  head_lane_bank,
+  input  logic [LANES-1:0][3:0]  head_lane_nibble,
+  input  logic [LANES-1:0][7:0]  head_lane_lod,
+  input  logic [3:0][63:0]       head_word,
+  output logic                   room,
+
+  output logic                   rsp_valid,
+  input  logic                   rsp_ready,
+  output logic                   rsp_kind,
+  output logic [7:0]             rsp_tag,
+  output logic [LANES-1:0]       rsp_mask,
+  output logic [LANES-1:0][7:0]  rsp_lod,
+  output logic [LANES-1:0]       rsp_resident
+);
+
+  typedef struct packed {
+    logic                  kind;
+    logic [7:0]            tag;
+    logic [LANES-1:0]      mask;
+    logic [LANES-1:0][7:0] lod;
+    logic [LANES-1:0]      resident;
+  } result_t;
+
+  // Lane pick and clamp
+  logic [LANES-1:0][7:0] lane_lod;
+  logic [LANES-1:0] lane_resident;
+
+  // The nibble is picked in every bank word first and the bank last, so the
+  // lane's bank bits drive one small select.
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    logic [3:0][3:0] bank_mip;
+    logic [3:0] mip;
+
+    always_comb begin
+      for (int b = 0; b < 4; b++) begin
+        bank_mip[b] = head_word[b][4*head_lane_nibble[i] +: 4];
+      end
+    end
+
+    assign mip = bank_mip[head_lane_bank[i]];
+
+    rfu_lod_clamp u_clamp (
+      .mip      (mip),
+      .lod      (head_lane_lod[i]),
+      .clamped  (lane_lod[i]),
+      .resident (lane_resident[i])
+    );
+  end
+
+  // Pass folded into a result slot
+  function automatic result_t fold(input result_t slot);
+    result_t folded;
+    folded = slot;
+    folded.kind = head_kind;
+    folded.tag = head_tag;
+    folded.mask = head_mask;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (head_served[lane]) begin
+        folded.lod[lane] = lane_lod[lane];
+        folded.resident[lane] = lane_resident[lane];
+      end else if (head_first) begin
+        folded.lod[lane] = 8'd0;
+        folded.resident[lane] = 1'b0;
+      end
+    end
+    return folded;
+  endfunction
+
+  // Output register and spare slot
+  result_t out_q;
+  result_t spare_q;
+  logic out_done;
+  logic spare_busy;
+  logic spare_done;
+  logic take;
+  logic to_spare;
+  logic out_load;
+  logic spare_load;
+  logic out_clk;
+  logic spare_clk;
+
+  // rsp_ready only reaches the clock gates and the done flags. While s4 holds
+  // a finished beat it can only change by a transfer, so its next value is
+  // chosen by out_done alone.
+  assign take = out_done & rsp_ready;
+  assign to_spare = advance & out_done & ~take;
+  assign out_load = (out_done ? take & (advance | spare_busy) : advance) | rst;
+  assign spare_load = to_spare;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_done <= 1'b0;
+      spare_busy <= 1'b0;
+      spare_done <= 1'b0;
+    end else if (take) begin
+      out_done <= advance ? head_last : spare_done;
+      spare_busy <= 1'b0;
+      spare_done <= 1'b0;
+    end else if (advance && !out_done) begin
+      out_done <= head_last;
+    end else if (to_spare) begin
+      spare_busy <= 1'b1;
+      spare_done <= head_last;
+    end
+  end
+
+  rfu_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  rfu_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  // The pass that arrives with a transfer belongs to the beat in the spare slot
+  always_ff @(posedge out_clk) begin
+    if (rst) begin
+      out_q <= '0;
+    end else if (out_done) begin
+      out_q <= advance ? fold(spare_q) : spare_q;
+    end else begin
+      out_q <= fold(out_q);
+    end
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_q <= fold(spare_q);
+  end
+
+  assign room = ~spare_done;
+  assign rsp_valid = out_done;
+  assign rsp_kind = out_q.kind;
+  assign rsp_tag = out_q.tag;
+  assign rsp_mask = out_q.mask;
+  assign rsp_lod = out_q.lod;
+  assign rsp_resident = out_q.resident;
+
+endmodule
