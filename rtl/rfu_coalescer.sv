@@ -1,7 +1,7 @@
 // Lane coalescer of the slice
 //
-// A beat waits in s0 (with one spare slot behind it, so that req_ready can
-// come from a flop) and then in s1, which holds the all-pairs match matrix of
+// A beat waits in s0, the older of two input slots (two, so that req_ready can
+// come from a flop), and then in s1, which holds the all-pairs match matrix of
 // the lanes' map words and, for each bank, a grant to its lowest pending lane.
 // Each cycle with a bank-stage credit the beat issues one pass: every bank reads
 // the word of its granted lane, and every pending lane on one of those words is
@@ -79,71 +79,87 @@ module rfu_coalescer #(
   endfunction
 
   // Input slots
+  // Both slots load straight from the pins under their own clock gate, and s0
+  // is the older of the two through a select by a flop. The pins then see no
+  // logic, and the slot flops have one load each, so they stay at the west edge.
   beat_t incoming;
-  beat_t s0_beat;
-  beat_t spare_beat;
-  logic s0_valid;
-  logic spare_valid;
+  beat_t [1:0] slot_beat;
+  logic [1:0] slot_valid;
+  logic [1:0] slot_keep;
+  logic [1:0] slot_load;
+  logic write_slot;
+  logic [4*LANES+1:0] read_slot;
   logic accept;
+  logic s0_valid;
+  beat_t s0_beat;
   logic s1_valid;
   logic s1_load;
   logic issue;
-  logic [1:0] held;
-  logic [1:0] held_next;
-  logic s0_load;
-  logic spare_load;
-  logic s0_open;
-  logic s0_clk;
-  logic spare_clk;
+  logic full_if_taken;
+  logic full_if_idle;
 
   assign incoming = '{kind: req_kind, tag: req_tag, mask: req_mask, addr: req_addr, lod: req_lod};
   assign accept = req_valid & req_ready;
-  assign held = 2'(s0_valid) + 2'(spare_valid);
-  assign held_next = held + 2'(accept) - 2'(s1_load);
-  assign s0_load = (~s0_valid | s1_load) & (spare_valid | accept);
-  assign spare_load = accept & s0_valid & (~s1_load | spare_valid);
+  assign s0_valid = |slot_valid;
+  // The slot select steers every bit of the beat, so its flop has a copy for
+  // each quarter of a lane (the address in three parts, then mask and LOD),
+  // one for the kind and tag, and one for the slot flags.
+  localparam int READ_HEADER = 4 * LANES;
+  localparam int READ_FLAGS = 4 * LANES + 1;
 
-  // s1_load comes late, after the pass's lane cover, so the clock gates of
-  // s0 and s1 open on an early superset of their loads and the registers
-  // hold through their data input.
-  assign s0_open = (spare_valid | accept) & (~s0_valid | ~s1_valid | issue);
+  always_comb begin
+    s0_beat.kind = read_slot[READ_HEADER] ? slot_beat[1].kind : slot_beat[0].kind;
+    s0_beat.tag = read_slot[READ_HEADER] ? slot_beat[1].tag : slot_beat[0].tag;
+    for (int i = 0; i < LANES; i++) begin
+      s0_beat.addr[i][15:0] = read_slot[4*i] ? slot_beat[1].addr[i][15:0] : slot_beat[0].addr[i][15:0];
+      s0_beat.addr[i][31:16] = read_slot[4*i+1] ? slot_beat[1].addr[i][31:16] : slot_beat[0].addr[i][31:16];
+      s0_beat.addr[i][47:32] = read_slot[4*i+2] ? slot_beat[1].addr[i][47:32] : slot_beat[0].addr[i][47:32];
+      s0_beat.mask[i] = read_slot[4*i+3] ? slot_beat[1].mask[i] : slot_beat[0].mask[i];
+      s0_beat.lod[i] = read_slot[4*i+3] ? slot_beat[1].lod[i] : slot_beat[0].lod[i];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      slot_load[k] = accept & (write_slot == 1'(k));
+      slot_keep[k] = slot_valid[k] & ~(s1_load & (read_slot[READ_FLAGS] == 1'(k)));
+    end
+  end
+
+  // req_valid selects between two ready values prepared without it
+  assign full_if_taken = (slot_keep[0] | ~write_slot) & (slot_keep[1] | write_slot);
+  assign full_if_idle = slot_keep[0] & slot_keep[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s0_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      slot_valid <= '0;
+      write_slot <= 1'b0;
+      read_slot <= '0;
       req_ready <= 1'b0;
     end else begin
-      s0_valid <= held_next != 2'd0;
-      spare_valid <= held_next == 2'd2;
-      req_ready <= sweep_done & (held_next != 2'd2);
+      slot_valid <= slot_keep | slot_load;
+      write_slot <= write_slot ^ accept;
+      read_slot <= read_slot ^ {(4*LANES+2){s1_load}};
+      req_ready <= sweep_done & ~((req_valid & req_ready) ? full_if_taken : full_if_idle);
     end
   end
 
-  rfu_clock_gate u_s0_gate (
-    .clk         (clk),
-    .enable      (s0_open),
-    .test_enable (scan_en),
-    .gated_clk   (s0_clk)
-  );
+  for (genvar k = 0; k < 2; k++) begin : g_slot
+    logic slot_clk;
+    beat_t beat;
 
-  rfu_clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (accept),
-    .test_enable (scan_en),
-    .gated_clk   (spare_clk)
-  );
+    rfu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
 
-  always_ff @(posedge s0_clk) begin
-    if (s0_load) begin
-      s0_beat <= spare_valid ? spare_beat : incoming;
+    always_ff @(posedge slot_clk) begin
+      beat <= incoming;
     end
-  end
 
-  always_ff @(posedge spare_clk) begin
-    if (spare_load) begin
-      spare_beat <= incoming;
-    end
+    assign slot_beat[k] = beat;
   end
 
   // Match matrix and first grants
@@ -166,7 +182,6 @@ module rfu_coalescer #(
   logic [LANES-1:0] s1_pending;
   logic [3:0][LANES-1:0] s1_grant;
   logic s1_first;
-  logic s1_open;
   logic s1_clk;
   logic [2:0] credit;
   logic config_busy;
@@ -224,20 +239,18 @@ module rfu_coalescer #(
     end
   end
 
-  assign s1_open = s0_valid & (~s1_valid | issue);
-
+  // s1_load comes late, after the pass's lane cover. It enables the clock
+  // gate alone, rather than a hold select on every bit of s1.
   rfu_clock_gate u_s1_gate (
     .clk         (clk),
-    .enable      (s1_open),
+    .enable      (s1_load),
     .test_enable (scan_en),
     .gated_clk   (s1_clk)
   );
 
   always_ff @(posedge s1_clk) begin
-    if (s1_load) begin
-      s1_beat <= s0_beat;
-      s1_match <= s0_match;
-    end
+    s1_beat <= s0_beat;
+    s1_match <= s0_match;
   end
 
   // Bank-stage credits

@@ -171,6 +171,7 @@ module rfu_fb_merger #(
   logic [3:0] acc_folded_used;
   logic [3:0] acc_used_next;
   logic [3:0] line_change;
+  logic [3:0][7:0] acc_index_next;
   logic [3:0][3:0] same_line;
   logic [3:0] change_leader;
   logic [3:0][3:0] change_group;
@@ -181,9 +182,6 @@ module rfu_fb_merger #(
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       line_change[b] = served[b] & (acc_index[b] != line_index[b]);
-      for (int c = 0; c < 4; c++) begin
-        same_line[b][c] = acc_index[b] == acc_index[c];
-      end
     end
     for (int b = 0; b < 4; b++) begin
       change_leader[b] = line_change[b];
@@ -212,19 +210,29 @@ module rfu_fb_merger #(
   logic [3:0][15:0] fold_value;
   logic [1:0][2:0] fold_count;
 
+  // Which accumulators hold the same line is kept in flops, compared from
+  // their next indexes, so that look_ready starts from them.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      acc_index_next[b] = served[b] ? line_index[b] : acc_index[b];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       fold_served <= '0;
       fold_push <= '0;
       fold_count <= '0;
       acc_index <= '0;
+      same_line <= '1;
     end else begin
       fold_served <= served;
       fold_push <= change_push;
       fold_count <= change_count;
+      acc_index <= acc_index_next;
       for (int b = 0; b < 4; b++) begin
-        if (served[b]) begin
-          acc_index[b] <= line_index[b];
+        for (int c = 0; c < 4; c++) begin
+          same_line[b][c] <= acc_index_next[b] == acc_index_next[c];
         end
       end
     end
@@ -517,7 +525,10 @@ module rfu_fb_merger #(
 
   assign evict_ready = evict_ready_q;
 
-  // Write-back issue: pick a field, then add the base
+  // Write-back issue: pick a field, add the base, then send
+  // fb_base[47:1] + W is added in 16-bit parts, the carries follow a cycle
+  // later, and the port flops take the sum with no logic in front, so that
+  // they sit at the east edge.
   logic [CREDIT_W-1:0] credit_count;
   logic [7:0] outstanding;
   logic send;
@@ -525,6 +536,14 @@ module rfu_fb_merger #(
   logic pick_valid;
   logic [43:0] pick_word;
   logic [15:0] pick_data;
+  logic part_valid;
+  logic [2:0][15:0] part_sum;
+  logic [1:0] part_carry;
+  logic [15:0] part_data;
+  logic high_carry;
+  logic sum_valid;
+  logic [46:0] sum;
+  logic [15:0] sum_data;
   logic wb_valid_q;
   logic [47:0] wb_addr_q;
   logic [15:0] wb_data_q;
@@ -544,6 +563,8 @@ module rfu_fb_merger #(
     if (rst) begin
       evict_sent <= '0;
       pick_valid <= 1'b0;
+      part_valid <= 1'b0;
+      sum_valid <= 1'b0;
       wb_valid_q <= 1'b0;
       credit_count <= CREDIT_W'(WB_CREDITS);
       outstanding <= '0;
@@ -554,20 +575,36 @@ module rfu_fb_merger #(
         evict_sent[send_bank] <= 1'b1;
       end
       pick_valid <= send;
-      wb_valid_q <= pick_valid;
+      part_valid <= pick_valid;
+      sum_valid <= part_valid;
+      wb_valid_q <= sum_valid;
       credit_count <= credit_count + CREDIT_W'(wb_credit) - CREDIT_W'(send);
       outstanding <= outstanding + 8'(pick_valid) - 8'(wb_ack);
     end
   end
+
+  // A part that carries out cannot be all ones, so a part passes on at most
+  // one carry.
+  assign high_carry = part_carry[1] | (part_carry[0] & (&part_sum[1]));
 
   always_ff @(posedge clk) begin
     if (send) begin
       pick_word <= {evict_tag_q[send_bank], evict_line, send_bank};
       pick_data <= evict_value[send_bank];
     end
-    if (pick_valid) begin
-      wb_addr_q <= {fb_base[47:1] + 47'(pick_word), 1'b0};
-      wb_data_q <= pick_data;
+    // The adder stages load every cycle, because a hold select on pick_valid
+    // would reach every bit over the whole stretch from fb_base to the port.
+    {part_carry[0], part_sum[0]} <= 17'(fb_base[16:1]) + 17'(pick_word[15:0]);
+    {part_carry[1], part_sum[1]} <= 17'(fb_base[32:17]) + 17'(pick_word[31:16]);
+    part_sum[2] <= 16'(fb_base[47:33]) + 16'(pick_word[43:32]);
+    part_data <= pick_data;
+    sum[15:0] <= part_sum[0];
+    sum[31:16] <= part_sum[1] + 16'(part_carry[0]);
+    sum[46:32] <= part_sum[2][14:0] + 15'(high_carry);
+    sum_data <= part_data;
+    if (sum_valid) begin
+      wb_addr_q <= {sum, 1'b0};
+      wb_data_q <= sum_data;
     end
   end
 
@@ -576,6 +613,6 @@ module rfu_fb_merger #(
   assign wb_data = wb_data_q;
 
   // Idle
-  assign idle = ~(|bank_hit) & ~(|fold_served) & ~evict_busy & (&queue_empty) & ~(|rmw_busy) & ~pick_valid & ~wb_valid_q & (outstanding == '0);
+  assign idle = ~(|bank_hit) & ~(|fold_served) & ~evict_busy & (&queue_empty) & ~(|rmw_busy) & ~pick_valid & ~part_valid & ~sum_valid & ~wb_valid_q & (outstanding == '0);
 
 endmodule

@@ -33,6 +33,7 @@ module rfu_fb_queue #(
   logic [4:0][PTR_W-1:0] push_offset;
   logic [DEPTH-1:0][PTR_W-1:0] slot_offset;
   logic [2:0] push_count;
+  logic [DEPTH-1:0][4:0] slot_push;
   logic [DEPTH-1:0] slot_write;
   logic [WIDTH-1:0] slot_data [DEPTH];
   logic [WIDTH-1:0] stored [DEPTH];
@@ -49,19 +50,17 @@ module rfu_fb_queue #(
     end
   end
 
+  // At most one push lands in a slot, so the slot's data is an AND-OR of the
+  // pushes rather than a chain of selects.
   always_comb begin
     for (int s = 0; s < DEPTH; s++) begin
-      slot_write[s] = 1'b0;
-      slot_data[s] = {1'b0, push_mask[0], push_word[0], update_data};
-      for (int i = 0; i < 4; i++) begin
-        if (push_valid[i] && push_offset[i] == slot_offset[s]) begin
-          slot_write[s] = 1'b1;
-          slot_data[s] = {1'b0, push_mask[i], push_word[i], update_data};
-        end
+      for (int i = 0; i < 5; i++) begin
+        slot_push[s][i] = push_valid[i] & (push_offset[i] == slot_offset[s]);
       end
-      if (push_valid[4] && push_offset[4] == slot_offset[s]) begin
-        slot_write[s] = 1'b1;
-        slot_data[s] = {1'b1, push_mask[4], push_word[4], evict_data};
+      slot_write[s] = |slot_push[s];
+      slot_data[s] = {1'b0, 4'b0, 7'b0, slot_push[s][4] ? evict_data : update_data};
+      for (int i = 0; i < 5; i++) begin
+        slot_data[s][WIDTH-1:64] = slot_data[s][WIDTH-1:64] | ({12{slot_push[s][i]}} & {i == 4, push_mask[i], push_word[i]});
       end
     end
   end

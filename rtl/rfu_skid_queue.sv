@@ -102,6 +102,7 @@ module rfu_skid_queue #(
 
   entry_t incoming;
   entry_t entry_q [DEPTH];
+  entry_t filled [DEPTH];
   entry_t shifted [DEPTH];
   entry_t entry_d [DEPTH];
   logic [DEPTH-1:0] valid_q;
@@ -127,13 +128,17 @@ module rfu_skid_queue #(
     word:        in_word
   };
 
-  // Shift on pop, then push at the first free entry
+  // Fill in place, then shift on pop, then push at the first free entry
+  // pop is late and drives every entry bit, so it only steers the last select.
   always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      filled[k] = apply_fill(entry_q[k], fill_valid, fill_bank, fill_index, fill_tag, fill_word);
+    end
     for (int k = 0; k < DEPTH - 1; k++) begin
-      shifted[k] = pop ? entry_q[k + 1] : entry_q[k];
+      shifted[k] = pop ? filled[k + 1] : filled[k];
       shifted_valid[k] = pop ? valid_q[k + 1] : valid_q[k];
     end
-    shifted[DEPTH - 1] = entry_q[DEPTH - 1];
+    shifted[DEPTH - 1] = filled[DEPTH - 1];
     shifted_valid[DEPTH - 1] = valid_q[DEPTH - 1] & ~pop;
   end
 
@@ -144,7 +149,7 @@ module rfu_skid_queue #(
       end else begin
         push_here[k] = in_valid & ~shifted_valid[k] & shifted_valid[k - 1];
       end
-      entry_d[k] = push_here[k] ? incoming : apply_fill(shifted[k], fill_valid, fill_bank, fill_index, fill_tag, fill_word);
+      entry_d[k] = push_here[k] ? incoming : shifted[k];
       entry_load[k] = pop | push_here[k] | fill_valid;
     end
   end

@@ -484,11 +484,28 @@ module rfu_slice #(
   );
 
   // Valid and ready outputs fall with the reset pin
-  assign req_ready = ready_q & rst_n;
-  assign rsp_valid = rsp_valid_q & rst_n;
-  assign miss_valid = miss_valid_q & rst_n;
-  assign wb_valid = merger_wb_valid & rst_n;
-  assign ctl_inv_valid = inv_valid_q & rst_n;
+  // Each edge gets its own synchronizer copy that drives these gates alone,
+  // so the gates need not wait for the tree of the logic's reset.
+  logic west_rst_n;
+  logic east_rst_n;
+
+  rfu_reset_sync u_west_reset_sync (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .rst_out_n (west_rst_n)
+  );
+
+  rfu_reset_sync u_east_reset_sync (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .rst_out_n (east_rst_n)
+  );
+
+  assign req_ready = ready_q & west_rst_n;
+  assign rsp_valid = rsp_valid_q & east_rst_n;
+  assign miss_valid = miss_valid_q & east_rst_n;
+  assign wb_valid = merger_wb_valid & east_rst_n;
+  assign ctl_inv_valid = inv_valid_q & east_rst_n;
 
   assign scan_out = '0;
 

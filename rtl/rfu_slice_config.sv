@@ -52,6 +52,7 @@ module rfu_slice_config (
   logic [47:0] operand;
   logic ack_in;
   logic start;
+  logic set_base;
 
   always_ff @(posedge clk) begin
     if (config_issue) begin
@@ -90,6 +91,7 @@ module rfu_slice_config (
       state <= IDLE;
       fb_enable <= 1'b0;
       fb_base <= '0;
+      set_base <= 1'b0;
       epoch <= '0;
       invalidate <= 1'b0;
       ctl_inv_valid <= 1'b0;
@@ -101,6 +103,14 @@ module rfu_slice_config (
       invalidate <= 1'b0;
       ctl_inv_valid <= 1'b0;
       read_pending <= flush_read;
+
+      // fb_base loads a cycle after the start, while the packet waits in DONE
+      // and before any later beat is looked up, to keep the merger's idle flag
+      // off the fb_base flops.
+      set_base <= start & (opcode == OP_SET_FB_BASE);
+      if (set_base) begin
+        fb_base <= operand;
+      end
 
       if (flush_read) begin
         flush_index <= flush_index + 8'd1;
@@ -124,7 +134,6 @@ module rfu_slice_config (
                 state <= INVALIDATING;
               end
               OP_SET_FB_BASE: begin
-                fb_base <= operand;
                 state <= DONE;
               end
               OP_FB_ENABLE: begin
