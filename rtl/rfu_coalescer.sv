@@ -62,14 +62,14 @@ module rfu_coalescer #(
   endfunction
 
   function automatic logic [3:0][LANES-1:0] lowest_lanes(
-    input logic [LANES-1:0]       active,
-    input logic [LANES-1:0][47:0] addr
+    input logic [LANES-1:0]      active,
+    input logic [LANES-1:0][1:0] lane_bank
   );
     logic [3:0][LANES-1:0] want;
     logic [3:0][LANES-1:0] grant;
     for (int bank_id = 0; bank_id < 4; bank_id++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        want[bank_id][lane] = active[lane] & (addr[lane][5:4] == 2'(bank_id));
+        want[bank_id][lane] = active[lane] & (lane_bank[lane] == 2'(bank_id));
       end
       for (int lane = 0; lane < LANES; lane++) begin
         grant[bank_id][lane] = want[bank_id][lane] & ~(|(want[bank_id] & ((LANES'(1) << lane) - LANES'(1))));
@@ -88,10 +88,11 @@ module rfu_coalescer #(
   logic [1:0] slot_keep;
   logic [1:0] slot_load;
   logic write_slot;
-  logic [4*LANES+1:0] read_slot;
   logic accept;
   logic s0_valid;
   beat_t s0_beat;
+  logic [LANES-1:0] s0_active;
+  logic [LANES-1:0][1:0] s0_lane_bank;
   logic s1_valid;
   logic s1_load;
   logic issue;
@@ -101,23 +102,57 @@ module rfu_coalescer #(
   assign incoming = '{kind: req_kind, tag: req_tag, mask: req_mask, addr: req_addr, lod: req_lod};
   assign accept = req_valid & req_ready;
   assign s0_valid = |slot_valid;
-  // The slot select steers every bit of the beat, so its flop has a copy for
-  // each quarter of a lane (the address in three parts, then mask and LOD),
-  // one for the kind and tag, and one for the slot flags.
-  localparam int READ_HEADER = 4 * LANES;
-  localparam int READ_FLAGS = 4 * LANES + 1;
+
+  // The slot select steers every bit of the beat, so its flop has many
+  // copies: six for each lane's address (one per byte), one for its mask and
+  // LOD, and one for the lane's grant inputs, then one for the kind and tag,
+  // one for the kind that gates the grants, and one for the slot flags. The
+  // copies toggle under their own clock gate to keep s1_load off their inputs.
+  localparam int READ_LANE = 8;
+  localparam int READ_HEADER = READ_LANE * LANES;
+  localparam int READ_ACTIVE_KIND = READ_LANE * LANES + 1;
+  localparam int READ_FLAGS = READ_LANE * LANES + 2;
+  localparam int READ_COPIES = READ_LANE * LANES + 3;
+
+  logic [READ_COPIES-1:0] read_slot;
+  logic read_clk;
+
+  rfu_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (s1_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_slot <= rst ? '0 : ~read_slot;
+  end
 
   always_comb begin
     s0_beat.kind = read_slot[READ_HEADER] ? slot_beat[1].kind : slot_beat[0].kind;
     s0_beat.tag = read_slot[READ_HEADER] ? slot_beat[1].tag : slot_beat[0].tag;
     for (int i = 0; i < LANES; i++) begin
-      s0_beat.addr[i][15:0] = read_slot[4*i] ? slot_beat[1].addr[i][15:0] : slot_beat[0].addr[i][15:0];
-      s0_beat.addr[i][31:16] = read_slot[4*i+1] ? slot_beat[1].addr[i][31:16] : slot_beat[0].addr[i][31:16];
-      s0_beat.addr[i][47:32] = read_slot[4*i+2] ? slot_beat[1].addr[i][47:32] : slot_beat[0].addr[i][47:32];
-      s0_beat.mask[i] = read_slot[4*i+3] ? slot_beat[1].mask[i] : slot_beat[0].mask[i];
-      s0_beat.lod[i] = read_slot[4*i+3] ? slot_beat[1].lod[i] : slot_beat[0].lod[i];
+      for (int g = 0; g < 6; g++) begin
+        s0_beat.addr[i][8*g +: 8] = read_slot[READ_LANE*i+g] ? slot_beat[1].addr[i][8*g +: 8] : slot_beat[0].addr[i][8*g +: 8];
+      end
+      s0_beat.mask[i] = read_slot[READ_LANE*i+6] ? slot_beat[1].mask[i] : slot_beat[0].mask[i];
+      s0_beat.lod[i] = read_slot[READ_LANE*i+6] ? slot_beat[1].lod[i] : slot_beat[0].lod[i];
     end
   end
+
+  // Grant inputs
+  logic s0_active_kind;
+  logic [LANES-1:0] s0_active_mask;
+
+  always_comb begin
+    s0_active_kind = read_slot[READ_ACTIVE_KIND] ? slot_beat[1].kind : slot_beat[0].kind;
+    for (int i = 0; i < LANES; i++) begin
+      s0_active_mask[i] = read_slot[READ_LANE*i+7] ? slot_beat[1].mask[i] : slot_beat[0].mask[i];
+      s0_lane_bank[i] = read_slot[READ_LANE*i+7] ? slot_beat[1].addr[i][5:4] : slot_beat[0].addr[i][5:4];
+    end
+  end
+
+  assign s0_active = s0_active_kind ? '0 : s0_active_mask;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -134,12 +169,10 @@ module rfu_coalescer #(
     if (rst) begin
       slot_valid <= '0;
       write_slot <= 1'b0;
-      read_slot <= '0;
       req_ready <= 1'b0;
     end else begin
       slot_valid <= slot_keep | slot_load;
       write_slot <= write_slot ^ accept;
-      read_slot <= read_slot ^ {(4*LANES+2){s1_load}};
       req_ready <= sweep_done & ~((req_valid & req_ready) ? full_if_taken : full_if_idle);
     end
   end
@@ -162,9 +195,8 @@ module rfu_coalescer #(
     assign slot_beat[k] = beat;
   end
 
-  // Match matrix and first grants
+  // Match matrix
   logic [PAIRS-1:0] s0_match;
-  logic [LANES-1:0] s0_active;
 
   always_comb begin
     for (int i = 1; i < LANES; i++) begin
@@ -174,13 +206,13 @@ module rfu_coalescer #(
     end
   end
 
-  assign s0_active = s0_beat.kind ? '0 : s0_beat.mask;
-
   // Coalescer state
   beat_t s1_beat;
   logic [PAIRS-1:0] s1_match;
   logic [LANES-1:0] s1_pending;
   logic [3:0][LANES-1:0] s1_grant;
+  logic [3:0][LANES-1:0] s1_index_grant;
+  logic [LANES-1:0][1:0] s1_lane_bank;
   logic s1_first;
   logic s1_clk;
   logic [2:0] credit;
@@ -220,21 +252,32 @@ module rfu_coalescer #(
   assign s1_done = issue & last_pass;
   assign s1_load = s0_valid & (~s1_valid | s1_done);
 
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      s1_lane_bank[i] = s1_beat.addr[i][5:4];
+    end
+  end
+
+  // The index select has its own copy of the grants, apart from the tag
+  // select and the lane cover, because the valid-flop pick waits on it.
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
       s1_pending <= '0;
       s1_grant <= '0;
+      s1_index_grant <= '0;
       s1_first <= 1'b0;
     end else if (s1_load) begin
       s1_valid <= 1'b1;
       s1_pending <= s0_active;
-      s1_grant <= lowest_lanes(s0_active, s0_beat.addr);
+      s1_grant <= lowest_lanes(s0_active, s0_lane_bank);
+      s1_index_grant <= lowest_lanes(s0_active, s0_lane_bank);
       s1_first <= 1'b1;
     end else if (issue) begin
       s1_valid <= ~last_pass;
       s1_pending <= remaining;
-      s1_grant <= lowest_lanes(remaining, s1_beat.addr);
+      s1_grant <= lowest_lanes(remaining, s1_lane_bank);
+      s1_index_grant <= lowest_lanes(remaining, s1_lane_bank);
       s1_first <= 1'b0;
     end
   end
@@ -273,7 +316,7 @@ module rfu_coalescer #(
       bank_index[b] = '0;
       bank_tag[b] = '0;
       for (int i = 0; i < LANES; i++) begin
-        bank_index[b] = bank_index[b] | ({8{s1_grant[b][i]}} & s1_beat.addr[i][13:6]);
+        bank_index[b] = bank_index[b] | ({8{s1_index_grant[b][i]}} & s1_beat.addr[i][13:6]);
         bank_tag[b] = bank_tag[b] | ({34{s1_grant[b][i]}} & s1_beat.addr[i][47:14]);
       end
     end

@@ -526,7 +526,7 @@ module rfu_fb_merger #(
   assign evict_ready = evict_ready_q;
 
   // Write-back issue: pick a field, add the base, then send
-  // fb_base[47:1] + W is added in 16-bit parts, the carries follow a cycle
+  // fb_base[47:1] + W is added in 12-bit parts, the carries follow a cycle
   // later, and the port flops take the sum with no logic in front, so that
   // they sit at the east edge.
   logic [CREDIT_W-1:0] credit_count;
@@ -537,10 +537,11 @@ module rfu_fb_merger #(
   logic [43:0] pick_word;
   logic [15:0] pick_data;
   logic part_valid;
-  logic [2:0][15:0] part_sum;
-  logic [1:0] part_carry;
+  logic [3:0][11:0] part_sum;
+  logic [2:0] part_carry;
+  logic [2:1] part_ones;
+  logic [3:1] carry_in;
   logic [15:0] part_data;
-  logic high_carry;
   logic sum_valid;
   logic [46:0] sum;
   logic [15:0] sum_data;
@@ -585,7 +586,14 @@ module rfu_fb_merger #(
 
   // A part that carries out cannot be all ones, so a part passes on at most
   // one carry.
-  assign high_carry = part_carry[1] | (part_carry[0] & (&part_sum[1]));
+  always_comb begin
+    for (int k = 1; k < 3; k++) begin
+      part_ones[k] = &part_sum[k];
+    end
+    carry_in[1] = part_carry[0];
+    carry_in[2] = part_carry[1] | (part_carry[0] & part_ones[1]);
+    carry_in[3] = part_carry[2] | (part_carry[1] & part_ones[2]) | (part_carry[0] & part_ones[1] & part_ones[2]);
+  end
 
   always_ff @(posedge clk) begin
     if (send) begin
@@ -594,13 +602,16 @@ module rfu_fb_merger #(
     end
     // The adder stages load every cycle, because a hold select on pick_valid
     // would reach every bit over the whole stretch from fb_base to the port.
-    {part_carry[0], part_sum[0]} <= 17'(fb_base[16:1]) + 17'(pick_word[15:0]);
-    {part_carry[1], part_sum[1]} <= 17'(fb_base[32:17]) + 17'(pick_word[31:16]);
-    part_sum[2] <= 16'(fb_base[47:33]) + 16'(pick_word[43:32]);
+    for (int k = 0; k < 3; k++) begin
+      {part_carry[k], part_sum[k]} <= 13'(fb_base[12*k+1 +: 12]) + 13'(pick_word[12*k +: 12]);
+    end
+    part_sum[3] <= 12'(fb_base[47:37]) + 12'(pick_word[43:36]);
     part_data <= pick_data;
-    sum[15:0] <= part_sum[0];
-    sum[31:16] <= part_sum[1] + 16'(part_carry[0]);
-    sum[46:32] <= part_sum[2][14:0] + 15'(high_carry);
+    sum[11:0] <= part_sum[0];
+    for (int k = 1; k < 3; k++) begin
+      sum[12*k +: 12] <= part_sum[k] + 12'(carry_in[k]);
+    end
+    sum[46:36] <= part_sum[3][10:0] + 11'(carry_in[3]);
     sum_data <= part_data;
     if (sum_valid) begin
       wb_addr_q <= {sum, 1'b0};

@@ -171,7 +171,10 @@ module rfu_miss_queue (
       miss_addr <= {head_line_tag[send_bank], head_index[send_bank], send_bank};
       miss_epoch <= epoch;
     end
-    if (fill_take) begin
+    // The word goes into any free slot of its bank, even a fill that is
+    // dropped, to keep the address compare off the 64 enables. The slot is
+    // only read once fill_take has marked it valid.
+    if (fill_in && !slot_valid[fill_bank]) begin
       slot_word[fill_bank] <= fill_in_data;
     end
     if (!evicting && (|slot_valid)) begin

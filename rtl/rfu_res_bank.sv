@@ -28,6 +28,7 @@ module rfu_res_bank (
   logic [7:0] address;
   logic [255:0] line_valid;
   logic [15:0] read_valid_group;
+  logic [15:0] read_valid_select;
   logic read_clk;
 
   // Macro port
@@ -91,15 +92,17 @@ module rfu_res_bank (
 
   // The valid flops are picked in two steps, 16 of them beside the macro
   // address and one of those after it, to keep the full 256-way select out of
-  // the macro read cycle. No fill or invalidate lands on the edge of a lookup,
-  // so the early pick sees the same flops as the read.
+  // the macro read cycle. The second step has its own one-hot copy of the
+  // index, so that it needs no decode. No fill or invalidate lands on the
+  // edge of a lookup, so the early pick sees the same flops as the read.
   always_ff @(posedge read_clk) begin
     read_index <= lookup_index;
     read_tag <= lookup_tag;
     read_valid_group <= line_valid[16*lookup_index[7:4] +: 16];
+    read_valid_select <= 16'(1) << lookup_index[3:0];
   end
 
   // Hit
-  assign read_hit = read_used & read_valid_group[read_index[3:0]] & (stored_tag == read_tag);
+  assign read_hit = read_used & (|(read_valid_group & read_valid_select)) & (stored_tag == read_tag);
 
 endmodule

@@ -69,19 +69,29 @@ module rfu_slice_result #(
   end
 
   // Pass folded into a result slot
-  function automatic result_t fold(input result_t slot);
+  // The header and the clearing of a first pass come first, and the lane
+  // results last, so each result bit ends in one select whose control and
+  // other input are ready early.
+  function automatic result_t start_fold(input result_t slot);
     result_t folded;
     folded = slot;
     folded.kind = head_kind;
     folded.tag = head_tag;
     folded.mask = head_mask;
+    if (head_first) begin
+      folded.lod = '0;
+      folded.resident = '0;
+    end
+    return folded;
+  endfunction
+
+  function automatic result_t take_lanes(input result_t slot, input logic [LANES-1:0] take);
+    result_t folded;
+    folded = slot;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (head_served[lane]) begin
+      if (take[lane]) begin
         folded.lod[lane] = lane_lod[lane];
         folded.resident[lane] = lane_resident[lane];
-      end else if (head_first) begin
-        folded.lod[lane] = 8'd0;
-        folded.resident[lane] = 1'b0;
       end
     end
     return folded;
@@ -139,19 +149,21 @@ module rfu_slice_result #(
     .gated_clk   (spare_clk)
   );
 
-  // The pass that arrives with a transfer belongs to the beat in the spare slot
+  // The pass that arrives with a transfer belongs to the beat in the spare
+  // slot. Without an advance s4 takes the spare slot whole, and a lane is
+  // taken only with an advance.
+  logic [LANES-1:0] out_take;
+  result_t out_start;
+
+  assign out_take = (advance & ~rst) ? head_served : '0;
+  assign out_start = (out_done & ~advance) ? spare_q : start_fold(out_done ? spare_q : out_q);
+
   always_ff @(posedge out_clk) begin
-    if (rst) begin
-      out_q <= '0;
-    end else if (out_done) begin
-      out_q <= advance ? fold(spare_q) : spare_q;
-    end else begin
-      out_q <= fold(out_q);
-    end
+    out_q <= take_lanes(rst ? '0 : out_start, out_take);
   end
 
   always_ff @(posedge spare_clk) begin
-    spare_q <= fold(spare_q);
+    spare_q <= take_lanes(start_fold(spare_q), head_served);
   end
 
   assign room = ~spare_done;
