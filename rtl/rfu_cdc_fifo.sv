@@ -5,6 +5,8 @@ module rfu_cdc_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH_LOG2 = 2
 ) (
+  input  logic             scan_en,
+
   input  logic             write_clk,
   input  logic             write_clear,
   input  logic             write_push,
@@ -45,9 +47,18 @@ module rfu_cdc_fifo #(
     .gray      (write_gray)
   );
 
-  always_ff @(posedge write_clk) begin
-    if (write_enable) begin
-      entry[write_address] <= write_data;
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    rfu_clock_gate u_gate (
+      .clk         (write_clk),
+      .enable      (write_enable && (write_address == DEPTH_LOG2'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[e] <= write_data;
     end
   end
 

@@ -9,6 +9,7 @@
 module rfu_fabric (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         run,
   input  logic         peer_reset,
 
@@ -112,12 +113,22 @@ module rfu_fabric (
     end
   end
 
+  logic r_clk;
+
+  rfu_clock_gate u_r_gate (
+    .clk         (clk),
+    .enable      (rvalid),
+    .test_enable (scan_en),
+    .gated_clk   (r_clk)
+  );
+
+  always_ff @(posedge r_clk) begin
+    r_id <= rid;
+    r_data <= rdata;
+    r_error <= rresp[1];
+  end
+
   always_ff @(posedge clk) begin
-    if (rvalid) begin
-      r_id <= rid;
-      r_data <= rdata;
-      r_error <= rresp[1];
-    end
     if (bvalid) begin
       b_id <= bid;
       b_resp <= bresp;
@@ -230,13 +241,22 @@ module rfu_fabric (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ar_load && choose_fill) begin
+  logic ar_clk;
+
+  rfu_clock_gate u_ar_gate (
+    .clk         (clk),
+    .enable      (ar_load),
+    .test_enable (scan_en),
+    .gated_clk   (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
+    if (choose_fill) begin
       arid <= {1'b0, read_register};
       araddr <= {1'b0, read_line, 4'b0000};
       arsize <= 3'd4;
       arlock <= 1'b0;
-    end else if (ar_load) begin
+    end else begin
       arid <= {1'b1, read_slot};
       araddr <= {slot_addr[read_slot][47:1], 1'b0};
       arsize <= 3'd1;
@@ -269,13 +289,20 @@ module rfu_fabric (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (aw_load) begin
-      awid <= {1'b1, write_slot};
-      awaddr <= {slot_addr[write_slot][47:1], 1'b0};
-      wdata <= 128'(write_value) << (16 * write_lane);
-      wstrb <= 16'b11 << (2 * write_lane);
-    end
+  logic aw_clk;
+
+  rfu_clock_gate u_aw_gate (
+    .clk         (clk),
+    .enable      (aw_load),
+    .test_enable (scan_en),
+    .gated_clk   (aw_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    awid <= {1'b1, write_slot};
+    awaddr <= {slot_addr[write_slot][47:1], 1'b0};
+    wdata <= 128'(write_value) << (16 * write_lane);
+    wstrb <= 16'b11 << (2 * write_lane);
   end
 
   // Slot state

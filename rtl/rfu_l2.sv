@@ -8,6 +8,7 @@
 module rfu_l2 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   // Slice hand-offs, after the repeaters
   input  logic [3:0]           miss_valid,
@@ -75,6 +76,7 @@ module rfu_l2 (
     ) u_queue (
       .clk        (clk),
       .rst        (rst),
+      .scan_en    (scan_en),
       .push       (miss_valid[k]),
       .push_data  ({miss_epoch[k], miss_addr[k]}),
       .pop        (queue_pop[k]),
@@ -92,12 +94,17 @@ module rfu_l2 (
   logic [1:0]  s2_slice;
   logic [43:0] s2_word;
   logic [1:0]  s2_epoch;
+  logic        s2_parity;
+  logic [7:0]  s2_pick;
+  logic [3:0]  s2_bank;
   logic        s3_valid;
   logic [1:0]  s3_slice;
+  logic [3:0]  s3_slice_onehot;
   logic [43:0] s3_word;
   logic [1:0]  s3_epoch;
   logic        s3_hit;
   logic [63:0] s3_data;
+  logic [7:0]  s3_line_match;
 
   // Miss registers
   logic [7:0]       busy;
@@ -116,11 +123,16 @@ module rfu_l2 (
   // Returned line
   fill_state_t  fill_state;
   logic [2:0]   fill_held;
+  logic [7:0]   fill_held_onehot;
   logic [127:0] fill_held_line;
   logic         fill_held_error;
   logic         fill_write;
   logic         write_hold;
+  logic         write_phase;
   logic [42:0]  held_line;
+  logic         held_parity;
+  logic         held_writable;
+  logic [3:0]   held_bank;
 
   // Invalidate
   logic [3:0] inv_q;
@@ -184,12 +196,36 @@ module rfu_l2 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      s1_slice <= encode4(grant);
-      s1_word <= selected[43:0];
-      s1_epoch <= selected[45:44];
-    end
+  // Stage payloads are clock gated by the valid of the stage they feed
+  logic s1_clk;
+  logic s2_clk;
+  logic s3_clk;
+
+  rfu_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  rfu_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  rfu_clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_slice <= encode4(grant);
+    s1_word <= selected[43:0];
+    s1_epoch <= selected[45:44];
   end
 
   // Banks
@@ -198,8 +234,8 @@ module rfu_l2 (
   logic [3:0]        bank_valid;
   logic [7:0]        bank_index;
 
-  assign held_line = line[fill_held];
-  assign bank_index = fill_write ? held_line[9:2] : s1_word[10:3];
+  // No lookup is in stage 1 while a line is written, so the index needs no more than the state
+  assign bank_index = write_phase ? held_line[9:2] : s1_word[10:3];
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     rfu_l2_bank u_bank (
@@ -207,9 +243,10 @@ module rfu_l2 (
       .rst         (rst),
       .clear_valid (inv_now),
       .read        (s1_valid && (s1_word[2:1] == 2'(b))),
-      .write       (fill_write && (held_line[1:0] == 2'(b))),
+      .write       (fill_write && held_bank[b]),
       .index       (bank_index),
-      .write_tag   (held_line[42:10]),
+      .read_index  (s1_word[10:3]),
+      .write_tag   ({held_parity, held_line[42:10]}),
       .write_data  (fill_held_line),
       .read_tag    (bank_tag[b]),
       .read_data   (bank_data[b]),
@@ -218,32 +255,43 @@ module rfu_l2 (
   end
 
   // Stage 2: macro access
-  always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      s2_slice <= s1_slice;
-      s2_word <= s1_word;
-      s2_epoch <= s1_epoch;
-    end
+  always_ff @(posedge s2_clk) begin
+    s2_slice <= s1_slice;
+    s2_word <= s1_word;
+    s2_epoch <= s1_epoch;
+    s2_parity <= ^s1_word[43:11];
+    s2_pick <= 8'd1 << s1_word[2:0];
+    s2_bank <= 4'd1 << s1_word[2:1];
   end
 
   // Stage 3: tag compare, parity and half select
-  logic [33:0]  read_tag;
-  logic [127:0] read_data;
-  logic         read_valid;
-  logic         tag_hit;
+  // The stored parity bit is compared with the parity of the request's own tag, which equals the
+  // parity check of the stored word whenever the tags match. Each bank compares on its own, and the
+  // half word is picked from all eight by a one-hot select from stage 2.
+  logic [3:0]  bank_hit;
+  logic [63:0] read_half;
+  logic        tag_hit;
 
-  assign read_tag = bank_tag[s2_word[2:1]];
-  assign read_data = bank_data[s2_word[2:1]];
-  assign read_valid = bank_valid[s2_word[2:1]];
-  assign tag_hit = read_valid && (read_tag[32:0] == s2_word[43:11]) && !(^read_tag);
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_hit[b] = s2_bank[b] && bank_valid[b] && (bank_tag[b] == {s2_parity, s2_word[43:11]});
+    end
+    read_half = '0;
+    for (int h = 0; h < 8; h++) begin
+      read_half = read_half | ({64{s2_pick[h]}} & bank_data[h / 2][64 * (h % 2) +: 64]);
+    end
+  end
 
-  always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      s3_slice <= s2_slice;
-      s3_word <= s2_word;
-      s3_epoch <= s2_epoch;
-      s3_hit <= tag_hit;
-      s3_data <= s2_word[0] ? read_data[127:64] : read_data[63:0];
+  assign tag_hit = (bank_hit != 4'd0);
+
+  always_ff @(posedge s3_clk) begin
+    s3_slice <= s2_slice;
+    s3_word <= s2_word;
+    s3_epoch <= s2_epoch;
+    s3_hit <= tag_hit;
+    s3_data <= read_half;
+    for (int k = 0; k < 4; k++) begin
+      s3_slice_onehot[k] <= (s2_slice == 2'(k));
     end
   end
 
@@ -263,11 +311,7 @@ module rfu_l2 (
   assign s3_line = s3_word[43:1];
   assign s3_miss = s3_valid && !s3_hit;
 
-  always_comb begin
-    for (int r = 0; r < 8; r++) begin
-      register_match[r] = busy[r] && !stale[r] && (line[r] == s3_line);
-    end
-  end
+  assign register_match = busy & ~stale & s3_line_match;
 
   assign join_register = s3_miss && (register_match != 8'd0);
   assign allocate = s3_miss && (register_match == 8'd0);
@@ -277,10 +321,30 @@ module rfu_l2 (
   assign record_index = join_register ? match_index : free_index;
   assign record_slot = lowest_onehot4(~waiter_valid[s3_slice]);
 
+  assign hit_send = s3_slice_onehot & {4{s3_valid && s3_hit}};
+
+  // Miss register match, a stage early
+  // Each register's line is compared with the request in stage 2. A register allocated by the
+  // decision in the same cycle takes the line that is being decided, so that compare is used instead.
+  logic [42:0] s2_line;
+  logic        s2_same_line;
+  logic [7:0]  s2_line_match;
+
+  assign s2_line = s2_word[43:1];
+  assign s2_same_line = (s3_line == s2_line);
+
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      hit_send[k] = s3_valid && s3_hit && (s3_slice == 2'(k));
+    for (int r = 0; r < 8; r++) begin
+      if (allocate && (free_index == 3'(r))) begin
+        s2_line_match[r] = s2_same_line;
+      end else begin
+        s2_line_match[r] = (line[r] == s2_line);
+      end
     end
+  end
+
+  always_ff @(posedge s3_clk) begin
+    s3_line_match <= s2_line_match;
   end
 
   // Returned line: take it, write it, hand it out
@@ -295,7 +359,7 @@ module rfu_l2 (
 
   assign fill_pop = (fill_state == FILL_IDLE) && link_run && !fill_empty;
   assign write_hold = (fill_state == FILL_HOLD);
-  assign fill_write = (fill_state == FILL_WRITE) && !stale[fill_held] && !fill_held_error && !inv_now;
+  assign fill_write = write_phase && held_writable && !inv_now;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -308,8 +372,19 @@ module rfu_l2 (
     end
   end
 
-  assign remaining = (more != 4'd0) || (join_register && (match_index == fill_held));
+  // At most one busy register that is not stale holds a line, so a join of the held register
+  // shows as its own match bit
+  assign remaining = (more != 4'd0) || (s3_miss && ((register_match & fill_held_onehot) != 8'd0));
   assign release_held = (fill_state == FILL_DELIVER) && !remaining;
+
+  // A copy of the write state on its own flop, for the bank index select
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_phase <= 1'b0;
+    end else begin
+      write_phase <= write_hold;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -337,10 +412,31 @@ module rfu_l2 (
   end
 
   // An error response hands out a word of all ones and is not written
+  logic held_clk;
+
+  rfu_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (fill_pop),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    fill_held <= fill_register;
+    fill_held_onehot <= 8'd1 << fill_register;
+    fill_held_line <= fill_error ? '1 : fill_line;
+  end
+
+  // The held register's line and write decision, a cycle before the write. Its line cannot change
+  // while it is busy, and only an invalidate in the write cycle itself is still to be seen.
   always_ff @(posedge clk) begin
-    if (fill_pop) begin
-      fill_held <= fill_register;
-      fill_held_line <= fill_error ? '1 : fill_line;
+    if (write_hold) begin
+      held_line <= line[fill_held];
+      held_parity <= ^line[fill_held][42:10];
+      held_writable <= !stale[fill_held] && !inv_now && !fill_held_error;
+      for (int b = 0; b < 4; b++) begin
+        held_bank[b] <= (line[fill_held][1:0] == 2'(b));
+      end
     end
   end
 
@@ -390,9 +486,18 @@ module rfu_l2 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      line[free_index] <= s3_line;
+  for (genvar r = 0; r < 8; r++) begin : g_line
+    logic line_clk;
+
+    rfu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (allocate && (free_index == 3'(r))),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      line[r] <= s3_line;
     end
   end
 
@@ -456,13 +561,22 @@ module rfu_l2 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
+  for (genvar k = 0; k < 4; k++) begin : g_fill
+    logic fill_clk;
+
+    rfu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (hit_send[k] || deliver[k]),
+      .test_enable (scan_en),
+      .gated_clk   (fill_clk)
+    );
+
+    always_ff @(posedge fill_clk) begin
       if (hit_send[k]) begin
         fill_addr[k] <= s3_word;
         fill_epoch[k] <= s3_epoch;
         fill_data[k] <= s3_data;
-      end else if (deliver[k]) begin
+      end else begin
         fill_addr[k] <= {held_line, deliver_half[k]};
         fill_epoch[k] <= deliver_epoch[k];
         fill_data[k] <= deliver_half[k] ? fill_held_line[127:64] : fill_held_line[63:0];

@@ -1,4 +1,4 @@
-// One L2 bank: tag and data macros read together, valid bits in flops
+// One L2 bank: tag and data macros read together, valid bits in flops; the tag comes with its parity bit
 module rfu_l2_bank (
   input  logic         clk,
   input  logic         rst,
@@ -6,7 +6,8 @@ module rfu_l2_bank (
   input  logic         read,
   input  logic         write,
   input  logic [7:0]   index,
-  input  logic [32:0]  write_tag,
+  input  logic [7:0]   read_index,
+  input  logic [33:0]  write_tag,
   input  logic [127:0] write_data,
   output logic [33:0]  read_tag,
   output logic [127:0] read_data,
@@ -15,17 +16,15 @@ module rfu_l2_bank (
 
   logic [255:0] valid;
   logic         enable;
-  logic [33:0]  tag_word;
 
   assign enable = read || write;
-  assign tag_word = {^write_tag, write_tag};
 
   rfu_sram_256x34 u_tag (
     .clk   (clk),
     .ce    (enable),
     .we    (write),
     .addr  (index),
-    .wdata (tag_word),
+    .wdata (write_tag),
     .rdata (read_tag)
   );
 
@@ -51,7 +50,7 @@ module rfu_l2_bank (
     if (rst) begin
       read_valid <= 1'b0;
     end else if (read) begin
-      read_valid <= valid[index];
+      read_valid <= valid[read_index];
     end
   end
 

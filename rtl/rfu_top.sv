@@ -164,6 +164,30 @@ module rfu_top #(
   assign core_rst = !core_rst_n;
   assign fabric_rst = !fabric_rst_n;
 
+  // Local copies of the core reset
+  // Each region of the core domain takes its synchronous reset from a register of its own, one edge
+  // behind the synchronizer, so that no reset net spans the die. The reset pin is held for at least
+  // eight cycles, so every region is cleared well before release, and all of them leave reset together.
+  logic [3:0] req_rst;
+  logic [3:0] rsp_rst;
+  logic [3:0] link_rst;
+  logic       l2_rst;
+  logic       writeback_rst;
+
+  always_ff @(posedge clk_core) begin
+    req_rst <= {4{core_rst}};
+    rsp_rst <= {4{core_rst}};
+    link_rst <= {4{core_rst}};
+    l2_rst <= core_rst;
+    writeback_rst <= core_rst;
+  end
+
+  // Port gates
+  // Every ready and valid of a pipe's ports falls with the pin through a synchronizer of its own beside
+  // those ports, which drives nothing else.
+  logic [3:0] req_gate_n;
+  logic [3:0] rsp_gate_n;
+
   // Pipe signals
   logic [3:0]                  pin_req_valid;
   logic [3:0][REQ_W-1:0]       pin_req_data;
@@ -217,36 +241,52 @@ module rfu_top #(
   // Pins to arrays
   assign pin_req_valid[0] = req0_valid;
   assign pin_req_data[0] = {req0_kind, req0_tag, req0_mask, req0_addr, req0_lod};
-  assign req0_ready = port_req_ready[0] && slice_started[0] && core_rst_n;
+  assign req0_ready = port_req_ready[0] && slice_started[0] && req_gate_n[0];
   assign pin_rsp_ready[0] = rsp0_ready;
-  assign rsp0_valid = port_rsp_valid[0] && core_rst_n;
+  assign rsp0_valid = port_rsp_valid[0] && rsp_gate_n[0];
   assign {rsp0_kind, rsp0_tag, rsp0_mask, rsp0_lod, rsp0_resident} = port_rsp_data[0];
+
   assign pin_req_valid[1] = req1_valid;
   assign pin_req_data[1] = {req1_kind, req1_tag, req1_mask, req1_addr, req1_lod};
-  assign req1_ready = port_req_ready[1] && slice_started[1] && core_rst_n;
+  assign req1_ready = port_req_ready[1] && slice_started[1] && req_gate_n[1];
   assign pin_rsp_ready[1] = rsp1_ready;
-  assign rsp1_valid = port_rsp_valid[1] && core_rst_n;
+  assign rsp1_valid = port_rsp_valid[1] && rsp_gate_n[1];
   assign {rsp1_kind, rsp1_tag, rsp1_mask, rsp1_lod, rsp1_resident} = port_rsp_data[1];
+
   assign pin_req_valid[2] = req2_valid;
   assign pin_req_data[2] = {req2_kind, req2_tag, req2_mask, req2_addr, req2_lod};
-  assign req2_ready = port_req_ready[2] && slice_started[2] && core_rst_n;
+  assign req2_ready = port_req_ready[2] && slice_started[2] && req_gate_n[2];
   assign pin_rsp_ready[2] = rsp2_ready;
-  assign rsp2_valid = port_rsp_valid[2] && core_rst_n;
+  assign rsp2_valid = port_rsp_valid[2] && rsp_gate_n[2];
   assign {rsp2_kind, rsp2_tag, rsp2_mask, rsp2_lod, rsp2_resident} = port_rsp_data[2];
+
   assign pin_req_valid[3] = req3_valid;
   assign pin_req_data[3] = {req3_kind, req3_tag, req3_mask, req3_addr, req3_lod};
-  assign req3_ready = port_req_ready[3] && slice_started[3] && core_rst_n;
+  assign req3_ready = port_req_ready[3] && slice_started[3] && req_gate_n[3];
   assign pin_rsp_ready[3] = rsp3_ready;
-  assign rsp3_valid = port_rsp_valid[3] && core_rst_n;
+  assign rsp3_valid = port_rsp_valid[3] && rsp_gate_n[3];
   assign {rsp3_kind, rsp3_tag, rsp3_mask, rsp3_lod, rsp3_resident} = port_rsp_data[3];
+
   // Scan chains pass through the slices; the top's own are stitched later
   assign scan_out = {6'd0, slice_scan_out[3], slice_scan_out[2], slice_scan_out[1], slice_scan_out[0]};
 
   // Port registers and repeaters of each pipe
   for (genvar k = 0; k < 4; k++) begin : g_pipe
+    rfu_reset_sync u_req_reset_sync (
+      .clk       (clk_core),
+      .rst_in_n  (rst_core_n),
+      .rst_out_n (req_gate_n[k])
+    );
+
+    rfu_reset_sync u_rsp_reset_sync (
+      .clk       (clk_core),
+      .rst_in_n  (rst_core_n),
+      .rst_out_n (rsp_gate_n[k])
+    );
+
     // The request port opens once the slice has first raised its ready
     always_ff @(posedge clk_core) begin
-      if (core_rst) begin
+      if (req_rst[k]) begin
         slice_started[k] <= 1'b0;
       end else if (slice_req_ready[k]) begin
         slice_started[k] <= 1'b1;
@@ -257,7 +297,8 @@ module rfu_top #(
       .WIDTH (REQ_W)
     ) u_req_port (
       .clk       (clk_core),
-      .rst       (core_rst),
+      .rst       (req_rst[k]),
+      .scan_en   (scan_en),
       .in_valid  (pin_req_valid[k] && slice_started[k]),
       .in_ready  (port_req_ready[k]),
       .in_data   (pin_req_data[k]),
@@ -270,7 +311,8 @@ module rfu_top #(
       .WIDTH (RSP_W)
     ) u_rsp_port (
       .clk       (clk_core),
-      .rst       (core_rst),
+      .rst       (rsp_rst[k]),
+      .scan_en   (scan_en),
       .in_valid  (slice_rsp_valid[k]),
       .in_ready  (slice_rsp_ready[k]),
       .in_data   (slice_rsp_data[k]),
@@ -285,7 +327,7 @@ module rfu_top #(
       .STAGES  (REPEATER[k] ? 1 : 0)
     ) u_up (
       .clk       (clk_core),
-      .rst       (core_rst),
+      .rst       (link_rst[k]),
       .in_valid  ({slice_miss_valid[k], slice_wb_valid[k], slice_inv_valid[k]}),
       .in_data   ({slice_miss_addr[k], slice_miss_epoch[k], slice_wb_addr[k], slice_wb_data[k]}),
       .out_valid ({top_miss_valid[k], top_wb_valid[k], top_inv_valid[k]}),
@@ -298,7 +340,7 @@ module rfu_top #(
       .STAGES  (REPEATER[k] ? 1 : 0)
     ) u_down (
       .clk       (clk_core),
-      .rst       (core_rst),
+      .rst       (link_rst[k]),
       .in_valid  ({top_fill_valid[k], top_miss_credit[k], top_wb_credit[k], top_wb_ack[k], top_inv_ack[k]}),
       .in_data   ({top_fill_addr[k], top_fill_epoch[k], top_fill_data[k]}),
       .out_valid ({slice_fill_valid[k], slice_miss_credit[k], slice_wb_credit[k], slice_wb_ack[k], slice_inv_ack[k]}),
@@ -484,7 +526,8 @@ module rfu_top #(
 
   rfu_l2 u_l2 (
     .clk           (clk_core),
-    .rst           (core_rst),
+    .rst           (l2_rst),
+    .scan_en       (scan_en),
     .miss_valid    (top_miss_valid),
     .miss_addr     (top_miss_addr),
     .miss_epoch    (top_miss_epoch),
@@ -510,7 +553,8 @@ module rfu_top #(
 
   rfu_top_writeback u_writeback (
     .clk        (clk_core),
-    .rst        (core_rst),
+    .rst        (writeback_rst),
+    .scan_en    (scan_en),
     .wb_valid   (top_wb_valid),
     .wb_addr    (top_wb_addr),
     .wb_data    (top_wb_data),
@@ -550,6 +594,7 @@ module rfu_top #(
     .WIDTH      (46),
     .DEPTH_LOG2 (2)
   ) u_read_fifo (
+    .scan_en     (scan_en),
     .write_clk   (clk_core),
     .write_clear (core_fifo_clear),
     .write_push  (read_push),
@@ -566,6 +611,7 @@ module rfu_top #(
     .WIDTH      (67),
     .DEPTH_LOG2 (2)
   ) u_wb_fifo (
+    .scan_en     (scan_en),
     .write_clk   (clk_core),
     .write_clear (core_fifo_clear),
     .write_push  (send_push),
@@ -585,6 +631,7 @@ module rfu_top #(
     .WIDTH      (132),
     .DEPTH_LOG2 (3)
   ) u_fill_fifo (
+    .scan_en     (scan_en),
     .write_clk   (clk_fabric),
     .write_clear (fabric_fifo_clear),
     .write_push  (fabric_fill_push),
@@ -601,6 +648,7 @@ module rfu_top #(
     .WIDTH      (8),
     .DEPTH_LOG2 (2)
   ) u_done_fifo (
+    .scan_en     (scan_en),
     .write_clk   (clk_fabric),
     .write_clear (fabric_fifo_clear),
     .write_push  (fabric_done_push),
@@ -623,6 +671,7 @@ module rfu_top #(
   rfu_fabric u_fabric (
     .clk           (clk_fabric),
     .rst           (fabric_rst),
+    .scan_en       (scan_en),
     .run           (fabric_run),
     .peer_reset    (fabric_peer_reset),
     .read_empty    (fabric_read_empty),

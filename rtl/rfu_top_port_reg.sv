@@ -1,9 +1,13 @@
-// Port register with one skid entry, so that the ready it returns comes from a flop
+// Port register with one skid entry, so that the ready it returns comes from a flop.
+// Both payload registers are clock gated. The skid entry loads every beat offered
+// while it is empty, whether or not the main register takes it too, so the far
+// side's ready reaches only the main register's gate.
 module rfu_top_port_reg #(
   parameter int WIDTH = 8
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -14,40 +18,68 @@ module rfu_top_port_reg #(
 
   logic             main_valid;
   logic             skid_valid;
+  logic             main_next;
+  logic             skid_next;
+  logic             ready_copy;
+  logic             valid_copy;
   logic [WIDTH-1:0] main_data;
   logic [WIDTH-1:0] skid_data;
-  logic             accept;
   logic             main_free;
+  logic             main_load;
+  logic             skid_load;
+  logic             main_clk;
+  logic             skid_clk;
 
-  assign in_ready = !skid_valid;
-  assign accept = in_valid && !skid_valid;
   assign main_free = !main_valid || out_ready;
-  assign out_valid = main_valid;
   assign out_data = main_data;
 
   // Occupancy
+  // Written so that the far side's valid, which comes over a long wire, meets one gate before the flops.
+  // The ready and valid that leave the register have flops of their own, which can sit by the pins.
+  assign main_next = !main_free || skid_valid || in_valid;
+  assign skid_next = !main_free && (skid_valid || in_valid);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
-    end else if (main_free) begin
-      main_valid <= skid_valid || accept;
-      skid_valid <= 1'b0;
-    end else if (accept) begin
-      skid_valid <= 1'b1;
+      valid_copy <= 1'b0;
+      ready_copy <= 1'b1;
+    end else begin
+      main_valid <= main_next;
+      skid_valid <= skid_next;
+      valid_copy <= main_next;
+      ready_copy <= !skid_next;
     end
   end
 
+  assign in_ready = ready_copy;
+  assign out_valid = valid_copy;
+
   // Payload
-  always_ff @(posedge clk) begin
-    if (main_free && skid_valid) begin
-      main_data <= skid_data;
-    end else if (main_free && accept) begin
-      main_data <= in_data;
-    end
-    if (!main_free && accept) begin
-      skid_data <= in_data;
-    end
+  assign main_load = main_free && (skid_valid || in_valid);
+  assign skid_load = !skid_valid && in_valid;
+
+  rfu_clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_load),
+    .test_enable (scan_en),
+    .gated_clk   (main_clk)
+  );
+
+  rfu_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_data <= skid_valid ? skid_data : in_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
   end
 
 endmodule

@@ -4,6 +4,7 @@ module rfu_top_queue #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -39,9 +40,19 @@ module rfu_top_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_index] <= push_data;
+  // Entries, clock gated one by one
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    logic entry_clk;
+
+    rfu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && (write_index == 2'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[e] <= push_data;
     end
   end
 

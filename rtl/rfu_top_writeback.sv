@@ -5,6 +5,7 @@
 module rfu_top_writeback (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   // Slice hand-offs, after the repeaters
   input  logic [3:0]       wb_valid,
@@ -49,6 +50,7 @@ module rfu_top_writeback (
     ) u_queue (
       .clk        (clk),
       .rst        (rst),
+      .scan_en    (scan_en),
       .push       (wb_valid[k]),
       .push_data  ({wb_data[k], wb_addr[k]}),
       .pop        (grant[k]),
@@ -102,14 +104,37 @@ module rfu_top_writeback (
   end
 
   // Send to the fabric
+  // The next entry to send is copied into a staging register, so that the choice among the entries
+  // and the wire to the crossing take a cycle each. An entry counts as sent once it is staged, and a
+  // fabric reset empties the stage along with the sent flags.
   logic [7:0] send_candidate;
+  logic [2:0] stage_entry;
+  logic       stage_load;
+  logic       stage_valid;
 
   assign send_candidate = entry_valid & ~entry_sent & ~entry_done;
-  assign send_entry = lowest_of8(send_candidate);
-  assign send_push = link_run && (send_candidate != 8'd0) && !send_full;
-  assign send_addr = entry_payload[send_entry][47:0];
-  assign send_data = entry_payload[send_entry][63:48];
+  assign stage_entry = lowest_of8(send_candidate);
+  assign stage_load = link_run && (send_candidate != 8'd0) && (!stage_valid || send_push);
+  assign send_push = link_run && stage_valid && !send_full;
   assign done_pop = link_run && !done_empty;
+
+  always_ff @(posedge clk) begin
+    if (rst || link_reset) begin
+      stage_valid <= 1'b0;
+    end else if (stage_load) begin
+      stage_valid <= 1'b1;
+    end else if (send_push) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_load) begin
+      send_entry <= stage_entry;
+      send_addr <= entry_payload[stage_entry][47:0];
+      send_data <= entry_payload[stage_entry][63:48];
+    end
+  end
 
   // Acknowledge one completed write-back per slice a cycle
   logic [3:0][7:0] ack_candidate;
@@ -154,7 +179,7 @@ module rfu_top_writeback (
         entry_valid[e] <= 1'b0;
         entry_done[e] <= 1'b0;
       end else begin
-        if (send_push && (send_entry == 3'(e))) begin
+        if (stage_load && (stage_entry == 3'(e))) begin
           entry_sent[e] <= 1'b1;
         end else if (link_reset && !entry_done[e]) begin
           entry_sent[e] <= 1'b0;
@@ -166,10 +191,20 @@ module rfu_top_writeback (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      entry_slice[free_index] <= taken_slice;
-      entry_payload[free_index] <= taken;
+  // Entry payload, clock gated per entry
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    logic entry_clk;
+
+    rfu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take && (free_index == 3'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_slice[e] <= taken_slice;
+      entry_payload[e] <= taken;
     end
   end
 
