@@ -451,8 +451,9 @@ Where requests meet
        folded into one minimum per region. Lane order is free.
    * - Two or more words of one L1 bank in one beat
      - Looked up one after another, ``c`` cycles for the beat (see the
-       full-rate rule), in order of each word's lowest lane. ``req_ready``
-       stays low meanwhile. The results leave together in one beat.
+       full-rate rule), in order of each word's lowest lane. Later beats
+       wait in the input buffer meanwhile, and ``req_ready`` falls once it
+       is full. The results leave together in one beat.
    * - Two words of one L1 line (same bank and index, different tags) in one
        beat
      - Served in turn. The first word's lanes complete and keep their result

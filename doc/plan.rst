@@ -31,7 +31,7 @@ used.
      - Macro
      - Contents
      - Placement
-   * - ``u_bank<b>/u_low/u_macro``
+   * - ``u_bank<b>/u_data_lo/u_macro``
      - ``fakeram7_256x32``
      - L1 bank ``b``, word bits [31:0], address ``N[13:6]``
      - group ``b``, west, MY
@@ -39,11 +39,11 @@ used.
      - ``fakeram7_256x34``
      - L1 bank ``b``, tag ``N[47:14]``, address ``N[13:6]``
      - group ``b``, middle, R0
-   * - ``u_bank<b>/u_high/u_macro``
+   * - ``u_bank<b>/u_data_hi/u_macro``
      - ``fakeram7_256x32``
      - L1 bank ``b``, word bits [63:32], address ``N[13:6]``
      - group ``b``, east, MY
-   * - ``u_merger/u_store<f>/u_macro``
+   * - ``u_merger/u_fb_bank<f>/u_macro``
      - ``fakeregfile_128x64``
      - feedback bank ``f`` = ``N[6]``, word ``N[13:7]``, field ``N[5:4]``
      - centre, store 0 R0, store 1 MY
@@ -228,7 +228,7 @@ written only after it, so no request for the new line can be recorded before
 the old line is retired.
 
 Flush. ``FLUSH`` steps through the 256 indexes with one eviction entry a step
-for all four fields of a word, the two feedback banks in parallel. Each entry
+for all four fields of a word, one step at a time. Each entry
 takes any accumulator that holds its index on the way. Each step can produce
 up to four write-backs, which wait for write-back credits. The result leaves
 when the merger is idle, with no entry queued, no write in flight and every
@@ -299,8 +299,15 @@ Each reset is asserted asynchronously at its pin and released through its own
 domain's ``rfu_reset_sync`` (``u_reset_sync`` in the slice,
 ``u_core_reset_sync`` and ``u_fabric_reset_sync`` in the top). Every other
 flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous
-one. Every valid and ready output is ANDed with its domain's synchronizer
-output, so it falls with the pin and no transfer completes at the next edge.
+one. Every valid and ready output is ANDed with the output of a synchronizer
+of its own domain, so it falls with the pin and no transfer completes at the
+next edge. These gates have their own copies of the synchronizer, which drive
+nothing else: ``u_west_reset_sync`` and ``u_east_reset_sync`` in the slice, and
+``g_pipe[k].u_req_reset_sync`` and ``g_pipe[k].u_rsp_reset_sync`` for each pipe
+of the top. That keeps the 11,000 synchronous reset loads off the port paths.
+At the top, each region (request ports, result ports, repeaters, L2,
+write-back table) takes its synchronous reset from its own register, one edge
+behind the domain's synchronizer, so that no reset net spans the die.
 
 A reset reaches the other domain as a request level, which the resetting side
 holds low from its reset until the other side has echoed it. The request and
@@ -362,7 +369,9 @@ domain. No chain ends on a synchronizer's first stage. Clock gates are
 ``rfu_clock_gate`` wrappers around the kit's ICG cell, enabled by the valid of
 the stage they feed, with ``scan_en`` as the test enable, so every gate is
 open during shift. They gate the wide payload registers: the request
-registers, the lane payload of s0 to s2, the skid buffer and the accumulators.
+registers, the lane payload of s0 to s2, the skid buffer and the accumulators
+in the slice, and the port registers, queue entries, L2 stages, crossing FIFO
+entries and AXI payload registers at the top.
 
 Floorplan
 ---------
