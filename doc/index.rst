@@ -6,3 +6,4 @@ Residency and feedback unit
 
    plan
    interface
+   models
