@@ -243,15 +243,21 @@ module rfu_fabric (
 
   logic ar_clk;
 
+  // The AR payload is cleared in reset so that arlock is never unknown
   rfu_clock_gate u_ar_gate (
     .clk         (clk),
-    .enable      (ar_load),
+    .enable      (ar_load || rst),
     .test_enable (scan_en),
     .gated_clk   (ar_clk)
   );
 
   always_ff @(posedge ar_clk) begin
-    if (choose_fill) begin
+    if (rst) begin
+      arid <= '0;
+      araddr <= '0;
+      arsize <= '0;
+      arlock <= 1'b0;
+    end else if (choose_fill) begin
       arid <= {1'b0, read_register};
       araddr <= {1'b0, read_line, 4'b0000};
       arsize <= 3'd4;

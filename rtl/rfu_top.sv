@@ -308,7 +308,8 @@ module rfu_top #(
     );
 
     rfu_top_port_reg #(
-      .WIDTH (RSP_W)
+      .WIDTH         (RSP_W),
+      .RESET_PAYLOAD (1'b1)
     ) u_rsp_port (
       .clk       (clk_core),
       .rst       (rsp_rst[k]),

@@ -3,7 +3,8 @@
 // while it is empty, whether or not the main register takes it too, so the far
 // side's ready reaches only the main register's gate.
 module rfu_top_port_reg #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit RESET_PAYLOAD = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -60,9 +61,11 @@ module rfu_top_port_reg #(
   assign main_load = main_free && (skid_valid || in_valid);
   assign skid_load = !skid_valid && in_valid;
 
+  // An output port's payload is cleared in reset, so that no control field
+  // such as rsp_kind is unknown before the first result.
   rfu_clock_gate u_main_gate (
     .clk         (clk),
-    .enable      (main_load),
+    .enable      (main_load || (RESET_PAYLOAD && rst)),
     .test_enable (scan_en),
     .gated_clk   (main_clk)
   );
@@ -75,7 +78,11 @@ module rfu_top_port_reg #(
   );
 
   always_ff @(posedge main_clk) begin
-    main_data <= skid_valid ? skid_data : in_data;
+    if (RESET_PAYLOAD && rst) begin
+      main_data <= '0;
+    end else begin
+      main_data <= skid_valid ? skid_data : in_data;
+    end
   end
 
   always_ff @(posedge skid_clk) begin

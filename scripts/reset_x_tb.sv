@@ -102,6 +102,10 @@ module reset_x_tb;
   int unknowns = 0;
   int unknown_by_name [string];
   realtime unknown_last [string];
+  // Valids and readies are checked from the fall of the reset pins, other
+  // control outputs once the pins have risen, since a synchronous reset acts
+  // only at the edges after its synchronizer
+  bit released = 1'b0;
   int core_checks = 0;
   int fabric_checks = 0;
 
@@ -168,7 +172,7 @@ module reset_x_tb;
       for (int pipe = 0; pipe < 4; pipe++) begin
         unknown($sformatf("req%0d_ready", pipe), 128'(req_ready[pipe]), 1'b1);
         unknown($sformatf("rsp%0d_valid", pipe), 128'(rsp_valid[pipe]), 1'b1);
-        unknown($sformatf("rsp%0d_kind", pipe), 128'(rsp_kind[pipe]), 1'b1);
+        unknown($sformatf("rsp%0d_kind", pipe), 128'(rsp_kind[pipe]), released);
         unknown($sformatf("rsp%0d_tag", pipe), 128'(rsp_tag[pipe]), rsp_valid[pipe] !== 1'b0);
         unknown($sformatf("rsp%0d_mask", pipe), 128'(rsp_mask[pipe]), rsp_valid[pipe] !== 1'b0);
         unknown($sformatf("rsp%0d_lod", pipe), rsp_lod[pipe][127:0], rsp_valid[pipe] !== 1'b0);
@@ -211,12 +215,12 @@ module reset_x_tb;
     if (checking) begin
       fabric_checks++;
       unknown("axi_awvalid", 128'(axi_awvalid), 1'b1);
-      unknown("axi_awlock", 128'(axi_awlock), 1'b1);
+      unknown("axi_awlock", 128'(axi_awlock), released);
       unknown("axi_wvalid", 128'(axi_wvalid), 1'b1);
-      unknown("axi_wlast", 128'(axi_wlast), 1'b1);
+      unknown("axi_wlast", 128'(axi_wlast), released);
       unknown("axi_bready", 128'(axi_bready), 1'b1);
       unknown("axi_arvalid", 128'(axi_arvalid), 1'b1);
-      unknown("axi_arlock", 128'(axi_arlock), 1'b1);
+      unknown("axi_arlock", 128'(axi_arlock), released);
       unknown("axi_rready", 128'(axi_rready), 1'b1);
       unknown("axi_aw*", 128'({axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst, axi_awcache, axi_awprot}),
               axi_awvalid !== 1'b0);
@@ -308,6 +312,7 @@ module reset_x_tb;
     checking = 1'b1;
     #14.56 rst_core_n = 1'b1;
     #1.3 rst_fabric_n = 1'b1;
+    released = 1'b1;
 
     repeat (CORE_CYCLES) @(posedge clk_core);
 
