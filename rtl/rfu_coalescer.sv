@@ -196,19 +196,24 @@ module rfu_coalescer #(
   end
 
   // Match matrix
-  logic [PAIRS-1:0] s0_match;
+  // Each pair's match is kept as two halves of the word address, which the
+  // lane cover joins. That takes the last level of the compare out of s0.
+  logic [PAIRS-1:0] s0_match_high;
+  logic [PAIRS-1:0] s0_match_low;
 
   always_comb begin
     for (int i = 1; i < LANES; i++) begin
       for (int j = 0; j < i; j++) begin
-        s0_match[pair_index(i, j)] = s0_beat.addr[i][47:4] == s0_beat.addr[j][47:4];
+        s0_match_high[pair_index(i, j)] = s0_beat.addr[i][47:26] == s0_beat.addr[j][47:26];
+        s0_match_low[pair_index(i, j)] = s0_beat.addr[i][25:4] == s0_beat.addr[j][25:4];
       end
     end
   end
 
   // Coalescer state
   beat_t s1_beat;
-  logic [PAIRS-1:0] s1_match;
+  logic [PAIRS-1:0] s1_match_high;
+  logic [PAIRS-1:0] s1_match_low;
   logic [LANES-1:0] s1_pending;
   logic [3:0][LANES-1:0] s1_grant;
   logic [3:0][LANES-1:0] s1_index_grant;
@@ -237,9 +242,9 @@ module rfu_coalescer #(
       covered[i] = leader[i];
       for (int j = 0; j < LANES; j++) begin
         if (j < i) begin
-          covered[i] = covered[i] | (leader[j] & s1_match[pair_index(i, j)]);
+          covered[i] = covered[i] | (leader[j] & s1_match_high[pair_index(i, j)] & s1_match_low[pair_index(i, j)]);
         end else if (j > i) begin
-          covered[i] = covered[i] | (leader[j] & s1_match[pair_index(j, i)]);
+          covered[i] = covered[i] | (leader[j] & s1_match_high[pair_index(j, i)] & s1_match_low[pair_index(j, i)]);
         end
       end
     end
@@ -293,7 +298,8 @@ module rfu_coalescer #(
 
   always_ff @(posedge s1_clk) begin
     s1_beat <= s0_beat;
-    s1_match <= s0_match;
+    s1_match_high <= s0_match_high;
+    s1_match_low <= s0_match_low;
   end
 
   // Bank-stage credits

@@ -71,6 +71,12 @@ module rfu_fb_merger #(
     end
   endfunction
 
+  function automatic logic [LANES-1:0] lane_in_bank(input logic [LANES-1:0][1:0] lane_bank, input logic [1:0] bank);
+    for (int i = 0; i < LANES; i++) begin
+      lane_in_bank[i] = lane_bank[i] == bank;
+    end
+  endfunction
+
   // Reset sweep
   logic sweeping;
   logic [6:0] sweep_word;
@@ -91,42 +97,49 @@ module rfu_fb_merger #(
   logic enable_q;
   logic look_ready_q;
   logic look_take;
-  logic [LANES-1:0][3:0] bank_hit;
-  logic [LANES-1:0][3:0] bank_hit_next;
-  logic [LANES-1:0][3:0] lane_region;
-  logic [LANES-1:0][3:0] lane_mip;
+  logic taken_q;
+  logic [LANES-1:0][15:0] lane_group;
+  logic [LANES-1:0][14:0] lane_below;
+  logic [3:0] bank_used;
   logic [3:0][7:0] line_index;
+  logic beat_clk;
 
   assign look_take = look_valid & look_ready_q;
-
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      for (int b = 0; b < 4; b++) begin
-        bank_hit_next[i][b] = look_take & enable_q & look_lane_hit[i] & (look_lane_bank[i] == 2'(b));
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       enable_q <= 1'b0;
-      bank_hit <= '0;
+      taken_q <= 1'b0;
     end else begin
       enable_q <= fb_enable;
-      bank_hit <= bank_hit_next;
+      taken_q <= look_take & enable_q;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (look_take) begin
-      for (int i = 0; i < LANES; i++) begin
-        for (int r = 0; r < 4; r++) begin
-          lane_region[i][r] <= look_lane_region[i] == 2'(r);
-        end
+  // look_take comes after the bank stage's hit check, so it only opens the
+  // clock gate, and one flop (taken_q) says whether the registers hold a new
+  // beat. Each lane keeps its bank and region as one of 16 groups, and its mip
+  // as the thermometer that the fold reads (bit k set for mip k or less).
+  rfu_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (look_take),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      for (int g = 0; g < 16; g++) begin
+        lane_group[i][g] <= look_lane_hit[i] & (look_lane_bank[i] == 2'(g / 4)) & (look_lane_region[i] == 2'(g % 4));
       end
-      lane_mip <= look_lane_mip;
-      line_index <= look_bank_index;
+      for (int k = 0; k < 15; k++) begin
+        lane_below[i][k] <= look_lane_mip[i] <= 4'(k);
+      end
     end
+    for (int b = 0; b < 4; b++) begin
+      bank_used[b] <= |(look_lane_hit & lane_in_bank(look_lane_bank, 2'(b)));
+    end
+    line_index <= look_bank_index;
   end
 
   // Fold lanes into region minima per bank
@@ -139,10 +152,10 @@ module rfu_fb_merger #(
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       for (int g = 0; g < 16; g++) begin
-        group_lanes[g][i] = bank_hit[i][g/4] & lane_region[i][g%4];
+        group_lanes[g][i] = lane_group[i][g];
       end
       for (int k = 0; k < 15; k++) begin
-        below_lanes[k][i] = lane_mip[i] <= 4'(k);
+        below_lanes[k][i] = lane_below[i][k];
       end
     end
   end
@@ -150,14 +163,14 @@ module rfu_fb_merger #(
   always_comb begin
     for (int g = 0; g < 16; g++) begin
       for (int k = 0; k < 15; k++) begin
-        group_below[g][k] = |(group_lanes[g] & below_lanes[k]);
+        group_below[g][k] = taken_q & (|(group_lanes[g] & below_lanes[k]));
       end
     end
   end
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      served[b] = |(group_lanes[4*b] | group_lanes[4*b+1] | group_lanes[4*b+2] | group_lanes[4*b+3]);
+      served[b] = taken_q & bank_used[b];
       for (int r = 0; r < 4; r++) begin
         beat_field[b][4*r +: 4] = lowest_mip(group_below[4*b+r]);
       end
@@ -171,6 +184,7 @@ module rfu_fb_merger #(
   logic [3:0] acc_folded_used;
   logic [3:0] acc_used_next;
   logic [3:0] line_change;
+  logic [3:0] line_differs;
   logic [3:0][7:0] acc_index_next;
   logic [3:0][3:0] same_line;
   logic [3:0] change_leader;
@@ -181,7 +195,7 @@ module rfu_fb_merger #(
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      line_change[b] = served[b] & (acc_index[b] != line_index[b]);
+      line_change[b] = served[b] & line_differs[b];
     end
     for (int b = 0; b < 4; b++) begin
       change_leader[b] = line_change[b];
@@ -208,6 +222,7 @@ module rfu_fb_merger #(
   logic [3:0][3:0] fold_group;
   logic [3:0][7:0] fold_line;
   logic [3:0][15:0] fold_value;
+  logic [3:0] fold_used;
   logic [1:0][2:0] fold_count;
 
   // Which accumulators hold the same line is kept in flops, compared from
@@ -215,6 +230,14 @@ module rfu_fb_merger #(
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       acc_index_next[b] = served[b] ? line_index[b] : acc_index[b];
+    end
+  end
+
+  // Whether a beat changes a bank's line is compared as the beat is taken,
+  // against the accumulator index that it will meet.
+  always_ff @(posedge beat_clk) begin
+    for (int b = 0; b < 4; b++) begin
+      line_differs[b] <= look_bank_index[b] != acc_index_next[b];
     end
   end
 
@@ -243,6 +266,9 @@ module rfu_fb_merger #(
     fold_group <= change_group;
     fold_line <= acc_index;
     fold_value <= beat_field;
+    for (int b = 0; b < 4; b++) begin
+      fold_used[b] <= group_below[4*b][14] | group_below[4*b+1][14] | group_below[4*b+2][14] | group_below[4*b+3][14];
+    end
   end
 
   // Eviction register
@@ -264,13 +290,11 @@ module rfu_fb_merger #(
 
   // Accumulators
   logic [3:0][15:0] acc_folded;
-  logic [3:0] fold_used;
   logic [3:0] evict_hit;
   logic [3:0][15:0] evict_acc;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      fold_used[b] = fold_value[b] != FIELD_NONE;
       acc_folded[b] = acc_value[b];
       acc_folded_used[b] = acc_used[b];
       if (fold_served[b]) begin
@@ -456,22 +480,22 @@ module rfu_fb_merger #(
   // entries into either queue. The beats in the two stages above are counted
   // exactly. With the limit at depth less one, a beat stream that brings at
   // most one entry per queue per beat keeps the queue at one entry and passes.
-  logic [1:0][COUNT_W+1:0] backlog;
+  // The beat at the bank stage arrives last, so its entries meet a headroom
+  // made from flops alone: room plus the entries that drain before it lands,
+  // less those queued or folding. The headroom is never above 7.
+  logic [1:0][COUNT_W+1:0] queued;
+  logic [1:0][COUNT_W+1:0] drain;
   logic [1:0][COUNT_W+1:0] room;
+  logic [1:0][COUNT_W+1:0] headroom;
   logic [1:0] queue_fits;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      backlog[k] = (COUNT_W+2)'(queue_count[k]);
-      if (backlog[k] != '0) begin
-        backlog[k] = backlog[k] - 1'b1;
-      end
-      backlog[k] = backlog[k] + (COUNT_W+2)'(fold_count[k]);
-      if (backlog[k] != '0) begin
-        backlog[k] = backlog[k] - 1'b1;
-      end
+      queued[k] = (COUNT_W+2)'(queue_count[k]) + (COUNT_W+2)'(fold_count[k]);
+      drain[k] = (COUNT_W+2)'(queued[k] != '0) + (COUNT_W+2)'((queue_count[k] != '0) && (queued[k] > (COUNT_W+2)'(1)));
       room[k] = look_ready_q ? (COUNT_W+2)'(ROOM_AFTER_BEAT) : (COUNT_W+2)'(ROOM_NO_BEAT);
-      queue_fits[k] = (backlog[k] <= room[k]) && ((COUNT_W+2)'(change_count[k]) <= room[k] - backlog[k]);
+      headroom[k] = room[k] + drain[k] - queued[k];
+      queue_fits[k] = ~headroom[k][COUNT_W+1] & (change_count[k] <= headroom[k][2:0]);
     end
   end
 
@@ -624,6 +648,6 @@ module rfu_fb_merger #(
   assign wb_data = wb_data_q;
 
   // Idle
-  assign idle = ~(|bank_hit) & ~(|fold_served) & ~evict_busy & (&queue_empty) & ~(|rmw_busy) & ~pick_valid & ~part_valid & ~sum_valid & ~wb_valid_q & (outstanding == '0);
+  assign idle = ~(|served) & ~(|fold_served) & ~evict_busy & (&queue_empty) & ~(|rmw_busy) & ~pick_valid & ~part_valid & ~sum_valid & ~wb_valid_q & (outstanding == '0);
 
 endmodule

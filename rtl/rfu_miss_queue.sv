@@ -103,9 +103,19 @@ module rfu_miss_queue (
   logic [1:0] fill_bank;
   logic fill_take;
 
+  // The address is compared with every bank's line before the bank select,
+  // which keeps the select off the compare.
+  logic [3:0] fill_line_match;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      fill_line_match[b] = fill_in_addr[43:2] == {head_line_tag[b], head_index[b]};
+    end
+  end
+
   assign fill_bank = fill_in_addr[1:0];
   assign fill_take = fill_in & (fill_in_epoch == epoch) & requested[fill_bank] & ~slot_valid[fill_bank]
-                   & (fill_in_addr == {head_line_tag[fill_bank], head_index[fill_bank], fill_bank});
+                   & fill_line_match[fill_bank];
 
   // Eviction, then the write two cycles later
   // The coalescer sees side_busy for the cycle before the write as well, so

@@ -1,11 +1,11 @@
 // Bank stage and skid buffer of the slice
 //
-// Entry 0 is the bank stage (s3). It holds a pass until every bank word of the
-// pass has hit, taking each fill that the miss queue writes for it. Entries 1
-// to 3 are the skid buffer: they catch the passes that were past the
-// coalescer's credit check when the bank stage stopped. A fill also rewrites
-// the passes waiting there that read its bank line before it was written, so
-// they end as if they had been looked up after the fill.
+// The bank stage (s3) holds a pass until every bank word of the pass has hit,
+// taking each fill that the miss queue writes for it. Behind it a ring of
+// three entries catches the passes that were past the coalescer's credit
+// check when the bank stage stopped, and hands the oldest on at each pop. A
+// fill also rewrites the passes waiting there that read its bank line before
+// it was written, so they end as if they had been looked up after the fill.
 module rfu_skid_queue #(
   parameter int LANES = 16
 ) (
@@ -32,7 +32,6 @@ module rfu_skid_queue #(
 
   input  logic                   fill_valid,
   input  logic [1:0]             fill_bank,
-  input  logic [7:0]             fill_index,
   input  logic [33:0]            fill_tag,
   input  logic [63:0]            fill_word,
 
@@ -56,7 +55,7 @@ module rfu_skid_queue #(
   output logic [3:0][63:0]       head_word
 );
 
-  localparam int DEPTH = 4;
+  localparam int SKID = 3;
 
   typedef struct packed {
     logic                  kind;
@@ -76,39 +75,23 @@ module rfu_skid_queue #(
     logic [3:0][63:0]      word;
   } entry_t;
 
-  // Fill of one bank line: a pass on the filled word now hits it, a pass on
-  // another word of that line now misses, and both see the new stored tag.
-  function automatic entry_t apply_fill(
-    input entry_t      entry,
-    input logic        valid,
-    input logic [1:0]  bank,
-    input logic [7:0]  index,
-    input logic [33:0] tag,
-    input logic [63:0] word
-  );
-    entry_t result;
-    result = entry;
-    for (int bank_id = 0; bank_id < 4; bank_id++) begin
-      if (valid && bank == 2'(bank_id) && entry.used[bank_id] && entry.index[bank_id] == index) begin
-        result.stored_tag[bank_id] = tag;
-        result.hit[bank_id] = entry.line_tag[bank_id] == tag;
-        if (entry.line_tag[bank_id] == tag) begin
-          result.word[bank_id] = word;
-        end
-      end
-    end
-    return result;
-  endfunction
-
   entry_t incoming;
-  entry_t entry_q [DEPTH];
-  entry_t filled [DEPTH];
-  entry_t shifted [DEPTH];
-  entry_t entry_d [DEPTH];
-  logic [DEPTH-1:0] valid_q;
-  logic [DEPTH-1:0] shifted_valid;
-  logic [DEPTH-1:0] push_here;
-  logic [DEPTH-1:0] entry_load;
+  entry_t head_q;
+  entry_t head_filled;
+  entry_t head_d;
+  entry_t skid_q [SKID];
+  entry_t skid_filled [SKID];
+  entry_t skid_d [SKID];
+  logic head_valid_q;
+  logic [1:0] skid_count;
+  logic [1:0] read_ptr;
+  logic [1:0] write_ptr;
+  logic skid_empty;
+  logic head_take;
+  logic from_skid;
+  logic to_skid;
+  logic head_load;
+  logic [SKID-1:0] skid_load;
 
   assign incoming = '{
     kind:        in_kind,
@@ -128,74 +111,153 @@ module rfu_skid_queue #(
     word:        in_word
   };
 
-  // Fill in place, then shift on pop, then push at the first free entry
-  // pop is late and drives every entry bit, so it only steers the last select.
-  always_comb begin
-    for (int k = 0; k < DEPTH; k++) begin
-      filled[k] = apply_fill(entry_q[k], fill_valid, fill_bank, fill_index, fill_tag, fill_word);
+  function automatic logic [1:0] next_slot(input logic [1:0] slot);
+    return (slot == 2'(SKID - 1)) ? 2'd0 : slot + 2'd1;
+  endfunction
+
+  // Occupancy
+  assign skid_empty = skid_count == 2'd0;
+  assign head_take = pop | ~head_valid_q;
+  assign from_skid = head_take & ~skid_empty;
+  assign to_skid = in_valid & ~(head_take & skid_empty);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid_q <= 1'b0;
+      skid_count <= 2'd0;
+      read_ptr <= 2'd0;
+      write_ptr <= 2'd0;
+    end else begin
+      if (head_take) begin
+        head_valid_q <= ~skid_empty | in_valid;
+      end
+      skid_count <= skid_count + 2'(to_skid) - 2'(from_skid);
+      if (from_skid) begin
+        read_ptr <= next_slot(read_ptr);
+      end
+      if (to_skid) begin
+        write_ptr <= next_slot(write_ptr);
+      end
     end
-    for (int k = 0; k < DEPTH - 1; k++) begin
-      shifted[k] = pop ? filled[k + 1] : filled[k];
-      shifted_valid[k] = pop ? valid_q[k + 1] : valid_q[k];
-    end
-    shifted[DEPTH - 1] = filled[DEPTH - 1];
-    shifted_valid[DEPTH - 1] = valid_q[DEPTH - 1] & ~pop;
   end
 
+  // Skid entries on the bank stage's lines
+  // A fill always writes a line that the bank stage waits on, and the bank
+  // stage cannot change until it has been written. We therefore compare each
+  // skid entry with the bank stage a cycle ahead, and the fill only selects by
+  // these flops. The entry written at the same edge is compared from the
+  // incoming pass.
+  logic [SKID-1:0][3:0] same_line;
+  logic [SKID-1:0][3:0] same_word;
+  logic [SKID-1:0][3:0] same_line_next;
+  logic [SKID-1:0][3:0] same_word_next;
+
   always_comb begin
-    for (int k = 0; k < DEPTH; k++) begin
-      if (k == 0) begin
-        push_here[k] = in_valid & ~shifted_valid[k];
-      end else begin
-        push_here[k] = in_valid & ~shifted_valid[k] & shifted_valid[k - 1];
+    for (int k = 0; k < SKID; k++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (in_valid && write_ptr == 2'(k)) begin
+          same_line_next[k][b] = incoming.used[b] & (incoming.index[b] == head_q.index[b]);
+          same_word_next[k][b] = incoming.line_tag[b] == head_q.line_tag[b];
+        end else begin
+          same_line_next[k][b] = skid_q[k].used[b] & (skid_q[k].index[b] == head_q.index[b]);
+          same_word_next[k][b] = skid_q[k].line_tag[b] == head_q.line_tag[b];
+        end
       end
-      entry_d[k] = push_here[k] ? incoming : shifted[k];
-      entry_load[k] = pop | push_here[k] | fill_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_q <= '0;
+    same_line <= same_line_next;
+    same_word <= same_word_next;
+  end
+
+  // Next values
+  // A fill is written only while the bank stage waits for it, so it never
+  // lands on the edge of a pop. Pop therefore steers no data select. It only
+  // opens the bank stage's clock gate, and the stage then takes the oldest
+  // skid entry, or the incoming pass when the buffer is empty.
+  // An incoming pass is written at write_ptr even when it goes to the bank
+  // stage instead. That slot is free then, or is the one being read out.
+  always_comb begin
+    // The fill is the bank stage's own missing word, so it needs no compare.
+    head_filled = head_q;
+    head_filled.stored_tag[fill_bank] = fill_tag;
+    head_filled.hit[fill_bank] = 1'b1;
+    head_filled.word[fill_bank] = fill_word;
+    if (fill_valid) begin
+      head_d = head_filled;
+    end else if (skid_empty) begin
+      head_d = incoming;
     end else begin
-      valid_q <= shifted_valid | push_here;
+      head_d = skid_q[read_ptr];
+    end
+    head_load = pop | fill_valid | (~head_valid_q & in_valid);
+
+    for (int k = 0; k < SKID; k++) begin
+      skid_filled[k] = skid_q[k];
+      for (int b = 0; b < 4; b++) begin
+        if (fill_valid && fill_bank == 2'(b) && same_line[k][b]) begin
+          skid_filled[k].stored_tag[b] = fill_tag;
+          skid_filled[k].hit[b] = same_word[k][b];
+          if (same_word[k][b]) begin
+            skid_filled[k].word[b] = fill_word;
+          end
+        end
+      end
+      skid_load[k] = fill_valid | (in_valid & write_ptr == 2'(k));
+      skid_d[k] = (in_valid & write_ptr == 2'(k)) ? incoming : skid_filled[k];
     end
   end
 
-  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    logic entry_clk;
+  // Bank stage register
+  logic head_clk;
+
+  rfu_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_q <= head_d;
+  end
+
+  // Skid entries
+  for (genvar k = 0; k < SKID; k++) begin : g_skid
+    logic skid_clk;
     entry_t entry;
 
     rfu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_load[k]),
+      .enable      (skid_load[k]),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+      .gated_clk   (skid_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      entry <= entry_d[k];
+    always_ff @(posedge skid_clk) begin
+      entry <= skid_d[k];
     end
 
-    assign entry_q[k] = entry;
+    assign skid_q[k] = entry;
   end
 
   // Bank stage
-  assign head_valid = valid_q[0];
-  assign head_kind = entry_q[0].kind;
-  assign head_tag = entry_q[0].tag;
-  assign head_mask = entry_q[0].mask;
-  assign head_first = entry_q[0].first;
-  assign head_last = entry_q[0].last;
-  assign head_served = entry_q[0].served;
-  assign head_lane_bank = entry_q[0].lane_bank;
-  assign head_lane_nibble = entry_q[0].lane_nibble;
-  assign head_lane_lod = entry_q[0].lane_lod;
-  assign head_used = entry_q[0].used;
-  assign head_hit = entry_q[0].hit;
-  assign head_index = entry_q[0].index;
-  assign head_line_tag = entry_q[0].line_tag;
-  assign head_stored_tag = entry_q[0].stored_tag;
-  assign head_word = entry_q[0].word;
+  assign head_valid = head_valid_q;
+  assign head_kind = head_q.kind;
+  assign head_tag = head_q.tag;
+  assign head_mask = head_q.mask;
+  assign head_first = head_q.first;
+  assign head_last = head_q.last;
+  assign head_served = head_q.served;
+  assign head_lane_bank = head_q.lane_bank;
+  assign head_lane_nibble = head_q.lane_nibble;
+  assign head_lane_lod = head_q.lane_lod;
+  assign head_used = head_q.used;
+  assign head_hit = head_q.hit;
+  assign head_index = head_q.index;
+  assign head_line_tag = head_q.line_tag;
+  assign head_stored_tag = head_q.stored_tag;
+  assign head_word = head_q.word;
 
 endmodule

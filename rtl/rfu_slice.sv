@@ -276,7 +276,6 @@ module rfu_slice #(
     .in_word          (read_word),
     .fill_valid       (write_valid),
     .fill_bank        (write_bank),
-    .fill_index       (write_index),
     .fill_tag         (write_tag),
     .fill_word        (write_word),
     .pop              (advance),
