@@ -6,3 +6,10 @@ SYNTH_SCRIPT = tools/synth.tcl
 
 # Floorplan to final database
 PNR_RUN = laypnr -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+# Options of the layout tool's own: the tree keeps to buffers and to a skew bound, which the tree builder
+# otherwise spends on timing. Clock gates are copied into the clusters they drive, because a single gate
+# near the root is clocked some 150 ps before its registers and its enable, often straight from a port,
+# then misses the gating check.
+CTS_TOOL_ARGS = -no_inverters -max_skew $(CTS_MAX_SKEW) -clone_clock_gates
+export CTS_TOOL_ARGS

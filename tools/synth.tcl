@@ -1,8 +1,8 @@
 # Slow-corner synthesis of one level
-# words: TOP LANES NETLIST REPORT_DIR SDC PLATFORM_DIR MACROS THREADS RTL..
+# words: TOP LANES NETLIST REPORT_DIR SDC PLATFORM_DIR MACROS BLOCKS BLOCKS_DIR THREADS RTL..
 
-lassign $argv top lanes netlist reports sdc platform macros threads
-set sources [lrange $argv 8 end]
+lassign $argv top lanes netlist reports sdc platform macros blocks blocks_dir threads
+set sources [lrange $argv 10 end]
 
 set_thread_count $threads
 
@@ -18,6 +18,11 @@ foreach macro $macros {
     read_liberty $libs/$macro.lib
 }
 
+# Hardened blocks: the slow view from the block's own run
+foreach block $blocks {
+    read_liberty [file join $blocks_dir $block views ${block}_slow.lib]
+}
+
 # Cells
 # DFFHQx4 has no scan twin, so flops map to DFFHQN, which the floorplan
 # stage swaps for SDFH.
@@ -30,8 +35,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Design: package first, macros as black boxes
-read_rtl -top $top -parameter LANES=$lanes {*}$sources
+# Design: package first, macros and hardened blocks as black boxes
+# A block's RTL is read for its ports alone, so that its instances keep their pin order and names.
+set boxes {}
+foreach block $blocks {
+    lappend boxes -blackbox $block
+}
+read_rtl -top $top -parameter LANES=$lanes {*}$boxes {*}$sources
 
 read_sdc -read_dir /opt/signoff $sdc
 
