@@ -26,6 +26,11 @@ if {$mode eq "func"} {
     # Functional operation never shifts: scan_en is low.
     set_case_analysis 0 [get_ports scan_en]
 }
+if {$mode eq "layout"} {
+    # The layout mode leaves scan_en free only so that the shift paths get hold repair. Its own setup
+    # paths, into the scan muxes and the clock gates' test enables, are timed in shift at 10 ns.
+    set_false_path -setup -from [get_ports scan_en]
+}
 if {$mode eq "shift"} {
     # Shift: scan_en is high, and the reset stays released, since the
     # synchronizer flops hold no scan data and a reset would clear the chains.

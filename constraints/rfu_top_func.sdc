@@ -10,8 +10,14 @@ set_clock_uncertainty -setup 27.3 [get_clocks clk_fabric]
 set_clock_uncertainty -hold 8 [get_clocks clk_fabric]
 
 # Mode
-# Scan shift is off in this mode, so the scan enable is held low.
-set_case_analysis 0 [get_ports scan_en]
+# Scan shift is off in this mode, so the scan enable is held low. The layout flow reads this file in its
+# mode "layout", which leaves scan_en free so that the shift paths get hold repair; its setup paths are
+# timed in shift at 10 ns.
+if {[info exists ::env(RFU_SDC_MODE)] && $::env(RFU_SDC_MODE) eq "layout"} {
+  set_false_path -setup -from [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Variation
 set_timing_derate -early 0.95

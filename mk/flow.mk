@@ -5,7 +5,16 @@ LEVEL ?= rfu_slice
 FLOW_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
+# A level's settings come from its config.mk and the command line alone: a block's views are made by a
+# make called from its top, whose exported settings would otherwise leak into the block's run.
+LEVEL_SETTINGS = DESIGN_TOP MACROS BLOCKS SYNTH_SOURCES SDC_FILE CORE_UTILIZATION CORE_ASPECT_RATIO \
+    CORE_MIN_HEIGHT CORE_MARGIN DIE_AREA CORE_AREA MACRO_HALO_X MACRO_HALO_Y ROW_MIN_WIDTH TAP_DISTANCE \
+    SCAN_CHAINS SCAN_STRIPES SCAN_FIRST_CHAIN SCAN_EXCLUDE PLACE_DENSITY CELL_PAD MIN_CLOCK_LAYER \
+    MAX_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENTS HOLD_MARGIN SETUP_MARGIN
+$(foreach setting,$(LEVEL_SETTINGS),$(if $(filter environment%,$(origin $(setting))),$(eval undefine $(setting))))
+
 include flow/$(LEVEL)/config.mk
+$(if $(filter $(LEVEL),$(BLOCKS)),$(error $(LEVEL) lists itself among its blocks))
 
 PLATFORM_DIR = $(BUILD)/platform/asap7
 LEVEL_BUILD = $(BUILD)/$(LEVEL)
@@ -13,23 +22,63 @@ STAMPS = $(LEVEL_BUILD)/stamps
 LOGS = $(LEVEL_BUILD)/logs
 FLOW_SCRIPTS = flow/scripts
 VT_LIST ?= L R
-CORNERS ?= slow
-DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+CORNERS ?= slow fast
+# Scan flops and clock gates are left free here, unlike in synthesis, so that repair can size them. The
+# large clock gates (ICG*DC) are kept out, because their enable setup is some 35 ps longer, which the
+# gates fed from ports cannot afford.
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG*DC_ASAP7*
 SCAN_ENABLE_PORT ?= scan_en
 SCAN_IN_PORT ?= scan_in
 SCAN_OUT_PORT ?= scan_out
 PLACE_SITE ?= asap7sc7p5t
 TAP_CELL ?= TAPCELL_ASAP7_75t_R
 
+# Clock tree
+MACRO_CLOCK_PINS ?= clk rclk wclk
+CTS_BUF_LIST ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_ROOT_BUF ?= BUFx16f_ASAP7_75t_L
+CTS_MAX_SKEW ?= 40
+SETUP_MARGIN ?= 0
+HOLD_MARGIN ?= 10
+# The delay cells fall under the *xp* pattern above. Hold repair may use them, because one of them
+# replaces several buffers where the rows beside the port registers are full.
+HOLD_DELAY_CELLS ?= HB*xp67_ASAP7_75t_*
+
+# Routing
+# Detailed routing starts only from global routes with no more overflow markers than this and with
+# slack above these (ps).
+DETAIL_ROUTE_MAX_OVERFLOW ?= 0
+DETAIL_ROUTE_MIN_SETUP ?= -35
+DETAIL_ROUTE_MIN_HOLD ?= -5
+
+# Final
+# Each threshold voltage needs its own fillers, whose implant layers match its cells.
+FILL_CELLS ?= $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+GDS_CELLS = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+# The platform's layer map draws metal on datatype 0 and pins on 251; pins are copied to 0 so that
+# wires which end on a block's pin join it in the drawn metal.
+GDS_PIN_DATATYPE ?= 251
+GDS_DRAWN_DATATYPE ?= 0
+GDS_ALLOW_EMPTY ?= fake.*
+
+# Hardened blocks
+BLOCKS ?=
+BLOCKS_DIR = $(BUILD)
+BLOCK_VIEWS = $(foreach block,$(BLOCKS),$(BUILD)/$(block)/views/$(block).lef \
+    $(BUILD)/$(block)/views/$(block)_slow.lib $(BUILD)/$(block)/views/$(block)_fast.lib)
+BLOCK_GDS = $(foreach block,$(BLOCKS),$(BUILD)/$(block)/6_final.gds)
+
 LEVEL_DIR = flow/$(LEVEL)
 RESULTS_DIR = $(LEVEL_BUILD)
 THREADS = $(FLOW_THREADS)
-export PLATFORM_DIR LEVEL_DIR RESULTS_DIR THREADS
+export PLATFORM_DIR LEVEL_DIR RESULTS_DIR THREADS BLOCKS BLOCKS_DIR
 export DESIGN_TOP MACROS SDC_FILE VT_LIST CORNERS DONT_USE_CELLS PLACE_SITE TAP_CELL
 export CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MIN_HEIGHT CORE_MARGIN DIE_AREA CORE_AREA
 export MACRO_HALO_X MACRO_HALO_Y ROW_MIN_WIDTH TAP_DISTANCE
-export SCAN_CHAINS SCAN_FIRST_CHAIN SCAN_EXCLUDE SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT
-export PLACE_DENSITY CELL_PAD MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER
+export SCAN_CHAINS SCAN_STRIPES SCAN_FIRST_CHAIN SCAN_EXCLUDE SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT
+export PLACE_DENSITY CELL_PAD MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_CLOCK_LAYER MAX_ROUTING_LAYER
+export MACRO_CLOCK_PINS CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN HOLD_DELAY_CELLS
+export ROUTE_LAYER_ADJUSTMENTS DETAIL_ROUTE_MAX_OVERFLOW DETAIL_ROUTE_MIN_SETUP DETAIL_ROUTE_MIN_HOLD FILL_CELLS
 export RFU_SDC_MODE = layout
 
 # Content stamp: $(call stamp,FILE,INPUT FILES,SETTINGS)
@@ -49,7 +98,7 @@ define run_stage
 	if [ $$status -ne 0 ]; then tail -20 $(LOGS)/$1.log; exit $$status; fi
 endef
 
-.PHONY: FORCE setup synth floorplan pdn place cts route final check-withdrawn
+.PHONY: FORCE setup synth floorplan pdn place cts route final abstract gds picture check-withdrawn check-floorplan
 FORCE:
 
 # Set-up: run-time platform copy
@@ -61,40 +110,98 @@ $(PLATFORM_DIR)/.done: $(BUILD)/platform/setup.sum
 	@touch $@
 setup: $(PLATFORM_DIR)/.done
 
+# Views of a hardened block, made by its own level's run when they are missing
+$(BLOCK_VIEWS) &:
+	$(MAKE) abstract LEVEL=$(firstword $(subst /, ,$(patsubst $(BUILD)/%,%,$@)))
+
 # Synthesis
 NETLIST = $(LEVEL_BUILD)/synth/$(DESIGN_TOP).v
-SYNTH_INPUTS = $(SYNTH_SCRIPT) $(SYNTH_SOURCES) $(SDC_FILE) /opt/signoff/sdc.tcl
-$(STAMPS)/synth.sum: FORCE $(PLATFORM_DIR)/.done
-	$(call stamp,$@,$(SYNTH_INPUTS),$(DESIGN_TOP) $(LANES) $(MACROS))
+SYNTH_INPUTS = $(SYNTH_SCRIPT) $(SYNTH_SOURCES) $(SDC_FILE) /opt/signoff/sdc.tcl $(filter %_slow.lib,$(BLOCK_VIEWS))
+$(STAMPS)/synth.sum: FORCE $(PLATFORM_DIR)/.done $(BLOCK_VIEWS)
+	$(call stamp,$@,$(SYNTH_INPUTS),$(DESIGN_TOP) $(LANES) $(MACROS) $(BLOCKS))
 $(NETLIST): $(STAMPS)/synth.sum
 	@mkdir -p $(dir $@)
-	$(call run_stage,synth,$(SYNTH_RUN) $(SYNTH_SCRIPT) $(DESIGN_TOP) $(LANES) $@ $(dir $@) $(SDC_FILE) $(PLATFORM_DIR) "$(MACROS)" $(FLOW_THREADS) $(SYNTH_SOURCES))
+	$(call run_stage,synth,$(SYNTH_RUN) $(SYNTH_SCRIPT) $(DESIGN_TOP) $(LANES) $@ $(dir $@) $(SDC_FILE) $(PLATFORM_DIR) \
+	    "$(MACROS)" "$(BLOCKS)" $(BLOCKS_DIR) $(FLOW_THREADS) $(SYNTH_SOURCES))
 synth: $(NETLIST)
 
-# Layout stages: NAME, script, input database or netlist, level files
+# Layout stages: NAME, script, input database or netlist, level files, settings
 PNR_COMMON = $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/open.tcl $(FLOW_SCRIPTS)/save.tcl $(FLOW_SCRIPTS)/report.tcl \
-             flow/$(LEVEL)/config.mk $(SDC_FILE)
+             flow/$(LEVEL)/config.mk $(SDC_FILE) $(BLOCK_VIEWS)
 
 define layout_stage
 $(STAMPS)/$1.sum: FORCE $3
-	$$(call stamp,$$@,$(PNR_COMMON) $(FLOW_SCRIPTS)/$2 $3 $4,$$(VT_LIST) $$(CORNERS) $$(DONT_USE_CELLS))
+	$$(call stamp,$$@,$(PNR_COMMON) $(FLOW_SCRIPTS)/$2 $3 $4,$$(VT_LIST) $$(CORNERS) $$(DONT_USE_CELLS) $5)
 $(LEVEL_BUILD)/$1.odb: $(STAMPS)/$1.sum
-	$$(call run_stage,$1,STAGE_NAME=$1 STAGE_INPUT=$3 NETLIST=$(NETLIST) $$(PNR_RUN) $(FLOW_SCRIPTS)/$2)
+	$$(call run_stage,$1,STAGE_NAME=$1 STAGE_INPUT=$3 NETLIST=$(NETLIST) $6 $$(PNR_RUN) $(FLOW_SCRIPTS)/$2)
 endef
+
+CTS_SETTINGS = $(MIN_CLOCK_LAYER) $(MAX_CLOCK_LAYER) $(MACRO_CLOCK_PINS) $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_TOOL_ARGS) \
+               $(SETUP_MARGIN) $(HOLD_MARGIN)
+ROUTE_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_LAYER_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+                 $(DETAIL_ROUTE_MAX_OVERFLOW) $(DETAIL_ROUTE_MIN_SETUP) $(DETAIL_ROUTE_MIN_HOLD)
 
 $(eval $(call layout_stage,1_floorplan,floorplan.tcl,$(NETLIST),$(FLOW_SCRIPTS)/scan_swap.tcl flow/$(LEVEL)/macros.tcl flow/$(LEVEL)/pins.tcl))
 $(eval $(call layout_stage,2_pdn,pdn.tcl,$(LEVEL_BUILD)/1_floorplan.odb,flow/$(LEVEL)/pdn.tcl))
-$(eval $(call layout_stage,3_place,place.tcl,$(LEVEL_BUILD)/2_pdn.odb,$(FLOW_SCRIPTS)/scan_stitch.tcl))
-$(eval $(call layout_stage,4_cts,cts.tcl,$(LEVEL_BUILD)/3_place.odb,))
-$(eval $(call layout_stage,5_route,route.tcl,$(LEVEL_BUILD)/4_cts.odb,))
-$(eval $(call layout_stage,6_final,final.tcl,$(LEVEL_BUILD)/5_route.odb,$(FLOW_SCRIPTS)/merge_gds.py))
+$(eval $(call layout_stage,3_place,place.tcl,$(LEVEL_BUILD)/2_pdn.odb,$(FLOW_SCRIPTS)/scan_stitch.tcl,$(PLACE_DENSITY) $(SCAN_STRIPES)))
+$(eval $(call layout_stage,4_cts,cts.tcl,$(LEVEL_BUILD)/3_place.odb,,$(CTS_SETTINGS) $(HOLD_DELAY_CELLS)))
+$(eval $(call layout_stage,5_route,route.tcl,$(LEVEL_BUILD)/4_cts.odb,,$(ROUTE_SETTINGS) $(HOLD_DELAY_CELLS),CLOCK_TREE_BUILT=1))
+$(eval $(call layout_stage,6_final,final.tcl,$(LEVEL_BUILD)/5_route.odb,,$(FILL_CELLS),CLOCK_TREE_BUILT=1))
 
 floorplan: $(LEVEL_BUILD)/1_floorplan.odb
 pdn: $(LEVEL_BUILD)/2_pdn.odb
 place: $(LEVEL_BUILD)/3_place.odb
 cts: $(LEVEL_BUILD)/4_cts.odb
 route: $(LEVEL_BUILD)/5_route.odb
-final: $(LEVEL_BUILD)/6_final.odb
+final: $(LEVEL_BUILD)/6_final.odb gds picture
+
+# GDS: the DEF streamed over the cells' layouts, and the blocks' own GDS
+GDS_FILE = $(LEVEL_BUILD)/6_final.gds
+GDS_INPUTS = $(FLOW_SCRIPTS)/merge_gds.py $(LEVEL_BUILD)/6_final.def $(GDS_CELLS) $(BLOCK_GDS)
+$(STAMPS)/gds.sum: FORCE $(LEVEL_BUILD)/6_final.odb $(BLOCK_GDS)
+	$(call stamp,$@,$(GDS_INPUTS),$(GDS_PIN_DATATYPE) $(GDS_DRAWN_DATATYPE) $(GDS_ALLOW_EMPTY))
+$(GDS_FILE): $(STAMPS)/gds.sum
+	$(call run_stage,gds,$(GDS_RUN) -rd def_file=$(LEVEL_BUILD)/6_final.def -rd out_file=$@ \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(filter %.lef,$(BLOCK_VIEWS))" \
+	    -rd gds="$(GDS_CELLS) $(BLOCK_GDS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
+	    -rd pin_datatype=$(GDS_PIN_DATATYPE) -rd drawn_datatype=$(GDS_DRAWN_DATATYPE) \
+	    -r $(FLOW_SCRIPTS)/merge_gds.py)
+gds: $(GDS_FILE)
+
+# Open tools for the GDS and the pictures
+GDS_RUN = klayout -zz
+PICTURE_RUN = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+# Layout pictures: make picture STAGE=3_place, by default of the final DEF
+STAGE ?= 6_final
+$(LEVEL_BUILD)/$(LEVEL)_%.png: $(LEVEL_BUILD)/%.odb $(FLOW_SCRIPTS)/picture.tcl
+	$(call run_stage,picture_$*,STAGE_DEF=$(LEVEL_BUILD)/$*.def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) $(FLOW_SCRIPTS)/picture.tcl)
+picture: $(LEVEL_BUILD)/$(LEVEL)_$(STAGE).png
+
+# Hand-off views of this level: LEF, then Liberty at each corner, each in a session of its own
+ABSTRACT_STAGE ?= 6_final
+VIEWS_DIR = $(LEVEL_BUILD)/views
+ABSTRACT_SDC_FILE ?= $(SDC_FILE)
+$(STAMPS)/abstract.sum: FORCE $(LEVEL_BUILD)/$(ABSTRACT_STAGE).odb
+	$(call stamp,$@,$(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/load.tcl $(ABSTRACT_SDC_FILE) $(LEVEL_BUILD)/$(ABSTRACT_STAGE).odb,$(ABSTRACT_STAGE) $(CORNERS))
+ABSTRACT_RUN = STAGE_INPUT=$(LEVEL_BUILD)/$(ABSTRACT_STAGE).odb SDC_FILE=$(ABSTRACT_SDC_FILE) ABSTRACT_DIR=$(VIEWS_DIR) \
+    SPEF_FILE=$(if $(filter 6_final,$(ABSTRACT_STAGE)),$(LEVEL_BUILD)/6_final.spef) $(PNR_RUN) $(FLOW_SCRIPTS)/abstract.tcl
+$(VIEWS_DIR)/.done: $(STAMPS)/abstract.sum
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_stage,abstract_lef,VIEW=lef $(ABSTRACT_RUN))
+	$(call run_stage,abstract_slow,VIEW=slow $(ABSTRACT_RUN))
+	$(call run_stage,abstract_fast,VIEW=fast $(ABSTRACT_RUN))
+	@touch $@
+abstract: $(VIEWS_DIR)/.done
+
+# Floorplan and scan targets on the placed DEF of every level
+FLOORPLAN_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(PLATFORM_DIR)/lef/fake*.lef $(BUILD)/*/views/*.lef
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(foreach lef,$(FLOORPLAN_LEFS),--lef '$(lef)')
+check-floorplan:
+	$(FLOORPLAN_CHECK) $(BUILD)/rfu_slice/3_place.def --level rfu_slice --settings flow/rfu_slice/config.mk
+	$(FLOORPLAN_CHECK) $(BUILD)/rfu_top/3_place.def --level rfu_top --settings flow/rfu_top/config.mk
+	! $(FLOORPLAN_CHECK) $(BUILD)/rfu_top/3_place.def --level rfu_slice --settings flow/rfu_slice/config.mk > /dev/null
 
 # No netlist, DEF or GDS may hold the withdrawn macro
 check-withdrawn:

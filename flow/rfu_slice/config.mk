@@ -19,12 +19,21 @@ TAP_DISTANCE = 25
 
 # Scan
 SCAN_CHAINS = clk_core 12
+SCAN_STRIPES = rows
 SCAN_FIRST_CHAIN = 0
 SCAN_EXCLUDE = *reset_sync* *u_sync* *_sync.*
 
-# Placement and routing
+# Placement
 PLACE_DENSITY = 0.70
 CELL_PAD = 0
-MIN_ROUTING_LAYER = M2
+
+# Clock tree
+# Hold is repaired with 10 ps in hand, because a slice's hold reads a few ps worse in flat timing than alone.
 MIN_CLOCK_LAYER = M4
+MAX_CLOCK_LAYER = M6
+HOLD_MARGIN = 10
+
+# Routing
+MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M6
+ROUTE_LAYER_ADJUSTMENTS = M2 0.45 M3 0.30 M4 0.25 M5 0.20 M6 0.20

@@ -11,6 +11,14 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 set site_width 0.054
 set row_height 0.270
 
+# Macro origins lie on a 2.16 um grid, the least common multiple of the row height and the M4 track
+# pitch, so that the macros' M4 pins lie on the router's tracks.
+set macro_grid 2.16
+proc on_grid {value grid rounding} {
+    set slack [dict get {ceil -1e-6 floor 1e-6 round 0} $rounding]
+    expr {[tcl::mathfunc::$rounding [expr {$value / $grid + $slack}]] * $grid}
+}
+
 # Macros by cell and name
 set tags {}
 set data {}
@@ -39,8 +47,8 @@ set macro_height 42.0
 set group_width [expr {2 * $data_width + $tag_width + 2 * $channel}]
 set groups_left [expr {$core_left + (($core_right - $core_left) - 2 * $group_width) / 2}]
 set groups_left [expr {$core_left + round(($groups_left - $core_left) / $site_width) * $site_width}]
-set south_y $core_bottom
-set north_y [expr {$core_bottom + floor(($core_top - $core_bottom - $macro_height) / $row_height) * $row_height}]
+set south_y [on_grid $core_bottom $macro_grid ceil]
+set north_y [on_grid [expr {$core_top - $macro_height}] $macro_grid floor]
 
 # Bank 0 south-west, 1 south-east, 2 north-west, 3 north-east
 set group_origin [list \
@@ -79,7 +87,7 @@ foreach tag $tags origin $group_origin {
 # Back to back at the centre of the middle band, pins facing west and east.
 set store_height 33.6
 set centre_x [expr {$core_left + round((($core_right - $core_left) / 2) / $site_width) * $site_width}]
-set centre_y [expr {$core_bottom + round((($core_top - $core_bottom - $store_height) / 2) / $row_height) * $row_height}]
+set centre_y [on_grid [expr {$core_bottom + ($core_top - $core_bottom - $store_height) / 2}] $macro_grid round]
 place_macro -macro_name [lindex $feedback 0] -location [list [expr {$centre_x - $data_width}] $centre_y] -orientation R0 -exact
 place_macro -macro_name [lindex $feedback 1] -location [list $centre_x $centre_y] -orientation MY -exact
 

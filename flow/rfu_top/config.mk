@@ -1,10 +1,12 @@
 # rfu_top settings, by stage
 
 # Synthesis
-# The slices are hardened blocks, so their RTL stays out and their Liberty stands in for them.
+# The slices are hardened blocks: their RTL is read for the ports alone, and their own run's views stand in
+# for them.
 DESIGN_TOP = rfu_top
-MACROS = fakeram_256x128 fakeram7_256x34 rfu_slice
-SYNTH_SOURCES = rtl/rfu_pkg.sv $(filter-out rtl/rfu_pkg.sv rtl/rfu_slice.sv,$(sort $(wildcard rtl/*.sv)))
+MACROS = fakeram_256x128 fakeram7_256x34
+BLOCKS = rfu_slice
+SYNTH_SOURCES = rtl/rfu_pkg.sv $(filter-out rtl/rfu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILE = constraints/rfu_top_func.sdc
 
 # Floorplan
@@ -22,13 +24,23 @@ TAP_DISTANCE = 25
 # Scan
 # Five chains of the top's own shift in clk_core and one in clk_fabric, after the slices' 48.
 SCAN_CHAINS = clk_core 5 clk_fabric 1
+# The top's scan pins sit on the south edge, so its chains run up and back down columns.
+SCAN_STRIPES = columns
 SCAN_FIRST_CHAIN = 48
 SCAN_EXCLUDE = *reset_sync* *u_sync* *_sync.*
 
-# Placement and routing
-# Top wires cross the slices on M7 only; M8 and M9 carry the power mesh.
+# Placement
 PLACE_DENSITY = 0.60
 CELL_PAD = 0
-MIN_ROUTING_LAYER = M2
+
+# Clock tree
+# Clock wires stay below M7, so that no clock crosses a slice.
 MIN_CLOCK_LAYER = M4
+MAX_CLOCK_LAYER = M6
+HOLD_MARGIN = 5
+
+# Routing
+# Top wires cross the slices on M7 only; M8 and M9 carry the power mesh.
+MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
+ROUTE_LAYER_ADJUSTMENTS = M2 0.45 M3 0.30 M4 0.20 M5 0.20 M6 0.20 M7 0.20

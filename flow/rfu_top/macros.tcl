@@ -9,6 +9,10 @@ proc snap_up {value grid} {
   expr {ceil($value / $grid - 1e-6) * $grid}
 }
 
+# Macro and slice origins lie on a 2.16 um grid, the least common multiple of the row height and the M4
+# track pitch, so that their M4 pins lie on the router's tracks.
+set macro_grid 2.16
+
 proc to_dbu {value} {
   global dbu
   expr {round($value * $dbu)}
@@ -71,7 +75,7 @@ for {set index 0} {$index < 4} {incr index} {
   set inst [$block findInst u_slice$index]
   set y [expr {$slice_margin + $index * ($slice_height + $slice_channel)}]
   $inst setOrient R0
-  $inst setLocation [to_dbu $slice_x] [to_dbu [snap_up $y 0.54]]
+  $inst setLocation [to_dbu $slice_x] [to_dbu [snap_up $y $macro_grid]]
   $inst setPlacementStatus FIRM
 }
 
@@ -102,7 +106,7 @@ set data_x [list \
 
 foreach inst $tags index {0 1 2 3} {
   $inst setOrient R0
-  $inst setLocation [to_dbu [snap_up $tag_x $site_width]] [to_dbu [snap_up [expr {$l2_south + $index * $tag_pitch}] $row_height]]
+  $inst setLocation [to_dbu [snap_up $tag_x $site_width]] [to_dbu [snap_up [expr {$l2_south + $index * $tag_pitch}] $macro_grid]]
   $inst setPlacementStatus FIRM
 }
 foreach inst $datas index {0 1 2 3} {
@@ -110,7 +114,7 @@ foreach inst $datas index {0 1 2 3} {
   set x [lindex $data_x $column]
   set y [expr {$l2_south + ($index % 2) * $data_pitch}]
   $inst setOrient R0
-  $inst setLocation [to_dbu [snap_up $x $site_width]] [to_dbu [snap_up $y $row_height]]
+  $inst setLocation [to_dbu [snap_up $x $site_width]] [to_dbu [snap_up $y $macro_grid]]
   $inst setPlacementStatus FIRM
 }
 

@@ -35,13 +35,22 @@ for {set index 0} {$index < 4} {incr index} {
   set_io_pin_constraint -region right:$low-$high -pin_names [port_names "rsp${index}_*"]
 }
 
-# Fabric port, clocks, resets and the top's own chains
+# Core clock, reset and scan enable
+# They enter on the west edge in the channel between u_slice1 and u_slice2, the middle of the slice column,
+# which shortens the way to the slices' clock pins and so the whole core tree, which waits for the slices'
+# own insertion delay, and the reset's way to the per-pipe synchronizers.
+set lower [[$block findInst u_slice1] getBBox]
+set upper [[$block findInst u_slice2] getBBox]
+set_io_pin_constraint -region left:[expr {double([$lower yMax]) / $dbu + 1}]-[expr {double([$upper yMin]) / $dbu - 1}] \
+  -pin_names [port_names {clk_core rst_core_n scan_en}]
+
+# Fabric port, fabric clock and reset, and the top's own chains
 set top_chains {}
 for {set chain 48} {$chain < 54} {incr chain} {
   lappend top_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set_io_pin_constraint -region bottom:[expr {$notch_x - 24}]-[expr {$notch_x - 2}] \
-  -pin_names [concat [port_names {clk_core rst_core_n scan_en}] [port_names $top_chains]]
+  -pin_names [port_names $top_chains]
 set_io_pin_constraint -region bottom:[expr {$notch_x + 2}]-[expr {$die_width - 4}] \
   -pin_names [concat [port_names {clk_fabric rst_fabric_n}] [port_names {axi_*}]]
 

@@ -11,6 +11,7 @@ file mkdir $::env(ABSTRACT_DIR)
 # Every layer that the block uses is obstructed whole, so the top routes over it only above its top layer.
 if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$top.lef
+    write_verilog $::env(ABSTRACT_DIR)/$top.v
     exit
 }
 
@@ -33,6 +34,7 @@ close $copy
 # corner's clock-to-output, which hides hold at the top.
 set ::clock_tree_built 1
 read_sdc $sdc
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
     read_spef $::env(SPEF_FILE)

@@ -25,9 +25,14 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area
 # Die and core
 # A level gives its outline, or a utilization and an aspect ratio
 # (height over width) from which the core is sized.
+set site ""
 foreach lib [[ord::get_db] getLibs] {
-    set site [$lib findSite $::env(PLACE_SITE)]
-    if {$site ne "NULL"} break
+    foreach candidate [$lib getSites] {
+        if {[$candidate getName] eq $::env(PLACE_SITE)} { set site $candidate }
+    }
+}
+if {$site eq ""} {
+    error "floorplan: no site $::env(PLACE_SITE) in the LEFs"
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]

@@ -7,6 +7,10 @@ set top $::env(DESIGN_TOP)
 set thread_count $::env(THREADS)
 set_thread_count $thread_count
 
+# Hardened blocks
+# Their LEF and Liberty come from each block's own run (build/<block>/views), written one corner a session.
+set blocks [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : ""}]
+
 # Corners: slow for setup, fast for hold
 set corner_files {slow SS fast FF}
 set corners $::env(CORNERS)
@@ -25,6 +29,9 @@ foreach corner $corners {
     foreach macro $::env(MACROS) {
         read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
     }
+    foreach block $blocks {
+        read_liberty {*}$corner_option [file join $::env(BLOCKS_DIR) $block views ${block}_$corner.lib]
+    }
 }
 
 # Physical views
@@ -34,4 +41,7 @@ foreach vt $::env(VT_LIST) {
 }
 foreach macro $::env(MACROS) {
     read_lef $platform/lef/$macro.lef
+}
+foreach block $blocks {
+    read_lef [file join $::env(BLOCKS_DIR) $block views $block.lef]
 }

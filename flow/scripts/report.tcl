@@ -6,7 +6,22 @@ file mkdir [file dirname $report_file]
 report_wns > $report_file
 report_tns >> $report_file
 report_worst_slack -min >> $report_file
+report_tns -min >> $report_file
 report_design_area >> $report_file
+
+# Worst setup and hold at each corner
+set summary [open $report_file a]
+foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach {side delay} {setup max hold min} {
+        set path [lindex [find_timing_paths -path_delay $delay {*}$scene -group_path_count 1 -sort_by_slack] 0]
+        set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+        puts $summary "corner $corner $side $slack"
+        puts "report: corner $corner $side $slack"
+    }
+}
+close $summary
+
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report_file
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $report_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
