@@ -47,7 +47,7 @@ runs (``+test=NAME``, see :doc:`verification`), and runs are records in
      - serious
      - L2 valid bits are 1,024 flops, cleared in one cycle. The spare tag bit
        holds parity.
-     - Four-state run after reset (``scripts``: ``make xcheck``);
+     - Four-state run after reset (``make checks``);
        ``invalidate`` (invalidate under traffic)
    * - R4
      - After reset the feedback store and the tag macros hold arbitrary bits.
@@ -55,7 +55,7 @@ runs (``+test=NAME``, see :doc:`verification`), and runs are records in
      - serious
      - After ``rst_core_n`` the slice writes 15 into every field (128 cycles)
        before ``req_ready`` rises. A reset discards unsent feedback.
-     - ``reset_random`` (random start, every line touched, no write-back
+     - ``reset_start`` (random start, every line touched, no write-back
        expected); four-state run
    * - R5
      - Words 0 and 1024 share bank 0 and index 0. With a whole-beat replay,
@@ -63,7 +63,7 @@ runs (``+test=NAME``, see :doc:`verification`), and runs are records in
      - serious
      - A done bit per lane. Only lanes not yet done are replayed, so the two
        words are served in turn.
-     - ``conflict`` (two words of one set, both cold and one warm)
+     - ``conflicts`` (two words of one set, both cold and one warm)
    * - R6
      - ``rst_core_n`` alone clears the core-side write pointer of a crossing
        FIFO while the fabric-side read pointer keeps its value. The fabric side
@@ -138,7 +138,7 @@ runs (``+test=NAME``, see :doc:`verification`), and runs are records in
        the updates. It merges the accumulator, the queued updates and the
        in-flight write of that field before it reads, then clears them all
        before the new tag can record feedback.
-     - Merger model (``make model``); ``evict`` (value only in the
+     - Merger model (``make model``); ``feedback`` (value only in the
        accumulator, queued, and in the pipeline)
    * - S2
      - A reset of one domain was used as asynchronous data in the other,

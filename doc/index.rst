@@ -7,3 +7,5 @@ Residency and feedback unit
    plan
    interface
    models
+   verification
+   design_review

@@ -223,7 +223,10 @@ The mask, ``req_lod[7:4]`` and every other lane are ignored.
      - at once
 
 The result of a configuration beat has ``rsp_kind`` = 1, the request's tag,
-and ``rsp_mask``, ``rsp_lod`` and ``rsp_resident`` all 0.
+and ``rsp_mask``, ``rsp_lod`` and ``rsp_resident`` all 0. "At once" means
+with no wait beyond the pipeline. Into an idle pipe such a result is accepted
+8 cycles after its request at the top's ports, one more than a hit, and no
+bound tighter than the hit-latency limit is given.
 
 A configuration beat takes effect after every earlier beat of its pipe has
 completed, feedback included, and before any later beat of that pipe is looked
@@ -726,6 +729,12 @@ finds nothing to lower, and the write-back completes, without atomicity.
    * - ``EXOKAY`` on a fill read
      - Treated as ``OKAY``.
 
+The L2 keeps a line that was read without error until another line of its set
+is filled, an ``INVALIDATE`` arrives from any pipe, or ``rst_core_n`` is
+asserted. While a line's read is outstanding, further requests for it from any
+pipe wait on that read, so memory sees one read of the line, unless an
+``INVALIDATE`` has marked the read stale in the meantime.
+
 Slice ports
 -----------
 
@@ -935,7 +944,10 @@ transfers anything while the logic behind it is in reset.
      - Keeps running. Transactions whose address valid was raised before the
        reset complete by AXI rules, and their responses are taken
        (``rready`` and ``bready`` stay high) and discarded. No new
-       transaction starts until all of them have completed.
+       transaction starts until all of them have completed. Because the
+       fabric side sees the reset through a synchronizer, an address valid
+       raised up to the fourth rising edge of ``clk_fabric`` after the pin
+       falls counts as raised before the reset.
      - Everything in the core domain is lost: L1, L2, configuration, epochs,
        pending misses, and feedback not yet acknowledged, which may or may
        not have reached memory.
@@ -966,7 +978,10 @@ of the top are low at every edge up to and including edge 130. ``req_ready``
 is high after edge 134 at the latest and ``reqK_ready`` after edge 136.
 
 After ``rst_fabric_n`` rises, the AXI valid and ready outputs stay low at
-least until the second rising edge of ``clk_fabric``. The subordinate must keep
+least until the second rising edge of ``clk_fabric``. ``rready`` and
+``bready`` are high from the sixth rising edge of ``clk_fabric`` after the
+pin rises, or, when ``rst_core_n`` was asserted too, from the sixteenth after
+both pins have risen. The subordinate must keep
 ``arready``, ``awready``, ``wready``, ``rvalid`` and ``bvalid`` low while
 ``rst_fabric_n`` is low. It is not reset by ``rst_core_n``.
 

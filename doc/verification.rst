@@ -1,0 +1,81 @@
+Verification
+============
+
+The bench ``rfu_tb`` drives all four request pipes of ``rfu_top`` and an AXI
+memory, and checks every result and every fabric transaction against the
+reference model ``model/rfu_model.sv``. It was written from :doc:`interface`
+alone. The slice is tested where it stands, inside the top. ``make sim`` runs
+every run in both simulators (the four-state one and Verilator, which sign-off
+uses) and fails on any failure. Each run ends with ``BENCH PASS`` only when
+every check passed.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME`` and takes a ``+seed``. All ten take
+about 25 s of CPU together in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - Warm-up and latency probes, then 3,000 beats a pipe that obey the
+       full-rate rule with feedback on. Prints ``FIGURE beat_rate_pct`` (the
+       lowest of the four pipes) and ``FIGURE hit_latency_cycles`` (the worst
+       idle-pipe hit). Its activity is used for power.
+   * - ``conflicts``
+     - One L1 bank serving one to four words (rates 100, 50, 33 and 25%),
+       words 0 and 4 with feedback, two words of one set cold and warm (R5),
+       full-rate hits with results held back, random conflicts.
+   * - ``misses``
+     - A slow fabric answering out of order, 25% failed exclusive writes, a
+       second manager writing the feedback table, error responses, and a
+       memory without exclusive support.
+   * - ``invalidate``
+     - A slow read that straddles an ``INVALIDATE`` from another pipe (R2),
+       and map changes with ``INVALIDATE`` on every pipe under traffic (R3).
+   * - ``feedback``
+     - Every stream of the rate table with feedback on and off, the
+       alternating stream of S4, and an eviction whose request is only in the
+       accumulator, queued or in the read-modify-write pipeline (S1), with
+       exact memory checks.
+   * - ``flush``
+     - ``FLUSH`` during traffic, results held back for 600 cycles, and a
+       feedback table moved with ``SET_FB_BASE``.
+   * - ``reset_core``
+     - ``rst_core_n`` alone in mid-traffic, and once at each of 64 cycle
+       offsets across a fill and a write-back crossing; an old read held back
+       while the memory answers a newer ID first (S3).
+   * - ``reset_fabric``
+     - ``rst_fabric_n`` alone while hits keep returning, and at each of 64
+       fabric-cycle offsets, which include the core side taking a fill (S2).
+   * - ``reset_both``
+     - Both resets in random order, skew and phase, and the 64-offset sweep.
+   * - ``reset_start``
+     - A random start state, every line touched after reset, and any
+       write-back counted as an error (R4).
+
+Every reset is held for the minimum length of :doc:`interface`, 8 cycles of
+the slower clock, and placed at a random phase. A beat waits at every pipe
+when a reset ends, so the first access comes at the first edge with
+``reqK_ready`` high. In every run the bench checks that no hand-shake
+completes on a port while its domain's reset pin is low (R7), that results
+hold steady until taken, and that no control output is unknown.
+
+Other checks
+------------
+
+* ``make model`` checks the two Murphi models of :doc:`models`, and
+  ``make model-bad`` shows each of their broken variants failing. Neither runs
+  in CI.
+* ``make checks`` runs the project's own checks on the latest layout: the SLVT
+  share of cells at each level, a scan shift through every chain at both
+  levels, a four-state run from an unknown state in which no control output is
+  unknown once reset has been applied, and timing of the flat hierarchy at
+  both corners in both modes. ``make checks-selftest`` shows each of them
+  failing on its bad input in ``tests/cases``.
+* Sign-off's own coverage and mutant checks run on this bench. A survivor is
+  answered with a better test, never by a change of the design.

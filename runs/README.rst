@@ -1,0 +1,95 @@
+Runs
+====
+
+Each row is one layout run that decided something. WNS and TNS are setup
+slack at the slow corner (SS, 0.63 V, 100 C, 5% derate, 10% on the macros,
+20.7 ps uncertainty) from the flow's own report of that stage; hold is the
+worst hold slack at the fast corner once a clock tree exists, otherwise at the
+slow corner with ideal clocks. Overflow counts global-route markers. Area is
+the placed standard-cell area. A dash means that the stage did not produce the
+figure. The records beside this file give causes and fixes.
+
+Runs r01 to r06 were made on working trees between the named commits while
+the RTL was changing, with the command given; the commit named is the one
+that holds the RTL that the run measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Command
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01
+     - slice
+     - before 01cb15c
+     - ``make place``
+     - placement
+     - -260.6
+     - -1,283,945
+     - +18.6
+     - -
+     - -
+     - 14,304
+   * - r02
+     - top (stand-in slice views)
+     - before 01cb15c
+     - ``make place LEVEL=rfu_top``
+     - placement
+     - -367.5
+     - -92,036
+     - +26.5
+     - -
+     - -
+     - -
+   * - r03
+     - slice
+     - 62f863d
+     - ``make place``
+     - placement
+     - -83.2
+     - -5,928
+     - -
+     - -
+     - -
+     - 14,360
+   * - r04
+     - slice
+     - 63189a3
+     - ``make place``
+     - placement
+     - -77.1
+     - -1,448
+     - -
+     - -
+     - -
+     - 14,402
+   * - r05
+     - slice
+     - f126142
+     - ``make route``
+     - global route
+     - -72.1
+     - -3,171
+     - +10.1
+     - 30
+     - -
+     - 14,923
+   * - r06
+     - top
+     - f126142
+     - ``make route LEVEL=rfu_top ABSTRACT_STAGE=4_cts``
+     - global route
+     - -5.2
+     - -9.0
+     - +6.9
+     - 3
+     - -
+     - -
