@@ -1,5 +1,9 @@
 package rfu_pkg;
 
+  // Lanes per beat, 8 to 16. The slice is hardened at this size, so both
+  // levels take it from here and the top passes no parameter to its slices.
+  localparam int LANES = 16;
+
   // Address fields of a lane's nibble address N[47:0]
   localparam int ADDR_W = 48;
   localparam int LOD_W = 8;

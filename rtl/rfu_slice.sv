@@ -6,7 +6,7 @@
 // pass: misses, configuration packets and a busy merger all stop it there,
 // and the coalescer stops itself when its bank-stage credits run out.
 module rfu_slice #(
-  parameter int LANES = 16
+  parameter int LANES = rfu_pkg::LANES
 ) (
   input  logic                 clk_core,
   input  logic                 rst_core_n,

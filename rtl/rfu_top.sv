@@ -2,7 +2,7 @@
 // the shared L2 and write-back table in clk_core, the fabric engine in
 // clk_fabric, and the FIFOs and reset hand-shake between the two clocks.
 module rfu_top #(
-  parameter int LANES = 16
+  parameter int LANES = rfu_pkg::LANES
 ) (
   input  logic                  clk_core,
   input  logic                  clk_fabric,
@@ -350,9 +350,7 @@ module rfu_top #(
   end
 
   // Slices
-  rfu_slice #(
-    .LANES (LANES)
-  ) u_slice0 (
+  rfu_slice u_slice0 (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
     .scan_en       (scan_en),
@@ -389,9 +387,7 @@ module rfu_top #(
     .ctl_inv_ack   (slice_inv_ack[0])
   );
 
-  rfu_slice #(
-    .LANES (LANES)
-  ) u_slice1 (
+  rfu_slice u_slice1 (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
     .scan_en       (scan_en),
@@ -428,9 +424,7 @@ module rfu_top #(
     .ctl_inv_ack   (slice_inv_ack[1])
   );
 
-  rfu_slice #(
-    .LANES (LANES)
-  ) u_slice2 (
+  rfu_slice u_slice2 (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
     .scan_en       (scan_en),
@@ -467,9 +461,7 @@ module rfu_top #(
     .ctl_inv_ack   (slice_inv_ack[2])
   );
 
-  rfu_slice #(
-    .LANES (LANES)
-  ) u_slice3 (
+  rfu_slice u_slice3 (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
     .scan_en       (scan_en),

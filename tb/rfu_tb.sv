@@ -5,7 +5,7 @@ module rfu_tb;
   import rfu_model::*;
   import rfu_tb_pkg::*;
 
-  parameter int LANES = 16;
+  localparam int LANES = rfu_pkg::LANES;
 
   logic clk_core;
   logic clk_fabric;
