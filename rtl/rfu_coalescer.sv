@@ -79,14 +79,17 @@ module rfu_coalescer #(
   endfunction
 
   // Input slots
-  // Both slots load straight from the pins under their own clock gate, and s0
-  // is the older of the two through a select by a flop. The pins then see no
-  // logic, and the slot flops have one load each, so they stay at the west edge.
+  // Both slots load straight from the pins, and s0 is the older of the two
+  // through a select by a flop. The slot that takes the next beat loads the
+  // pins on every cycle that it is free, so its clock gate is enabled from
+  // flops alone and req_valid reaches only the valid flags. The clock gate
+  // sits well ahead of the registers on the tree and cannot wait for a port.
   beat_t incoming;
   beat_t [1:0] slot_beat;
   logic [1:0] slot_valid;
   logic [1:0] slot_keep;
   logic [1:0] slot_load;
+  logic [1:0] slot_open;
   logic write_slot;
   logic accept;
   logic s0_valid;
@@ -157,6 +160,7 @@ module rfu_coalescer #(
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       slot_load[k] = accept & (write_slot == 1'(k));
+      slot_open[k] = ~slot_valid[k] & (write_slot == 1'(k));
       slot_keep[k] = slot_valid[k] & ~(s1_load & (read_slot[READ_FLAGS] == 1'(k)));
     end
   end
@@ -183,7 +187,7 @@ module rfu_coalescer #(
 
     rfu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (slot_load[k]),
+      .enable      (slot_open[k]),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );

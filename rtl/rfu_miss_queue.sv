@@ -63,9 +63,13 @@ module rfu_miss_queue (
     end
   end
 
+  // The fill payload loads on every cycle with a line request out, since
+  // a fill answers only those, so that fill_valid stays off the clock gate.
+  logic [3:0] requested;
+
   rfu_clock_gate u_fill_in_gate (
     .clk         (clk),
-    .enable      (fill_valid),
+    .enable      (|requested),
     .test_enable (scan_en),
     .gated_clk   (fill_in_clk)
   );
@@ -77,25 +81,27 @@ module rfu_miss_queue (
   end
 
   // Line requests
+  // The line select looks at the bank words alone. Whether the pass may
+  // send at all only enables the request register, since that is decided
+  // by a separate and shorter path.
   logic [CREDIT_W-1:0] credit;
-  logic [3:0] requested;
-  logic [3:0] want;
-  logic [1:0] send_bank;
+  logic [3:0] missing;
+  logic [3:0] pick;
+  logic [43:0] send_line;
   logic send;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      want[b] = head_valid & ~head_kind & head_used[b] & ~head_hit[b] & ~requested[b];
+      missing[b] = head_used[b] & ~head_hit[b] & ~requested[b];
     end
-    send_bank = 2'd0;
-    for (int b = 3; b >= 0; b--) begin
-      if (want[b]) begin
-        send_bank = 2'(b);
-      end
+    send_line = '0;
+    for (int b = 0; b < 4; b++) begin
+      pick[b] = missing[b] & ~(|(missing & ((4'(1) << b) - 4'(1))));
+      send_line = send_line | ({44{pick[b]}} & {head_line_tag[b], head_index[b], 2'(b)});
     end
   end
 
-  assign send = (|want) & (credit != '0);
+  assign send = head_valid & ~head_kind & (|missing) & (credit != '0);
 
   // Fill slots
   logic [3:0] slot_valid;
@@ -148,8 +154,10 @@ module rfu_miss_queue (
       credit <= credit + CREDIT_W'(credit_in) - CREDIT_W'(send);
       miss_valid <= send;
 
-      if (send) begin
-        requested[send_bank] <= 1'b1;
+      for (int b = 0; b < 4; b++) begin
+        if (send && pick[b]) begin
+          requested[b] <= 1'b1;
+        end
       end
       if (write_valid) begin
         requested[write_bank] <= 1'b0;
@@ -178,7 +186,7 @@ module rfu_miss_queue (
 
   always_ff @(posedge clk) begin
     if (send) begin
-      miss_addr <= {head_line_tag[send_bank], head_index[send_bank], send_bank};
+      miss_addr <= send_line;
       miss_epoch <= epoch;
     end
     // The word goes into any free slot of its bank, even a fill that is

@@ -110,13 +110,15 @@ module rfu_slice_result #(
   logic out_clk;
   logic spare_clk;
 
-  // rsp_ready only reaches the clock gates and the done flags. While s4 holds
-  // a finished beat it can only change by a transfer, so its next value is
-  // chosen by out_done alone.
+  // rsp_ready reaches the done flags and the hold select of s4 alone, and
+  // never a clock gate, which is clocked well ahead of its registers. While
+  // s4 holds a finished beat it can only change by a transfer, so its next
+  // value is chosen by out_done alone. The spare slot also loads on the edge
+  // of a transfer, when its content is dropped.
   assign take = out_done & rsp_ready;
   assign to_spare = advance & out_done & ~take;
-  assign out_load = (out_done ? take & (advance | spare_busy) : advance) | rst;
-  assign spare_load = to_spare;
+  assign out_load = (out_done ? advance | spare_busy : advance) | rst;
+  assign spare_load = advance & out_done;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -158,8 +160,16 @@ module rfu_slice_result #(
   assign out_take = (advance & ~rst) ? head_served : '0;
   assign out_start = (out_done & ~advance) ? spare_q : start_fold(out_done ? spare_q : out_q);
 
+  // Both values of the transfer select are kept as nets, so that synthesis
+  // leaves rsp_ready on the last gate before each bit of s4.
+  (* keep *) result_t out_next;
+  (* keep *) result_t out_stay;
+
+  assign out_next = take_lanes(rst ? '0 : out_start, out_take);
+  assign out_stay = out_done ? out_q : out_next;
+
   always_ff @(posedge out_clk) begin
-    out_q <= take_lanes(rst ? '0 : out_start, out_take);
+    out_q <= rsp_ready ? out_next : out_stay;
   end
 
   always_ff @(posedge spare_clk) begin
