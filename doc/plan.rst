@@ -366,9 +366,14 @@ Every functional flop is a scan flop except the stages of ``rfu_sync`` and
 chain in one clock domain and balanced within it. The top's six are shared
 between the domains in proportion to their flops, at least one for the fabric
 domain. No chain ends on a synchronizer's first stage. Clock gates are
-``rfu_clock_gate`` wrappers around the kit's ICG cell, enabled by the valid of
-the stage they feed, with ``scan_en`` as the test enable, so every gate is
-open during shift. They gate the wide payload registers: the request
+``rfu_clock_gate`` wrappers around the kit's ICG cell, with ``scan_en`` as
+the test enable, so every gate is open during shift. A gate is enabled by the
+valid of the stage that it feeds, except where that valid comes from a port.
+No port reaches a gate's enable, because the gate is clocked about 140 ps
+ahead of its registers. The slice's input slots load the pins every cycle
+while they are free and next to be written, the fill register opens while any
+line request is outstanding, and the result registers are held by a select
+rather than a gate. They gate the wide payload registers: the request
 registers, the lane payload of s0 to s2, the skid buffer and the accumulators
 in the slice, and the port registers, queue entries, L2 stages, crossing FIFO
 entries and AXI payload registers at the top.
