@@ -93,6 +93,13 @@ set_input_delay {*}$outside -max $top_share $test_inputs
 set_input_delay {*}$outside -min $hold_floor $test_inputs
 set_output_delay {*}$outside -max $top_share $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs
+if {$mode ne "shift"} {
+    # Chain data moves only in shift, which times these ports at its 10 ns period. Outside shift, no
+    # receiver samples scan_out and scan_in is not selected, so their setup at the functional period
+    # is cut. Hold stays timed, since the pins still toggle at every edge.
+    set_false_path -setup -from [get_ports scan_in*]
+    set_false_path -setup -to $test_outputs
+}
 
 # Reset
 set_input_delay {*}$outside 0 [get_ports rst_core_n]

@@ -46,7 +46,7 @@ used.
    * - ``u_merger/u_fb_bank<f>/u_macro``
      - ``fakeregfile_128x64``
      - feedback bank ``f`` = ``N[6]``, word ``N[13:7]``, field ``N[5:4]``
-     - centre, store 0 R0, store 1 MY
+     - east end of the south (``f`` = 0) or north (``f`` = 1) macro row, MY
 
 .. list-table:: Top macros (8)
    :header-rows: 1
@@ -401,9 +401,13 @@ tag array (R0, pins west) back to back with the high data half (MY, pins
 east), and a second channel, about 38 x 42 um in all. Groups 0 and 1 stand
 along the south edge and groups 2 and 3 along the north edge, with their
 channels opening onto the middle band, where the bank logic and the merger
-run. The two feedback banks stand back to back near the centre of the middle
-band, store 0 with its pins west and store 1 with its pins east. The lane
-result logic and the output registers are at the east edge.
+run. The two feedback banks end the macro rows, bank 0 on the south edge and
+bank 1 on the north, both MY with their pins east onto open rows. A first
+floorplan put them back to back at the centre of the middle band, where they
+stood in the west-to-east data flow and global routing overflowed along
+their north edge. The lane result logic and the output registers are at the
+east edge. The slice is 152 um wide, with a middle band of about 50 um, and
+the west (coalescer) side has 60% of the width that the macro rows leave.
 
 Sizes and margins
 -----------------

@@ -43,11 +43,18 @@ HOLD_MARGIN ?= 10
 # The delay cells fall under the *xp* pattern above. Hold repair may use them, because one of them
 # replaces several buffers where the rows beside the port registers are full.
 HOLD_DELAY_CELLS ?= HB*xp67_ASAP7_75t_*
+# Input buffers that miss hold become this delay cell (about 40 ps at FF) where setup keeps this much
+# slack (ps) for its 100 ps at SS.
+INPUT_DELAY_CELL ?= HB4xp67_ASAP7_75t_R
+INPUT_DELAY_SETUP_SLACK ?= 150
 
 # Routing
 # Detailed routing starts only from global routes with no more overflow markers than this and with
-# slack above these (ps).
-DETAIL_ROUTE_MAX_OVERFLOW ?= 0
+# slack above these (ps). Up to five markers are let through: at 63% the slice's global routes leave
+# zero to five cells one track over, in different places from run to run, and the detailed router
+# cleared every one of them with no violation (runs/r07_congestion.rst). More than five means a real
+# hot spot, which stops the stage.
+DETAIL_ROUTE_MAX_OVERFLOW ?= 5
 DETAIL_ROUTE_MIN_SETUP ?= -35
 DETAIL_ROUTE_MIN_HOLD ?= -5
 
@@ -78,6 +85,7 @@ export MACRO_HALO_X MACRO_HALO_Y ROW_MIN_WIDTH TAP_DISTANCE
 export SCAN_CHAINS SCAN_STRIPES SCAN_FIRST_CHAIN SCAN_EXCLUDE SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT
 export PLACE_DENSITY CELL_PAD MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_CLOCK_LAYER MAX_ROUTING_LAYER
 export MACRO_CLOCK_PINS CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN HOLD_DELAY_CELLS
+export INPUT_DELAY_CELL INPUT_DELAY_SETUP_SLACK
 export ROUTE_LAYER_ADJUSTMENTS DETAIL_ROUTE_MAX_OVERFLOW DETAIL_ROUTE_MIN_SETUP DETAIL_ROUTE_MIN_HOLD FILL_CELLS
 export RFU_SDC_MODE = layout
 
@@ -137,8 +145,8 @@ $(LEVEL_BUILD)/$1.odb: $(STAMPS)/$1.sum
 endef
 
 CTS_SETTINGS = $(MIN_CLOCK_LAYER) $(MAX_CLOCK_LAYER) $(MACRO_CLOCK_PINS) $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_TOOL_ARGS) \
-               $(SETUP_MARGIN) $(HOLD_MARGIN)
-ROUTE_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_LAYER_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+               $(SETUP_MARGIN) $(HOLD_MARGIN) $(INPUT_DELAY_CELL) $(INPUT_DELAY_SETUP_SLACK)
+ROUTE_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_LAYER_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_HOLD_MARGIN) \
                  $(DETAIL_ROUTE_MAX_OVERFLOW) $(DETAIL_ROUTE_MIN_SETUP) $(DETAIL_ROUTE_MIN_HOLD)
 
 $(eval $(call layout_stage,1_floorplan,floorplan.tcl,$(NETLIST),$(FLOW_SCRIPTS)/scan_swap.tcl flow/$(LEVEL)/macros.tcl flow/$(LEVEL)/pins.tcl))
@@ -199,9 +207,14 @@ abstract: $(VIEWS_DIR)/.done
 FLOORPLAN_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(PLATFORM_DIR)/lef/fake*.lef $(BUILD)/*/views/*.lef
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(foreach lef,$(FLOORPLAN_LEFS),--lef '$(lef)')
 check-floorplan:
-	$(FLOORPLAN_CHECK) $(BUILD)/rfu_slice/3_place.def --level rfu_slice --settings flow/rfu_slice/config.mk
-	$(FLOORPLAN_CHECK) $(BUILD)/rfu_top/3_place.def --level rfu_top --settings flow/rfu_top/config.mk
-	! $(FLOORPLAN_CHECK) $(BUILD)/rfu_top/3_place.def --level rfu_slice --settings flow/rfu_slice/config.mk > /dev/null
+	$(FLOORPLAN_CHECK) $(BUILD)/rfu_slice/3_place.def --level rfu_slice --settings flow/rfu_slice/config.mk \
+	    --netlist $(BUILD)/rfu_slice/synth/rfu_slice.v
+	$(FLOORPLAN_CHECK) $(BUILD)/rfu_top/3_place.def --level rfu_top --settings flow/rfu_top/config.mk \
+	    --netlist $(BUILD)/rfu_top/synth/rfu_top.v
+	! $(FLOORPLAN_CHECK) $(BUILD)/rfu_top/3_place.def --level rfu_slice --settings flow/rfu_slice/config.mk \
+	    --netlist $(BUILD)/rfu_top/synth/rfu_top.v > /dev/null
+	! $(FLOORPLAN_CHECK) tests/cases/floorplan_bad/top.def --level rfu_top --settings tests/cases/floorplan_bad/config.mk \
+	    --netlist /dev/null --lef tests/cases/floorplan_bad/rfu_slice.lef > /dev/null
 
 # No netlist, DEF or GDS may hold the withdrawn macro
 check-withdrawn:

@@ -36,7 +36,7 @@ def read_lefs(paths):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "MACRO":
+            if words[0] == "MACRO" or (words[0] == "SITE" and len(words) == 2):
                 name = words[1]
                 masters[name] = {"size": (0.0, 0.0), "class": "", "pins": []}
             elif name and words[0] == "SIZE":
@@ -55,7 +55,7 @@ def read_lefs(paths):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "special_layers": set()}
+    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "special_layers": set(), "rows": []}
     section = None
     statement = []
     for line in open(path):
@@ -67,6 +67,8 @@ def read_def(path):
         elif words[0] == "DIEAREA":
             numbers = [float(word) for word in re.findall(r"-?\d+", line)]
             design["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+        elif words[0] == "ROW" and len(words) > 9:
+            design["rows"].append(words)
         elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS"):
             section = words[0]
             statement = []
@@ -109,6 +111,39 @@ def take(design, section, words):
             design["special_layers"].add(layer)
 
 
+def read_netlist(path, masters):
+    """Instance count by master in a flat gate-level netlist."""
+    counts = {}
+    for line in open(path):
+        words = line.split()
+        if len(words) > 1 and words[0] in masters:
+            counts[words[0]] = counts.get(words[0], 0) + 1
+    return counts
+
+
+def core_area(design, masters, level):
+    """Core area from the rows, less the northeast quarter of the top's L."""
+    dbu = design["dbu"]
+    boxes = []
+    for words in design["rows"]:
+        site = masters.get(words[2], {}).get("size", (0.0, 0.0))
+        x, y = float(words[3]), float(words[4])
+        count_x, count_y = int(words[7]), int(words[9])
+        step_x = float(words[11]) if len(words) > 11 else 0.0
+        width = max(count_x * step_x, site[0] * dbu) if count_x > 1 else site[0] * dbu
+        boxes.append((x, y, x + width, y + site[1] * dbu * count_y))
+    if not boxes:
+        return None
+    x0, y0 = min(box[0] for box in boxes), min(box[1] for box in boxes)
+    x1, y1 = max(box[2] for box in boxes), max(box[3] for box in boxes)
+    area = (x1 - x0) * (y1 - y0) / (dbu * dbu)
+    if level == "rfu_top":
+        die = design["die"]
+        notch_x, notch_y = (die[0] + die[2]) / 2, (die[1] + die[3]) / 2
+        area -= max(0.0, x1 - notch_x) * max(0.0, y1 - notch_y) / (dbu * dbu)
+    return area
+
+
 class Report:
     def __init__(self):
         self.failures = 0
@@ -141,25 +176,30 @@ def check_placement(design, masters, level, report):
     if missing or unplaced:
         return None
 
-    # Utilization
+    return die
+
+
+def check_utilization(design, masters, netlist, level, report):
+    # Cells and macros as synthesized, over the core that the floorplan sized from them
+    counts = read_netlist(netlist, masters)
     cells = 0.0
     blocks = 0.0
-    for component in design["components"].values():
-        master = masters[component["master"]]
-        area = master["size"][0] * master["size"][1]
+    for name, count in counts.items():
+        master = masters[name]
+        area = master["size"][0] * master["size"][1] * count
         if master["class"] == "BLOCK":
             blocks += area
-        elif not component["master"].startswith(("FILLER", "DECAP")):
+        else:
             cells += area
-    core_area = (die[2] - die[0]) * (die[3] - die[1])
-    if level == "rfu_top":
-        core_area *= 0.75
-    utilization = 100.0 * (cells + blocks) / core_area
-    print(f"info: cells {cells:.1f} um2, macros {blocks:.1f} um2, core {core_area:.1f} um2, utilization {utilization:.1f}%")
+    core = core_area(design, masters, level)
+    report.check(cells > 0 and bool(core), f"synthesized cells ({sum(counts.values())}) and rows found")
+    if not cells or not core:
+        return
+    utilization = 100.0 * (cells + blocks) / core
+    print(f"info: cells {cells:.1f} um2, macros {blocks:.1f} um2, core {core:.1f} um2, utilization {utilization:.1f}%")
     if level == "rfu_slice":
         report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                      f"slice utilization {utilization:.1f}% within {UTILIZATION} +/- {UTILIZATION_TOLERANCE}%")
-    return die
 
 
 def check_macros(design, masters, report):
@@ -268,39 +308,67 @@ def check_scan(design, settings, level, report):
     report.check(first == (48 if level == "rfu_top" else 0), f"SCAN_FIRST_CHAIN is {first}")
 
     # Stitched chains, followed from each scan input through SI and QN or Q
+    # Repair may put buffers, inverters or delay cells anywhere on a chain, also where a flop's output
+    # feeds logic as well, so each step searches all loads behind such cells for the next SI or scan_out.
     pins_of_net = design["nets"]
     net_of_pin = {}
     for net, pins in pins_of_net.items():
         for instance, pin in pins:
             net_of_pin[(instance, pin)] = net
+
+    def master_of(instance):
+        return design["components"].get(instance, {}).get("master", "")
+
+    def next_stops(net):
+        stops = []
+        queue = [net]
+        seen = set()
+        while queue:
+            current = queue.pop()
+            if current in seen or current not in pins_of_net:
+                continue
+            seen.add(current)
+            for instance, pin in pins_of_net[current]:
+                if instance == "PIN" and pin.startswith("scan_out["):
+                    stops.append(("out", pin))
+                elif pin == "SI" and master_of(instance).startswith("SDF"):
+                    stops.append(("flop", instance))
+                elif pin == "A" and re.match(r"(BUF|INV|HB)", master_of(instance)):
+                    follow = net_of_pin.get((instance, "Y"))
+                    if follow:
+                        queue.append(follow)
+        return stops
+
     stitched = 0
-    for name in design["pins"]:
+    on_chains = set()
+    broken = []
+    for name in sorted(design["pins"]):
         if not name.startswith("scan_in["):
             continue
         net = net_of_pin.get(("PIN", name))
-        seen = set()
         length = 0
-        while net and net not in seen:
-            seen.add(net)
-            follow = None
-            for instance, pin in pins_of_net[net]:
-                if instance == "PIN" and pin.startswith("scan_out["):
-                    follow = "out"
-                    break
-                master = design["components"].get(instance, {}).get("master", "")
-                if pin == "SI" and master.startswith("SDF"):
-                    length += 1
-                    follow = net_of_pin.get((instance, "QN")) or net_of_pin.get((instance, "Q"))
-                    break
-                if pin == "A" and re.match(r"(BUF|INV|HB)", master):
-                    follow = net_of_pin.get((instance, "Y"))
-                    break
-            if follow == "out":
+        while net:
+            stops = next_stops(net)
+            if len(stops) != 1:
+                if stops or length:
+                    broken.append(f"{name} after {length} flops ({len(stops)} next stops)")
+                break
+            kind, target = stops[0]
+            if kind == "out":
                 if length:
                     stitched += 1
                 break
-            net = follow
+            if target in on_chains:
+                broken.append(f"{name} loops at {target}")
+                break
+            on_chains.add(target)
+            length += 1
+            net = net_of_pin.get((target, "QN")) or net_of_pin.get((target, "Q"))
+    report.check(not broken, f"every chain runs from scan_in to scan_out ({broken[:3]})")
     report.check(stitched == CHAINS[level], f"{stitched} stitched chains of the level's own, {CHAINS[level]} wanted")
+    flops = {name for name, component in design["components"].items() if component["master"].startswith("SDF")}
+    missing = sorted(flops - on_chains)
+    report.check(not missing, f"every scan flop is on a chain ({len(missing)} not, e.g. {missing[:3]})")
 
 
 def main():
@@ -308,6 +376,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--level", required=True, choices=sorted(CHAINS))
     parser.add_argument("--settings", required=True, help="flow/LEVEL/config.mk")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist, for the utilization")
     parser.add_argument("--lef", action="append", default=[], help="LEF files or patterns")
     args = parser.parse_args()
 
@@ -324,6 +393,7 @@ def main():
         return 1
 
     die = check_placement(design, masters, args.level, report)
+    check_utilization(design, masters, args.netlist, args.level, report)
     if die is not None:
         check_macros(design, masters, report)
         if args.level == "rfu_top":

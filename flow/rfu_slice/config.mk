@@ -10,8 +10,9 @@ SDC_FILE = constraints/rfu_slice.sdc
 CORE_UTILIZATION = 63
 CORE_ASPECT_RATIO = 0.86
 CORE_MARGIN = 1.08
-# Two macro rows (42 um) and the feedback store (33.6 um) with room around it
-CORE_MIN_HEIGHT = 130
+# Two macro rows (42 um) and a middle band of about 50 um for the bank logic. The height also keeps
+# the slice narrow enough for a corridor of about 24 um beside it at the top.
+CORE_MIN_HEIGHT = 137
 MACRO_HALO_X = 1.0
 MACRO_HALO_Y = 1.0
 ROW_MIN_WIDTH = 14
@@ -36,4 +37,4 @@ HOLD_MARGIN = 10
 # Routing
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M6
-ROUTE_LAYER_ADJUSTMENTS = M2 0.45 M3 0.30 M4 0.25 M5 0.20 M6 0.20
+ROUTE_LAYER_ADJUSTMENTS = M2 0.40 M3 0.25 M4 0.20 M5 0.15 M6 0.15

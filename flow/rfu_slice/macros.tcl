@@ -1,5 +1,5 @@
-# Slice macros: four bank groups on the north and south edges, feedback
-# store at the centre
+# Slice macros: four bank groups on the north and south edges, a feedback
+# bank at the east end of each
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -43,19 +43,35 @@ if {[llength $tags] != 4 || [llength $data] != 8 || [llength $feedback] != 2} {
 set channel 6.0
 set data_width 8.36
 set tag_width 8.93
+set store_width 8.36
 set macro_height 42.0
+set store_height 33.6
 set group_width [expr {2 * $data_width + $tag_width + 2 * $channel}]
-set groups_left [expr {$core_left + (($core_right - $core_left) - 2 * $group_width) / 2}]
+
+# Feedback store
+# The two feedback banks (MY, pins east) end the macro rows, bank 0 on the south edge and bank 1 on the
+# north edge, with their pins on the open rows of the east region, where the lanes complete and the
+# merger runs. The middle band then carries the data from west to east unbroken. At the centre of the
+# band the store left 7 um channels, which overflowed, and its pins, 0.144 um apart, could not be
+# reached from a shared 11 um channel without spacing faults.
+set row_width [expr {2 * $group_width + $store_width}]
+
+# The west edge takes some 920 request pins against some 420 on the east edge, so the coalescer's
+# region west of the macro rows gets three fifths of the width that the rows leave.
+set west_share 0.6
+set groups_left [expr {$core_left + (($core_right - $core_left) - $row_width) * $west_share}]
 set groups_left [expr {$core_left + round(($groups_left - $core_left) / $site_width) * $site_width}]
+set store_x [expr {$groups_left + 2 * $group_width}]
+set east_left [expr {$groups_left + $group_width}]
 set south_y [on_grid $core_bottom $macro_grid ceil]
 set north_y [on_grid [expr {$core_top - $macro_height}] $macro_grid floor]
 
 # Bank 0 south-west, 1 south-east, 2 north-west, 3 north-east
 set group_origin [list \
     [list $groups_left $south_y] \
-    [list [expr {$groups_left + $group_width}] $south_y] \
+    [list $east_left $south_y] \
     [list $groups_left $north_y] \
-    [list [expr {$groups_left + $group_width}] $north_y]]
+    [list $east_left $north_y]]
 
 foreach tag $tags origin $group_origin {
     # The data halves share the tag's bank prefix, and the low half is
@@ -83,13 +99,21 @@ foreach tag $tags origin $group_origin {
     puts "macros: [list $low $tag $high] at $origin"
 }
 
-# Feedback store
-# Back to back at the centre of the middle band, pins facing west and east.
-set store_height 33.6
-set centre_x [expr {$core_left + round((($core_right - $core_left) / 2) / $site_width) * $site_width}]
-set centre_y [on_grid [expr {$core_bottom + ($core_top - $core_bottom - $store_height) / 2}] $macro_grid round]
-place_macro -macro_name [lindex $feedback 0] -location [list [expr {$centre_x - $data_width}] $centre_y] -orientation R0 -exact
-place_macro -macro_name [lindex $feedback 1] -location [list $centre_x $centre_y] -orientation MY -exact
+set store_north_y [on_grid [expr {$core_top - $store_height}] $macro_grid floor]
+place_macro -macro_name [lindex $feedback 0] -location [list $store_x $south_y] -orientation MY -exact
+place_macro -macro_name [lindex $feedback 1] -location [list $store_x $store_north_y] -orientation MY -exact
+puts "macros: $feedback at x $store_x"
+
+# Channel mouths
+# The wires into the channels turn at the inner edge of each macro row, so a strip along it is kept
+# free of placed logic.
+set mouth_depth 4.32
+foreach {low high} [list [expr {$south_y + $macro_height}] [expr {$south_y + $macro_height + $mouth_depth}] \
+                         [expr {$north_y - $mouth_depth}] $north_y] {
+    set strip [odb::dbBlockage_create $block [expr {round($groups_left * $dbu)}] [expr {round($low * $dbu)}] \
+        [expr {round(($groups_left + $row_width) * $dbu)}] [expr {round($high * $dbu)}]]
+    $strip setSoft
+}
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }

@@ -10,9 +10,9 @@ SYNTH_SOURCES = rtl/rfu_pkg.sv $(filter-out rtl/rfu_pkg.sv,$(sort $(wildcard rtl
 SDC_FILE = constraints/rfu_top_func.sdc
 
 # Floorplan
-# The die is the bounding box of the L. Its west arm holds the request register column (16.2 um),
-# the four slices with three 10.8 um channels and 8.1 um at either end, and a 16.2 um corridor.
-# At a slice of 160.056 x 138.24 um that is 194.4 um wide and 601.56 um tall, and the box is twice as wide.
+# The die is the bounding box of the L. Its west arm, 194.4 um wide and 601.56 um tall, holds the
+# request register column (16.2 um), the four slices with three 10.8 um channels, and the corridor. A
+# slice of about 152 x 139 um leaves a corridor of about 25 um and some 5 um at either end of the column.
 DIE_AREA = 0 0 388.8 601.56
 CORE_AREA = 1.08 1.08 387.72 600.48
 CORE_MARGIN = 1.08

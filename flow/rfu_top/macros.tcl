@@ -46,7 +46,9 @@ puts [format "macros: slice %.3f x %.3f um, corridor %.2f um, channels %.2f um" 
 # Northeast quarter
 # The die must be a rectangle, so the texture filter block's quarter is taken out of the L by hand:
 # its rows are shortened to the west arm, and it gets a placement blockage and an obstruction on every
-# layer. The obstruction starts one row inside the quarter, to leave the rails of the last full row whole.
+# layer. On M1 and M2 the obstruction starts one row inside the quarter, to leave the rails of the last
+# full row whole. Above them it starts at the corner itself, since a sliver of free tracks there drew the
+# corridor's wires into the notch and overflowed.
 set notch_lx [to_dbu $notch_x]
 set notch_ly [to_dbu [snap_up $notch_y $row_height]]
 set notch_ux [to_dbu $die_width]
@@ -66,7 +68,8 @@ foreach row [$block getRows] {
 odb::dbBlockage_create $block $notch_lx $notch_ly $notch_ux $notch_uy
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
-  odb::dbObstruction_create $block $layer [expr {$notch_lx + $inset}] [expr {$notch_ly + $inset}] $notch_ux $notch_uy
+  set margin [expr {[$layer getName] in {M1 M2} ? $inset : 0}]
+  odb::dbObstruction_create $block $layer [expr {$notch_lx + $margin}] [expr {$notch_ly + $margin}] $notch_ux $notch_uy
 }
 
 # Slices
@@ -126,3 +129,24 @@ foreach inst $datas {
   set keepout [odb::dbBlockage_create $block [expr {[$box xMin] - [to_dbu 6.48]}] [$box yMin] [$box xMin] [$box yMax]]
   $keepout setSoft
 }
+
+# The gaps between the tag arrays carry the data macros' address and data wires east, so they hold no
+# cells either.
+set tag_boxes [lsort -integer -index 1 [lmap inst $tags { set box [$inst getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]]
+foreach lower [lrange $tag_boxes 0 end-1] upper [lrange $tag_boxes 1 end] {
+  set gap [odb::dbBlockage_create $block [lindex $lower 0] [lindex $lower 3] \
+    [to_dbu [lindex $data_x 0]] [lindex $upper 1]]
+  $gap setSoft
+}
+
+# The results, line requests and fills of the two northern slices run down the corridor and turn east
+# under the notch, so its mouth and the strip along the notch's south edge are kept free of placed
+# logic as well.
+set slice_right [expr {$slice_x + $slice_width}]
+set mouth_reach 32.4
+set mouth [odb::dbBlockage_create $block [to_dbu $slice_right] [expr {$notch_ly - [to_dbu $mouth_reach]}] \
+  $notch_lx [expr {$notch_ly + [to_dbu $mouth_reach]}]]
+$mouth setSoft
+set under_notch [odb::dbBlockage_create $block $notch_lx [expr {$notch_ly - [to_dbu 5.4]}] \
+  [to_dbu [expr {$notch_x + 2 * $mouth_reach}]] $notch_ly]
+$under_notch setSoft

@@ -27,8 +27,9 @@ for {set index 0} {$index < 4} {incr index} {
 }
 
 # Results
-# rsp0 is placed at the south and rsp3, from the farthest slice, nearest the notch.
-set band [expr {($notch_y - 4) / 4}]
+# rsp0 is placed at the south and rsp3, from the farthest slice, nearest the notch. The last 16 um under
+# the notch are left free of pins, for the wires that turn east along its edge.
+set band [expr {($notch_y - 18) / 4}]
 for {set index 0} {$index < 4} {incr index} {
   set low [expr {2 + $index * $band}]
   set high [expr {2 + ($index + 1) * $band - 1}]

@@ -5,8 +5,8 @@ set block [ord::get_db_block]
 
 # Memory clock pins off the tree
 # The tree builder gives SRAMs a tree of their own, clocked well ahead of the registers, and that costs
-# hold buffers on every macro input. Their pins are taken off before the tree is built and hung on the
-# register tree's leaf nets after it, each on the leaf whose driver stands nearest the pin.
+# hold buffers on every macro input. Their pins are taken off before the tree is built and joined to the
+# register tree after it.
 set held {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $::env(MACROS)} continue
@@ -29,8 +29,9 @@ clock_tree_synthesis \
     {*}$::env(CTS_TOOL_ARGS)
 
 # Memory clock pins onto the register tree
-# From each held pin's old net the tree is walked through its buffers down to the nets that clock
-# registers; the pin joins the one driven nearest to it, or its old net if that has no tree.
+# Each memory gets a clock buffer of its own, fed like the leaf buffer nearest to it, so that it is
+# clocked with that leaf's registers. Hung on a leaf net itself, two or three memories up to 36 um away
+# loaded one leaf to a 290 ps slew and were clocked 120 ps after its registers.
 proc leaf_nets {root} {
     set leaves {}
     set queue [list $root]
@@ -56,10 +57,16 @@ proc leaf_nets {root} {
     return $leaves
 }
 
-proc driver_location {net} {
+proc driver_of {net} {
     foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} { return [[$term getInst] getLocation] }
+        if {[$term isOutputSignal]} { return [$term getInst] }
     }
+    return ""
+}
+
+proc driver_location {net} {
+    set driver [driver_of $net]
+    if {$driver ne ""} { return [$driver getLocation] }
     foreach port [$net getBTerms] {
         set box [$port getBBox]
         return [list [$box xMin] [$box yMin]]
@@ -67,8 +74,16 @@ proc driver_location {net} {
     return {0 0}
 }
 
+set memories {}
 foreach entry $held {
     lassign $entry term net
+    dict lappend memories [[$term getInst] getName] $entry
+}
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+set dbu [$block getDbUnitsPerMicron]
+set memory_index 0
+dict for {name entries} $memories {
+    lassign [lindex $entries 0] term net
     lassign [$term getAvgXY] found pin_x pin_y
     set best $net
     set best_distance -1
@@ -80,9 +95,29 @@ foreach entry $held {
             set best_distance $distance
         }
     }
-    $term connect $best
-    puts [format "cts: %s/%s on %s (%.1f um)" [[$term getInst] getName] [[$term getMTerm] getName] \
-        [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+    # Feed of the chosen leaf buffer
+    # The memory's buffer stands at the memory's clock pin. Beside the leaf buffer instead, it drove a
+    # wire that the router took round the macro, and a feedback bank came 60 ps late at FF.
+    set feed $best
+    set leaf_driver [driver_of $best]
+    if {$leaf_driver ne "" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
+        set feed [[$leaf_driver findITerm A] getNet]
+    }
+
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$memory_index]
+    set memory_net [odb::dbNet_create $block clknet_memory_$memory_index]
+    $memory_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $memory_net
+    foreach entry $entries {
+        [lindex $entry 0] connect $memory_net
+    }
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s on its own buffer from %s (leaf %.1f um away)" $name [$feed getName] \
+        [expr {$best_distance / double($dbu)}]]
+    incr memory_index
 }
 
 # Constraints again, with port budgets against the built tree
@@ -92,6 +127,35 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 report_clock_skew -hold
+
+# Delay cells at the inputs
+# An input's -min delay counts from the early clock arrival at the mean register, while its register
+# captures at its own late arrival, and no reconvergence credit applies between the two. On a tree of
+# 300 ps and more that asks for about 40 ps at the fast corner on every input. Where an input misses
+# hold and has the setup slack, its port buffer becomes a delay cell, which serves all its registers
+# at once, in place of hold buffers before each of them.
+set delay_master [[ord::get_db] findMaster $::env(INPUT_DELAY_CELL)]
+set skipped [list $::env(SCAN_ENABLE_PORT)]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend skipped [get_full_name $source] }
+}
+set delayed 0
+foreach port [all_inputs] {
+    if {[get_full_name $port] in $skipped} continue
+    set hold [get_property $port slack_min]
+    set setup [get_property $port slack_max]
+    if {$hold eq "" || $setup eq "" || $hold >= $::env(HOLD_MARGIN) || $setup < $::env(INPUT_DELAY_SETUP_SLACK)} continue
+    set net [$block findNet [get_full_name $port]]
+    if {$net eq "NULL"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    $buffer swapMaster $delay_master
+    incr delayed
+}
+puts "cts: $delayed input buffers made delay cells"
+estimate_parasitics -placement
 
 # Repair at both corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

@@ -20,7 +20,7 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # Delay cells serve hold repair alone
 unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 set_dont_use $::env(HOLD_DELAY_CELLS)
 detailed_placement
 global_route -end_incremental
