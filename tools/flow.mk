@@ -13,3 +13,9 @@ PNR_RUN = laypnr -no_init -no_splash -threads $(FLOW_THREADS) -exit
 # then misses the gating check.
 CTS_TOOL_ARGS = -no_inverters -max_skew $(CTS_MAX_SKEW) -clone_clock_gates
 export CTS_TOOL_ARGS
+
+# Hold repair on the global routes fixes violations alone: a margin just under 0 ends the repair's own
+# padding of ends that meet hold narrowly, which took some 9,000 delay cells at the top for slacks that
+# the tree's repair had already left at its margin.
+ROUTE_HOLD_MARGIN = -0.1
+export ROUTE_HOLD_MARGIN
