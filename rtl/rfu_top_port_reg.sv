@@ -1,7 +1,7 @@
 // Port register with one skid entry, so that the ready it returns comes from a flop.
-// Both payload registers are clock gated. The skid entry loads every beat offered
-// while it is empty, whether or not the main register takes it too, so the far
-// side's ready reaches only the main register's gate.
+// No port reaches a clock-gate enable, because a gate is clocked well ahead of its
+// registers. The skid entry loads the input every cycle while it is empty, and the
+// main register is held by a select, not a gate.
 module rfu_top_port_reg #(
   parameter int WIDTH = 8,
   parameter bit RESET_PAYLOAD = 1'b0
@@ -28,7 +28,6 @@ module rfu_top_port_reg #(
   logic             main_free;
   logic             main_load;
   logic             skid_load;
-  logic             main_clk;
   logic             skid_clk;
 
   assign main_free = !main_valid || out_ready;
@@ -59,16 +58,7 @@ module rfu_top_port_reg #(
 
   // Payload
   assign main_load = main_free && (skid_valid || in_valid);
-  assign skid_load = !skid_valid && in_valid;
-
-  // An output port's payload is cleared in reset, so that no control field
-  // such as rsp_kind is unknown before the first result.
-  rfu_clock_gate u_main_gate (
-    .clk         (clk),
-    .enable      (main_load || (RESET_PAYLOAD && rst)),
-    .test_enable (scan_en),
-    .gated_clk   (main_clk)
-  );
+  assign skid_load = !skid_valid;
 
   rfu_clock_gate u_skid_gate (
     .clk         (clk),
@@ -77,10 +67,12 @@ module rfu_top_port_reg #(
     .gated_clk   (skid_clk)
   );
 
-  always_ff @(posedge main_clk) begin
+  // An output port's payload is cleared in reset, so that no control field
+  // such as rsp_kind is unknown before the first result.
+  always_ff @(posedge clk) begin
     if (RESET_PAYLOAD && rst) begin
       main_data <= '0;
-    end else begin
+    end else if (main_load) begin
       main_data <= skid_valid ? skid_data : in_data;
     end
   end
