@@ -60,7 +60,10 @@ DETAIL_ROUTE_MIN_HOLD ?= -5
 
 # Final
 # Each threshold voltage needs its own fillers, whose implant layers match its cells.
-FILL_CELLS ?= $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+# Decap cells fill the wide gaps first, as the platform's own fill list does, which keeps the
+# top's fill to a tenth of the instances that one-site fillers take (2.1 million at the top).
+FILL_CELLS ?= $(foreach vt,$(VT_LIST),DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+    DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 GDS_CELLS = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 # The platform's layer map draws metal on datatype 0 and pins on 251; pins are copied to 0 so that
 # wires which end on a block's pin join it in the drawn metal.
