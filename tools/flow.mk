@@ -19,3 +19,9 @@ export CTS_TOOL_ARGS
 # the tree's repair had already left at its margin.
 ROUTE_HOLD_MARGIN = -0.1
 export ROUTE_HOLD_MARGIN
+
+# The ECO on the detailed routes changes only the cells of failing paths, moves no others and does not
+# place the die again. Its hold repair pads no end that meets the margin: without -hold_missed_only a
+# margin of 2 ps padded 1,964 ends of the slice for coupling, with 1,143 buffers.
+ECO_TOOL_ARGS = -few_cells -skip_cell_moves -skip_placing_again -hold_missed_only
+export ECO_TOOL_ARGS
