@@ -10,7 +10,8 @@ FLOW_HOME ?= /opt/orfs/flow
 LEVEL_SETTINGS = DESIGN_TOP MACROS BLOCKS SYNTH_SOURCES SDC_FILE CORE_UTILIZATION CORE_ASPECT_RATIO \
     CORE_MIN_HEIGHT CORE_MARGIN DIE_AREA CORE_AREA MACRO_HALO_X MACRO_HALO_Y ROW_MIN_WIDTH TAP_DISTANCE \
     SCAN_CHAINS SCAN_STRIPES SCAN_FIRST_CHAIN SCAN_EXCLUDE PLACE_DENSITY CELL_PAD MIN_CLOCK_LAYER \
-    MAX_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENTS HOLD_MARGIN SETUP_MARGIN
+    MAX_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENTS HOLD_MARGIN SETUP_MARGIN \
+    ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 $(foreach setting,$(LEVEL_SETTINGS),$(if $(filter environment%,$(origin $(setting))),$(eval undefine $(setting))))
 
 include flow/$(LEVEL)/config.mk
@@ -58,6 +59,14 @@ DETAIL_ROUTE_MAX_OVERFLOW ?= 5
 DETAIL_ROUTE_MIN_SETUP ?= -35
 DETAIL_ROUTE_MIN_HOLD ?= -5
 
+# ECO on the detailed routes
+# Margins for setup and hold (ps) and for slew and load limits (percent). The stage changes the routed
+# design only where a limit is broken or a slack is under its margin here.
+ECO_SETUP_MARGIN ?= 2
+ECO_HOLD_MARGIN ?= 2
+ECO_SLEW_MARGIN ?= 5
+ECO_CAP_MARGIN ?= 5
+
 # Final
 # Each threshold voltage needs its own fillers, whose implant layers match its cells.
 # Decap cells fill the wide gaps first, as the platform's own fill list does, which keeps the
@@ -90,6 +99,7 @@ export PLACE_DENSITY CELL_PAD MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_CLOCK_LAYER 
 export MACRO_CLOCK_PINS CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN HOLD_DELAY_CELLS
 export INPUT_DELAY_CELL INPUT_DELAY_SETUP_SLACK
 export ROUTE_LAYER_ADJUSTMENTS DETAIL_ROUTE_MAX_OVERFLOW DETAIL_ROUTE_MIN_SETUP DETAIL_ROUTE_MIN_HOLD FILL_CELLS
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN
 export RFU_SDC_MODE = layout
 
 # Content stamp: $(call stamp,FILE,INPUT FILES,SETTINGS)
@@ -109,7 +119,7 @@ define run_stage
 	if [ $$status -ne 0 ]; then tail -20 $(LOGS)/$1.log; exit $$status; fi
 endef
 
-.PHONY: FORCE setup synth floorplan pdn place cts route final abstract gds picture check-withdrawn check-floorplan
+.PHONY: FORCE setup synth floorplan pdn place cts route eco final abstract gds picture check-withdrawn check-floorplan
 FORCE:
 
 # Set-up: run-time platform copy
@@ -151,19 +161,23 @@ CTS_SETTINGS = $(MIN_CLOCK_LAYER) $(MAX_CLOCK_LAYER) $(MACRO_CLOCK_PINS) $(CTS_B
                $(SETUP_MARGIN) $(HOLD_MARGIN) $(INPUT_DELAY_CELL) $(INPUT_DELAY_SETUP_SLACK)
 ROUTE_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_LAYER_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_HOLD_MARGIN) \
                  $(DETAIL_ROUTE_MAX_OVERFLOW) $(DETAIL_ROUTE_MIN_SETUP) $(DETAIL_ROUTE_MIN_HOLD)
+ECO_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) \
+               $(ECO_CAP_MARGIN) $(ECO_TOOL_ARGS)
 
 $(eval $(call layout_stage,1_floorplan,floorplan.tcl,$(NETLIST),$(FLOW_SCRIPTS)/scan_swap.tcl flow/$(LEVEL)/macros.tcl flow/$(LEVEL)/pins.tcl))
 $(eval $(call layout_stage,2_pdn,pdn.tcl,$(LEVEL_BUILD)/1_floorplan.odb,flow/$(LEVEL)/pdn.tcl))
 $(eval $(call layout_stage,3_place,place.tcl,$(LEVEL_BUILD)/2_pdn.odb,$(FLOW_SCRIPTS)/scan_stitch.tcl,$(PLACE_DENSITY) $(SCAN_STRIPES)))
 $(eval $(call layout_stage,4_cts,cts.tcl,$(LEVEL_BUILD)/3_place.odb,,$(CTS_SETTINGS) $(HOLD_DELAY_CELLS)))
 $(eval $(call layout_stage,5_route,route.tcl,$(LEVEL_BUILD)/4_cts.odb,,$(ROUTE_SETTINGS) $(HOLD_DELAY_CELLS),CLOCK_TREE_BUILT=1))
-$(eval $(call layout_stage,6_final,final.tcl,$(LEVEL_BUILD)/5_route.odb,,$(FILL_CELLS),CLOCK_TREE_BUILT=1))
+$(eval $(call layout_stage,5_2_eco,eco.tcl,$(LEVEL_BUILD)/5_route.odb,,$(ECO_SETTINGS) $(HOLD_DELAY_CELLS),CLOCK_TREE_BUILT=1))
+$(eval $(call layout_stage,6_final,final.tcl,$(LEVEL_BUILD)/5_2_eco.odb,,$(FILL_CELLS),CLOCK_TREE_BUILT=1))
 
 floorplan: $(LEVEL_BUILD)/1_floorplan.odb
 pdn: $(LEVEL_BUILD)/2_pdn.odb
 place: $(LEVEL_BUILD)/3_place.odb
 cts: $(LEVEL_BUILD)/4_cts.odb
 route: $(LEVEL_BUILD)/5_route.odb
+eco: $(LEVEL_BUILD)/5_2_eco.odb
 final: $(LEVEL_BUILD)/6_final.odb gds picture
 
 # GDS: the DEF streamed over the cells' layouts, and the blocks' own GDS
@@ -203,6 +217,7 @@ $(VIEWS_DIR)/.done: $(STAMPS)/abstract.sum
 	$(call run_stage,abstract_lef,VIEW=lef $(ABSTRACT_RUN))
 	$(call run_stage,abstract_slow,VIEW=slow $(ABSTRACT_RUN))
 	$(call run_stage,abstract_fast,VIEW=fast $(ABSTRACT_RUN))
+	$(call run_stage,abstract_typical,VIEW=typical $(ABSTRACT_RUN))
 	@touch $@
 abstract: $(VIEWS_DIR)/.done
 

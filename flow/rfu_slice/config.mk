@@ -38,3 +38,7 @@ HOLD_MARGIN = 10
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M6
 ROUTE_LAYER_ADJUSTMENTS = M2 0.40 M3 0.25 M4 0.20 M5 0.15 M6 0.15
+
+# ECO
+# The routed slice keeps 5 ps of hold in hand for the same reason as above.
+ECO_HOLD_MARGIN = 5

@@ -163,6 +163,9 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(HOLD_DELAY_CELLS)
+# Hold repair can leave a delay cell on a heavy net over its slew limit (one on four 5 fF macro pins
+# reached 457 ps at SS, against 320), so the limits are repaired once more after it.
+repair_design
 detailed_placement
 check_placement -verbose
 

@@ -12,7 +12,7 @@ set_thread_count $thread_count
 set blocks [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : ""}]
 
 # Corners: slow for setup, fast for hold
-set corner_files {slow SS fast FF}
+set corner_files {slow SS typical TT fast FF}
 set corners $::env(CORNERS)
 if {[llength $corners] > 1} {
     define_corners {*}$corners

@@ -1,0 +1,214 @@
+# Repair of slew, load and timing on the detailed routes, at both corners
+
+source [file join [file dirname [info script]] open.tcl]
+set block [ord::get_db_block]
+set spef_file $results/5_2_eco.spef
+set drc_file $results/reports/5_2_eco_drc.rpt
+set margins [dict create setup $::env(ECO_SETUP_MARGIN) hold $::env(ECO_HOLD_MARGIN)]
+file delete {*}[glob -nocomplain $results/$::env(STAGE_NAME)_failed.*]
+
+proc read_extraction {} {
+    global platform spef_file corners
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef_file
+    foreach corner $corners {
+        read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $spef_file
+    }
+}
+
+# Worst slack of each corner and side, and the pins over a limit
+proc timing_state {} {
+    global corners
+    set state {}
+    foreach corner $corners {
+        set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        foreach {side delay} {setup max hold min} {
+            set path [lindex [find_timing_paths -path_delay $delay {*}$scene -group_path_count 1 -sort_by_slack] 0]
+            dict set state "$corner $side" [expr {$path eq "" ? "none" : [get_property $path slack]}]
+        }
+    }
+    dict set state slew [sta::max_slew_violation_count]
+    dict set state capacitance [sta::max_capacitance_violation_count]
+    dict set state fanout [sta::max_fanout_violation_count]
+    return $state
+}
+
+proc router_violations {file} {
+    if {![file exists $file]} { return 0 }
+    set report [open $file]
+    set count [regexp -all -line {^violation type} [read $report]]
+    close $report
+    return $count
+}
+
+# Master, place and nets of every cell
+proc cell_snapshot {block} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        set nets {}
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    }
+    return $cells
+}
+
+# State of the routed design
+read_extraction
+set before [timing_state]
+set before_violations [router_violations $results/reports/5_route_drc.rpt]
+set short {}
+dict for {key slack} $before {
+    if {[llength $key] == 2 && $slack ne "none" && $slack < [dict get $margins [lindex $key 1]]} {
+        dict set short [lindex $key 1] 1
+    }
+}
+set needed [expr {[dict size $short] + [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
+puts "eco: before $before"
+
+if {!$needed} {
+    # Nothing to repair: the routed design goes on as it is.
+    foreach extension {odb def} {
+        file copy -force [file rootname $::env(STAGE_INPUT)].$extension $results/$::env(STAGE_NAME).$extension
+        file mtime $results/$::env(STAGE_NAME).$extension [clock seconds]
+    }
+    file delete $drc_file
+    puts "eco: nothing to repair, $::env(STAGE_NAME) is a copy of [file tail $::env(STAGE_INPUT)]"
+    set after $before
+    set changes {added 0 removed 0 resized 0 moved 0 rerouted 0}
+} else {
+    set cells [cell_snapshot $block]
+
+    # Repair
+    global_route -start_incremental
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    if {[dict exists $short setup]} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_TOOL_ARGS)
+    }
+    if {[dict exists $short hold]} {
+        # Delay cells serve hold repair alone
+        unset_dont_use $::env(HOLD_DELAY_CELLS)
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_TOOL_ARGS)
+        set_dont_use $::env(HOLD_DELAY_CELLS)
+        # Hold repair can hang a delay cell on a heavy net, so the limits are repaired once more after it.
+        repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    }
+
+    # Legal places for new and resized cells
+    # Every other cell is locked, so that the legalizer moves none of the routed cells out of their way.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} continue
+        if {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Nets of changed cells
+    set changes {added 0 removed 0 resized 0 moved 0 rerouted 0}
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set nets {}
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+        if {![dict exists $cells $name]} {
+            dict incr changes added
+            lappend touched {*}$nets
+            continue
+        }
+        lassign [dict get $cells $name] master location orient old_nets
+        dict unset cells $name
+        set changed 0
+        if {$master ne [[$inst getMaster] getName]} {
+            dict incr changes resized
+            set changed 1
+        } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+            dict incr changes moved
+            set changed 1
+        }
+        if {$changed || $nets ne $old_nets} {
+            lappend touched {*}$nets {*}$old_nets
+        }
+    }
+    dict for {name entry} $cells {
+        dict incr changes removed
+        lappend touched {*}[lindex $entry 3]
+    }
+
+    # Their wires are taken up, so that the router joins the new pins.
+    foreach name [lsort -unique $touched] {
+        set net [$block findNet $name]
+        if {$name eq "" || $net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            dict incr changes rerouted
+        }
+    }
+    global_route -end_incremental
+    puts "eco: changes $changes"
+
+    detailed_route \
+        -output_drc $drc_file \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -verbose 1
+
+    # The database goes out before extraction, as in the final stage.
+    source [file join [file dirname [info script]] save.tcl]
+    read_extraction
+    set after [timing_state]
+}
+
+# Checks
+# No limit may stay broken, the router may leave no more violations than it did, and no slack may end
+# lower than it was unless it still meets its margin.
+set violations [router_violations $drc_file]
+set failures {}
+foreach limit {slew capacitance fanout} {
+    if {[dict get $after $limit] > 0} { lappend failures "[dict get $after $limit] pins over their $limit limit" }
+}
+if {$violations > $before_violations} {
+    lappend failures "$violations router violations (5_route left $before_violations)"
+}
+set table [open $results/reports/$::env(STAGE_NAME)_changes.txt w]
+puts $table [format "%-16s %10s %10s" "" before after]
+dict for {key value} $before {
+    set result [dict get $after $key]
+    if {[llength $key] == 1} {
+        puts $table [format "%-16s %10d %10d" "$key pins" $value $result]
+        continue
+    }
+    puts $table [format "%-16s %10s %10s" $key {*}[lmap slack [list $value $result] {
+        expr {$slack eq "none" ? $slack : [format %.1f $slack]}
+    }]]
+    if {$value eq "none"} continue
+    if {$result eq "none" || ($result < $value && $result < [dict get $margins [lindex $key 1]])} {
+        lappend failures [format "%s slack %s, was %.1f" $key $result $value]
+    }
+}
+puts $table [format "%-16s %10d %10d" "router" $before_violations $violations]
+dict for {kind count} $changes {
+    puts $table [format "%-16s %10d" "[expr {$kind eq "rerouted" ? "nets" : "cells"}] $kind" $count]
+}
+close $table
+puts "eco: after $after, $violations router violations"
+
+source [file join [file dirname [info script]] report.tcl]
+
+if {[llength $failures]} {
+    foreach extension {odb def} {
+        file rename -force $results/$::env(STAGE_NAME).$extension $results/$::env(STAGE_NAME)_failed.$extension
+    }
+    error "eco: [join $failures {; }]; see reports/$::env(STAGE_NAME)_changes.txt"
+}
