@@ -11,7 +11,7 @@ PNR_RUN = laypnr -no_init -no_splash -threads $(FLOW_THREADS) -exit
 # otherwise spends on timing. Clock gates are copied into the clusters they drive, because a single gate
 # near the root is clocked some 150 ps before its registers and its enable, often straight from a port,
 # then misses the gating check.
-CTS_TOOL_ARGS = -no_inverters -max_skew $(CTS_MAX_SKEW) -clone_clock_gates
+CTS_TOOL_ARGS = -no_inverters -max_skew $(CTS_MAX_SKEW)
 export CTS_TOOL_ARGS
 
 # Hold repair on the global routes fixes violations alone: a margin just under 0 ends the repair's own
