@@ -84,7 +84,8 @@ GDS_ALLOW_EMPTY ?= fake.*
 BLOCKS ?=
 BLOCKS_DIR = $(BUILD)
 BLOCK_VIEWS = $(foreach block,$(BLOCKS),$(BUILD)/$(block)/views/$(block).lef \
-    $(BUILD)/$(block)/views/$(block)_slow.lib $(BUILD)/$(block)/views/$(block)_fast.lib)
+    $(BUILD)/$(block)/views/$(block)_slow.lib $(BUILD)/$(block)/views/$(block)_fast.lib \
+    $(BUILD)/$(block)/views/$(block)_typical.lib)
 BLOCK_GDS = $(foreach block,$(BLOCKS),$(BUILD)/$(block)/6_final.gds)
 
 LEVEL_DIR = flow/$(LEVEL)

@@ -9,6 +9,9 @@ report_worst_slack -min >> $report_file
 report_tns -min >> $report_file
 report_design_area >> $report_file
 
+# Unconstrained endpoints and unmatched constraints, for the project's timing check
+check_setup -verbose > $results/reports/$::env(STAGE_NAME).setup.txt
+
 # Worst setup and hold at each corner
 set summary [open $report_file a]
 foreach corner $corners {

@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+"""Hold a level's flow reports to its slack, constraints and routing, less what signoff/pending lists."""
+
+import argparse
+import pathlib
+import re
+import sys
+
+STAGES = ("6_final", "5_route", "5_1_grt", "4_cts", "3_place", "2_pdn", "1_floorplan")
+UNMATCHED = re.compile(r"\[WARNING STA-\d+\].*(not found|does nothing|matches nothing)")
+
+
+def pending_rows(path):
+    rows = {}
+    if path.is_file():
+        for line in path.read_text().splitlines():
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#"):
+                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
+def listed(key, rows):
+    return [row for row in rows if re.fullmatch(".*".join(map(re.escape, row.split("*"))), key)]
+
+
+def last_report(reports):
+    for stage in STAGES:
+        if (reports / f"{stage}.txt").is_file():
+            return stage
+    return None
+
+
+def misses(level, build, stage):
+    """{key: figure} of every miss, the keys that were judged, and the reports that could not be read."""
+    reports = build / "reports"
+    found, judged, unread = {}, [], []
+
+    # Slack at every corner
+    text = (reports / f"{stage}.txt").read_text()
+    corners = re.findall(r"^corner (\S+) (setup|hold) (\S+)$", text, re.M)
+    if not corners:
+        unread.append(f"{reports / stage}.txt has no corner slack lines")
+    for side in ("setup", "hold") if corners else ():
+        key = f"flow_slack/{level}/{side}"
+        judged.append(key)
+        slacks = [(float(slack), corner) for corner, kind, slack in corners if kind == side and slack != "none"]
+        worst = min(slacks, default=None)
+        if worst and worst[0] < 0:
+            found[key] = f"{worst[0]:.1f} ps at {worst[1]} after {stage}"
+
+    # Unconstrained endpoints and ports
+    setup_file = reports / f"{stage}.setup.txt"
+    if setup_file.is_file():
+        key = f"flow_constrained/{level}"
+        judged.append(key)
+        warnings = re.findall(r"^Warning: (.*)$", setup_file.read_text(), re.M)
+        if warnings:
+            found[key] = "; ".join(warnings)
+    else:
+        unread.append(f"no constraint check {setup_file}")
+
+    # Constraints that match nothing, in any stage so far
+    key = f"flow_sdc/{level}"
+    judged.append(key)
+    unmatched = set()
+    for log in sorted((build / "logs").glob("*.log")):
+        unmatched |= {match.group(0) for match in map(UNMATCHED.search, log.read_text(errors="replace").splitlines()) if match}
+    if unmatched:
+        found[key] = f"{len(unmatched)} unmatched: " + "; ".join(sorted(unmatched)[:5])
+
+    # Router violations, once detailed routing has run
+    drc_file = reports / "5_route_drc.rpt"
+    if STAGES.index(stage) <= STAGES.index("5_route"):
+        if drc_file.is_file():
+            key = f"flow_drc/{level}"
+            judged.append(key)
+            count = len(re.findall(r"^violation type", drc_file.read_text(), re.M))
+            if count:
+                found[key] = f"{count} router violations"
+        else:
+            unread.append(f"no router violation report {drc_file}")
+    return found, judged, unread
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("build", type=pathlib.Path, help="the level's build folder")
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--stage", help="default: the last stage with a report")
+    parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
+    args = parser.parse_args()
+
+    stage = args.stage or last_report(args.build / "reports")
+    if not stage or not (args.build / "reports" / f"{stage}.txt").is_file():
+        print(f"FAIL {args.level}: no stage report in {args.build / 'reports'}")
+        return 1
+    found, judged, unread = misses(args.level, args.build, stage)
+    rows = pending_rows(args.pending)
+
+    # A report that is missing fails, whatever the pending list says
+    failures = len(unread)
+    for reason in unread:
+        print(f"FAIL {args.level}: {reason}")
+    for key in judged:
+        if key in found and listed(key, rows):
+            print(f"open {key}: {found[key]}")
+        elif key in found:
+            print(f"FAIL {key}: {found[key]}")
+            failures += 1
+        else:
+            print(f"pass {key}")
+
+    # A row of this check under which nothing fails must go
+    for row in rows:
+        if any(listed(key, [row]) for key in judged) and not any(listed(key, [row]) for key in found):
+            print(f"FAIL {row}: listed in {args.pending}, but nothing fails under it")
+            failures += 1
+
+    print(f"check_timing: {args.level} after {stage} {'FAIL' if failures else 'PASS'} ({failures} failed)")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,74 @@
+# rfu_slice: the slice, hardened once and placed four times at the top
+
+include = "signoff/rfu_slice.limits.toml"
+design = "designs/rfu_slice.json"
+
+[files]
+synth = "build/rfu_slice/synth/rfu_slice.v"
+def = "build/rfu_slice/6_final.def"
+gds = "build/rfu_slice/6_final.gds"
+
+# Modes
+# One constraints file serves both modes and picks its mode from SIGNOFF_MODE.
+[[mode]]
+name = "func"
+sdc = ["constraints/rfu_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rfu_slice.sdc"]
+
+# Memories
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/macros/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+# The top's memory, for the top's testbench that exercises the slice
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+# Reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+reason = "the pin is asserted at any time and is released through the slice's own reset synchronizer"
+
+# Port budgets
+# Every port faces a register of the top across one cycle of wire. The slice
+# keeps 35% of the cycle on its side of the pin, so the top's share (448 ps)
+# is the delay outside, with a 10 ps hold floor on the inputs. Shift keeps
+# the same delays within its 10 ns period.
+[[timing.port]]
+name = "*"
+input_ns = [0.010, 0.448]
+output_ns = [0.0, 0.448]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Power
+# The slice is fed over its M6 pins, which the top's M7 straps tap.
+[power]
+mode = "func"
+workload = "test=workload"
+macro_mw.fakeram7_256x34 = 3.0
+macro_mw.fakeram7_256x32 = 3.0
+macro_mw.fakeregfile_128x64 = 3.0
+
+[routing]
+top_supply_layer = "M6"
