@@ -66,6 +66,8 @@ ECO_SETUP_MARGIN ?= 2
 ECO_HOLD_MARGIN ?= 2
 ECO_SLEW_MARGIN ?= 5
 ECO_CAP_MARGIN ?= 5
+# Buffer for a port that has lost its own
+PORT_BUFFER_CELL ?= BUFx6f_ASAP7_75t_L
 
 # Final
 # Each threshold voltage needs its own fillers, whose implant layers match its cells.
@@ -100,7 +102,7 @@ export PLACE_DENSITY CELL_PAD MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_CLOCK_LAYER 
 export MACRO_CLOCK_PINS CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN HOLD_DELAY_CELLS
 export INPUT_DELAY_CELL INPUT_DELAY_SETUP_SLACK
 export ROUTE_LAYER_ADJUSTMENTS DETAIL_ROUTE_MAX_OVERFLOW DETAIL_ROUTE_MIN_SETUP DETAIL_ROUTE_MIN_HOLD FILL_CELLS
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN PORT_BUFFER_CELL
 export RFU_SDC_MODE = layout
 
 # Content stamp: $(call stamp,FILE,INPUT FILES,SETTINGS)
@@ -163,15 +165,15 @@ CTS_SETTINGS = $(MIN_CLOCK_LAYER) $(MAX_CLOCK_LAYER) $(MACRO_CLOCK_PINS) $(CTS_B
 ROUTE_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_LAYER_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_HOLD_MARGIN) \
                  $(DETAIL_ROUTE_MAX_OVERFLOW) $(DETAIL_ROUTE_MIN_SETUP) $(DETAIL_ROUTE_MIN_HOLD)
 ECO_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) \
-               $(ECO_CAP_MARGIN) $(ECO_TOOL_ARGS)
+               $(ECO_CAP_MARGIN) $(ECO_TOOL_ARGS) $(PORT_BUFFER_CELL)
 
 $(eval $(call layout_stage,1_floorplan,floorplan.tcl,$(NETLIST),$(FLOW_SCRIPTS)/scan_swap.tcl flow/$(LEVEL)/macros.tcl flow/$(LEVEL)/pins.tcl))
 $(eval $(call layout_stage,2_pdn,pdn.tcl,$(LEVEL_BUILD)/1_floorplan.odb,flow/$(LEVEL)/pdn.tcl))
 $(eval $(call layout_stage,3_place,place.tcl,$(LEVEL_BUILD)/2_pdn.odb,$(FLOW_SCRIPTS)/scan_stitch.tcl,$(PLACE_DENSITY) $(SCAN_STRIPES)))
 $(eval $(call layout_stage,4_cts,cts.tcl,$(LEVEL_BUILD)/3_place.odb,,$(CTS_SETTINGS) $(HOLD_DELAY_CELLS)))
 $(eval $(call layout_stage,5_route,route.tcl,$(LEVEL_BUILD)/4_cts.odb,,$(ROUTE_SETTINGS) $(HOLD_DELAY_CELLS),CLOCK_TREE_BUILT=1))
-$(eval $(call layout_stage,5_2_eco,eco.tcl,$(LEVEL_BUILD)/5_route.odb,,$(ECO_SETTINGS) $(HOLD_DELAY_CELLS),CLOCK_TREE_BUILT=1))
-$(eval $(call layout_stage,6_final,final.tcl,$(LEVEL_BUILD)/5_2_eco.odb,,$(FILL_CELLS),CLOCK_TREE_BUILT=1))
+$(eval $(call layout_stage,5_2_eco,eco.tcl,$(LEVEL_BUILD)/5_route.odb,$(FLOW_SCRIPTS)/port_buffers.tcl,$(ECO_SETTINGS) $(HOLD_DELAY_CELLS),CLOCK_TREE_BUILT=1))
+$(eval $(call layout_stage,6_final,final.tcl,$(LEVEL_BUILD)/5_2_eco.odb,$(FLOW_SCRIPTS)/port_buffers.tcl,$(FILL_CELLS),CLOCK_TREE_BUILT=1))
 
 floorplan: $(LEVEL_BUILD)/1_floorplan.odb
 pdn: $(LEVEL_BUILD)/2_pdn.odb

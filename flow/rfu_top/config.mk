@@ -44,3 +44,8 @@ HOLD_MARGIN = 5
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 ROUTE_LAYER_ADJUSTMENTS = M2 0.45 M3 0.30 M4 0.20 M5 0.20 M6 0.20 M7 0.20
+
+# Detailed routing starts from a global route up to 60 ps short at the top. With the clock tree built
+# without cloned gates, the global route's estimate of the wires into the slices read -48 ps on a top
+# that met setup at +9.5 ps once routed in detail, with no repair in between.
+DETAIL_ROUTE_MIN_SETUP = -60

@@ -6,6 +6,7 @@ set spef_file $results/5_2_eco.spef
 set drc_file $results/reports/5_2_eco_drc.rpt
 set margins [dict create setup $::env(ECO_SETUP_MARGIN) hold $::env(ECO_HOLD_MARGIN)]
 file delete {*}[glob -nocomplain $results/$::env(STAGE_NAME)_failed.*]
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 proc read_extraction {} {
     global platform spef_file corners
@@ -65,8 +66,11 @@ dict for {key slack} $before {
         dict set short [lindex $key 1] 1
     }
 }
-set needed [expr {[dict size $short] + [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
+set unbuffered [unbuffered_ports $block]
+set needed [expr {[dict size $short] + [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] \
+    + [llength $unbuffered] > 0}]
 puts "eco: before $before"
+if {[llength $unbuffered]} { puts "eco: ports with no buffer: $unbuffered" }
 
 if {!$needed} {
     # Nothing to repair: the routed design goes on as it is.
@@ -81,8 +85,25 @@ if {!$needed} {
 } else {
     set cells [cell_snapshot $block]
 
-    # Repair
     global_route -start_incremental
+
+    # Port buffers
+    # A port that meets logic directly gets a buffer beside it, and its net is kept whole through the
+    # repairs below, which would otherwise be free to take the buffer out again.
+    set dbu [$block getDbUnitsPerMicron]
+    set index 0
+    foreach name $unbuffered {
+        set port [$block findBTerm $name]
+        set net [$port getNet]
+        set box [$port getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(PORT_BUFFER_CELL) -location $location \
+            -buffer_name port_buffer_$index -net_name port_buffered_$index
+        $net setDoNotTouch 1
+        incr index
+    }
+
+    # Repair
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     if {[dict exists $short setup]} {
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_TOOL_ARGS)
@@ -175,6 +196,10 @@ if {!$needed} {
 # lower than it was unless it still meets its margin.
 set violations [router_violations $drc_file]
 set failures {}
+set unbuffered [unbuffered_ports $block]
+if {[llength $unbuffered]} {
+    lappend failures "[llength $unbuffered] ports with no buffer: $unbuffered"
+}
 foreach limit {slew capacitance fanout} {
     if {[dict get $after $limit] > 0} { lappend failures "[dict get $after $limit] pins over their $limit limit" }
 }

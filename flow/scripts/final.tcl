@@ -1,6 +1,13 @@
 # Fill, netlist, parasitics and final timing
 
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
+
+# Every port that switches reaches its logic through a buffer.
+set unbuffered [unbuffered_ports [ord::get_db_block]]
+if {[llength $unbuffered]} {
+    error "final: [llength $unbuffered] ports with no buffer: $unbuffered"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
