@@ -6,7 +6,7 @@ import pathlib
 import re
 import sys
 
-STAGES = ("6_final", "5_route", "5_1_grt", "4_cts", "3_place", "2_pdn", "1_floorplan")
+STAGES = ("6_final", "5_2_eco", "5_route", "5_1_grt", "4_cts", "3_place", "2_pdn", "1_floorplan")
 UNMATCHED = re.compile(r"\[WARNING STA-\d+\].*(not found|does nothing|matches nothing)")
 
 
@@ -70,7 +70,10 @@ def misses(level, build, stage):
         found[key] = f"{len(unmatched)} unmatched: " + "; ".join(sorted(unmatched)[:5])
 
     # Router violations, once detailed routing has run
+    # The ECO stage reroutes and writes its own report, which then counts
     drc_file = reports / "5_route_drc.rpt"
+    if STAGES.index(stage) <= STAGES.index("5_2_eco") and (reports / "5_2_eco_drc.rpt").is_file():
+        drc_file = reports / "5_2_eco_drc.rpt"
     if STAGES.index(stage) <= STAGES.index("5_route"):
         if drc_file.is_file():
             key = f"flow_drc/{level}"
