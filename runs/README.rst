@@ -93,3 +93,36 @@ that holds the RTL that the run measured.
      - 3
      - -
      - -
+   * - r08s
+     - slice
+     - 01d9947
+     - ``signoff run signoff/rfu_slice.toml``
+     - sign-off
+     - +14.2
+     - 0
+     - +4.2
+     - -
+     - 0
+     - 10,000
+   * - r08t
+     - top
+     - 01d9947
+     - ``signoff run signoff/rfu_top.toml``
+     - sign-off
+     - met
+     - 0
+     - met
+     - -
+     - 0
+     - -
+   * - r09
+     - slice
+     - 7cba323
+     - ``signoff run signoff/rfu_slice.toml --record``
+     - sign-off, PASS
+     - +7.3
+     - 0
+     - +5.0
+     - -
+     - 0
+     - 9,929
