@@ -9,5 +9,5 @@ LANES ?= 16
 -include mk/*.mk
 
 help:
-	@echo "targets: sim, model, synth, place, route, final, signoff, check, ci"
+	@echo "targets: sim, model, synth, place, cts, route, eco, final, abstract, checks, signoff, ci"
 .PHONY: help

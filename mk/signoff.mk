@@ -1,0 +1,15 @@
+# Whole sign-off: every level from a clean build to GDS, the ECO stage
+# included, then the sign-off command on each level, the slice first, and
+# the project's own checks. It runs outside CI and takes about two hours.
+
+SIGNOFF_THREADS ?= 6
+
+.PHONY: signoff
+signoff:
+	rm -rf $(BUILD)/rfu_slice $(BUILD)/rfu_top $(BUILD)/signoff
+	$(MAKE) --no-print-directory final LEVEL=rfu_slice FLOW_THREADS=8
+	$(MAKE) --no-print-directory abstract LEVEL=rfu_slice FLOW_THREADS=8
+	$(MAKE) --no-print-directory final LEVEL=rfu_top FLOW_THREADS=8
+	signoff run signoff/rfu_slice.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/rfu_top.toml -j $(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory checks
