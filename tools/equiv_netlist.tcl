@@ -18,6 +18,8 @@ write_verilog -remove_cells $physical $::env(EQUIV_NETLIST)
 # The RTL ties the scan outputs, so the compared copy drops them
 foreach term [$block getBTerms] {
     if {[string match "$::env(SCAN_OUT_PORT)*" [$term getName]]} {
+        # Port nets are do-not-touch in the layout; this copy is never written back.
+        [$term getNet] setDoNotTouch 0
         odb::dbBTerm_destroy $term
     }
 }
