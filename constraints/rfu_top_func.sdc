@@ -13,7 +13,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk_fabric]
 # Scan shift is off in this mode, so the scan enable is held low. The layout flow reads this file in its
 # mode "layout", which leaves scan_en free so that the shift paths get hold repair; its setup paths are
 # timed in shift at 10 ns.
-if {[info exists ::env(RFU_SDC_MODE)] && $::env(RFU_SDC_MODE) eq "layout"} {
+# A sign-off run names its mode, which wins over the flow's setting.
+if {![info exists ::env(SIGNOFF_MODE)] && [info exists ::env(RFU_SDC_MODE)] && $::env(RFU_SDC_MODE) eq "layout"} {
   set_false_path -setup -from [get_ports scan_en]
 } else {
   set_case_analysis 0 [get_ports scan_en]
@@ -91,6 +92,15 @@ set_max_delay 689.6 -ignore_clock_latency -from [get_clocks clk_core] -to [get_c
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_max_delay 689.6 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+
+# Reset pins and the scan enable
+# Each reset pin is referred to its own domain's clock so that nothing it reaches is unconstrained; its
+# real bound is the set_max_delay below. scan_en is held by case analysis in this mode, and in the flow's
+# layout mode it keeps this input delay so that the scan-enable pins get hold repair.
+set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
+set_input_delay {*}$fabric_outside 0 [get_ports rst_fabric_n]
+set_input_delay {*}$core_outside -max 280 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # Resets
 # The reset pins assert asynchronously into the reset synchronizers and the gated readies and valids.

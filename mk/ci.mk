@@ -21,6 +21,19 @@ define ci_step
 	if [ $$result = FAIL ]; then tail -15 $(CI_DIR)/logs/$1.log; fi
 endef
 
+# A step that may stand open: $(call ci_listed_step,NAME,KEY,COMMAND). It fails unless it passes or
+# signoff/pending lists KEY, and a listed step that passes fails too, since its row must go.
+define ci_listed_step
+	@start=$$(date +%s); \
+	if timeout $(CI_STEP_LIMIT) bash -c '$3' > $(CI_DIR)/logs/$1.log 2>&1; then ok=1; else ok=0; fi; \
+	if grep -q "^$2[[:space:]]" signoff/pending 2>/dev/null; then listed=1; else listed=0; fi; \
+	if [ $$ok = 1 ] && [ $$listed = 0 ]; then result=pass; \
+	elif [ $$ok = 0 ] && [ $$listed = 1 ]; then result=open; \
+	else result=FAIL; fi; \
+	echo "$$result $1 $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/steps.txt; \
+	if [ $$result != pass ]; then tail -15 $(CI_DIR)/logs/$1.log; fi
+endef
+
 # A level's flow, stage by stage, as far as it goes. A stage that stops is
 # counted as failed unless signoff/pending lists flow_stage/LEVEL/STAGE, and
 # the stages after it are skipped. The top takes the slice's views from the
@@ -59,8 +72,8 @@ ci:
 	$(call ci_step,check_floorplan,$(MAKE) --no-print-directory check-floorplan)
 	$(call ci_step,check_withdrawn,$(MAKE) --no-print-directory check-withdrawn)
 
-	$(call ci_step,equiv_rfu_slice,$(MAKE) --no-print-directory equiv LEVEL=rfu_slice FLOW_THREADS=$(CI_THREADS))
-	$(call ci_step,equiv_rfu_top,$(MAKE) --no-print-directory equiv LEVEL=rfu_top FLOW_THREADS=$(CI_THREADS))
+	$(call ci_listed_step,equiv_rfu_slice,flow_equiv/rfu_slice,$(MAKE) --no-print-directory equiv LEVEL=rfu_slice FLOW_THREADS=$(CI_THREADS))
+	$(call ci_listed_step,equiv_rfu_top,flow_equiv/rfu_top,$(MAKE) --no-print-directory equiv LEVEL=rfu_top FLOW_THREADS=$(CI_THREADS))
 
 	$(call ci_step,timing_rfu_slice,python3 scripts/check_timing.py $(BUILD)/rfu_slice --level rfu_slice)
 	$(call ci_step,timing_rfu_top,python3 scripts/check_timing.py $(BUILD)/rfu_top --level rfu_top)
