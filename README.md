@@ -31,7 +31,9 @@ flow in this repository, and both have had a whole sign-off run.
   single-point bump feeds and 2.5 to 2.9% with pad feeds, but that grid has
   had no sign-off run. Its structure and crossing lists and two port buffers
   also failed and have been mended in the configuration and the flow since.
-  Every open item stands in `signoff/pending`.
+  Equivalence of the routed top with its RTL gave no answer (666 points
+  on registers without a partner); the placed top was proved. Every open
+  item stands in `signoff/pending`.
 * RTL is not frozen: the top's grid and feed model are open, and the top's
   sign-off must be repeated on the committed flow.
 
