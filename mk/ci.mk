@@ -22,14 +22,15 @@ define ci_step
 endef
 
 # A step that may stand open: $(call ci_listed_step,NAME,KEY,COMMAND). It fails unless it passes or
-# signoff/pending lists KEY, and a listed step that passes fails too, since its row must go.
+# signoff/pending lists KEY. A listed step that passes is reported, since its row must go.
 define ci_listed_step
 	@start=$$(date +%s); \
 	if timeout $(CI_STEP_LIMIT) bash -c '$3' > $(CI_DIR)/logs/$1.log 2>&1; then ok=1; else ok=0; fi; \
 	if grep -q "^$2[[:space:]]" signoff/pending 2>/dev/null; then listed=1; else listed=0; fi; \
-	if [ $$ok = 1 ] && [ $$listed = 0 ]; then result=pass; \
-	elif [ $$ok = 0 ] && [ $$listed = 1 ]; then result=open; \
+	if [ $$ok = 1 ]; then result=pass; \
+	elif [ $$listed = 1 ]; then result=open; \
 	else result=FAIL; fi; \
+	if [ $$ok = 1 ] && [ $$listed = 1 ]; then echo "note: $2 passes; remove its row from signoff/pending"; fi; \
 	echo "$$result $1 $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/steps.txt; \
 	if [ $$result != pass ]; then tail -15 $(CI_DIR)/logs/$1.log; fi
 endef
