@@ -126,3 +126,14 @@ that holds the RTL that the run measured.
      - -
      - 0
      - 9,929
+   * - r10
+     - top
+     - 41b1db6 (constraints)
+     - ``make final LEVEL=rfu_top`` in a fresh clone
+     - final
+     - +3.4
+     - 0
+     - +3.9
+     - 1
+     - 0
+     - -
