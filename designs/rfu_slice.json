@@ -68,7 +68,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both",
-      "+test=reset_start"
+      "+test=reset_start",
+      "+test=share"
     ]
   },
   "spec": "doc/interface.rst",

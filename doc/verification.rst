@@ -12,8 +12,8 @@ every check passed.
 Runs
 ----
 
-Each run is selected by ``+test=NAME`` and takes a ``+seed``. All ten take
-about 25 s of CPU together in Verilator.
+Each run is selected by ``+test=NAME`` and takes a ``+seed``. All eleven take
+about 30 s of CPU together in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -29,14 +29,20 @@ about 25 s of CPU together in Verilator.
    * - ``conflicts``
      - One L1 bank serving one to four words (rates 100, 50, 33 and 25%),
        words 0 and 4 with feedback, two words of one set cold and warm (R5),
-       full-rate hits with results held back, random conflicts.
+       full-rate hits with results held back, beats a few cycles apart
+       arriving while no result is taken, random conflicts.
    * - ``misses``
      - A slow fabric answering out of order, 25% failed exclusive writes, a
-       second manager writing the feedback table, error responses, and a
-       memory without exclusive support.
+       second manager writing the feedback table, error responses, words
+       spread over the whole map so that every address bit of every lane
+       takes both values, and a memory without exclusive support.
    * - ``invalidate``
      - A slow read that straddles an ``INVALIDATE`` from another pipe (R2),
-       and map changes with ``INVALIDATE`` on every pipe under traffic (R3).
+       map changes with ``INVALIDATE`` on every pipe under traffic (R3), every
+       L2 line filled, changed in memory and looked up again after
+       ``INVALIDATE``, and an ``INVALIDATE`` held behind results that are not
+       taken while another pipe reads one line over and over. That line may
+       be read at most twice.
    * - ``feedback``
      - Every stream of the rate table with feedback on and off, the
        alternating stream of S4, and an eviction whose request is only in the
@@ -55,8 +61,15 @@ about 25 s of CPU together in Verilator.
    * - ``reset_both``
      - Both resets in random order, skew and phase, and the 64-offset sweep.
    * - ``reset_start``
-     - A random start state, every line touched after reset, and any
+     - A random start state, every L1 and L2 line filled before a reset and
+       looked up again after it with the words changed in memory, and any
        write-back counted as an error (R4).
+   * - ``share``
+     - All four pipes missing into slow reads with twice the demand of the L2
+       miss registers, then all four flushing equal numbers of entries into a
+       slow fabric. Because the top serves the slices round robin, the first
+       pipe to finish must take at least three quarters of the time of the
+       last.
 
 Every reset is held for the minimum length of :doc:`interface`, 8 cycles of
 the slower clock, and placed at a random phase. A beat waits at every pipe
@@ -78,4 +91,12 @@ Other checks
   both corners in both modes. ``make checks-selftest`` shows each of them
   failing on its bad input in ``tests/cases``.
 * Sign-off's own coverage and mutant checks run on this bench. A survivor is
-  answered with a better test, never by a change of the design.
+  answered with a better test, never by a change of the design. Some
+  mutants change nothing that :doc:`interface` fixes at the ports, and no
+  test is written for them. A slice reset synchronizer that releases one
+  edge early still raises ``reqK_ready`` inside the window of the
+  specification (edge 132 instead of 133 in the bench). A valid flop that
+  loses its reset is cleared by its own input within two edges, while the
+  logic behind it is still in reset. The gate on a slice's own
+  ``req_ready`` is not seen at the top, whose port gate closes with the pin
+  and whose beat in flight to the slice is lost in the reset either way.

@@ -744,6 +744,24 @@ module rfu_tb;
       end
       wait_all();
     end
+
+    // Results held back while beats arrive a few cycles apart, so that each beat reaches
+    // the slice's output register while the result port is full. A third of them are
+    // configuration beats, whose result mask stays 0.
+    for (int round = 0; round < 3; round++) begin
+      for (int p = 0; p < PIPES; p++) begin
+        rsp_ready_pct[p] = 0;
+        for (int i = 0; i < 8; i++)
+          if (i % 3 == 2)
+            push(p, config_beat(4'(pick(5, 16)), junk48()), pick(4, 12));
+          else
+            push(p, lookup_beat(quad(CONFLICT_BASE + 44'h3000, pick(0, 7)), 0, 255, 50), pick(4, 12));
+      end
+      wait_cycles(150);
+      for (int p = 0; p < PIPES; p++)
+        rsp_ready_pct[p] = 100;
+      wait_all();
+    end
     for (int p = 0; p < PIPES; p++)
       rsp_ready_pct[p] = 100;
 
@@ -768,6 +786,8 @@ module rfu_tb;
   localparam logic [43:0] MISS_BASE = 44'h0_0010_0000;
 
   task automatic test_misses();
+    logic [43:0] base;
+    logic [43:0] wide [PIPES];
     start_up();
     read_latency_min = 20;
     read_latency_max = 150;
@@ -809,6 +829,17 @@ module rfu_tb;
     fill_error_pct = 0;
     exclusive_error_pct = 0;
 
+    // Words all over the map. A pipe's base takes bits 42 to 13 and 9 to 6 at random and
+    // then their complement, so that every address bit of every lane takes both values.
+    for (int round = 0; round < 4; round++) begin
+      for (int p = 0; p < PIPES; p++) begin
+        wide[p] = (round % 2 == 0) ? 44'({$urandom, $urandom}) : ~wide[p];
+        base = {1'b0, wide[p][42:13], 3'b000, wide[p][9:6], 6'b000000};
+        random_traffic(p, 12, base, 4, 64, 4, 90, 0, 0, 1);
+      end
+      wait_all();
+    end
+
     // A subordinate without exclusive access, and so with no other manager writing
     exclusive_supported = 1'b0;
     other_master_pct = 0;
@@ -826,9 +857,16 @@ module rfu_tb;
   // Invalidate across an outstanding read, and under traffic
   localparam logic [43:0] INVALIDATE_BASE = 44'h0_0020_0000;
 
+  // Results that fill a held pipe's result path: the top's result register and its skid
+  // entry, the slice's output register and its spare slot
+  localparam int HELD_AHEAD = 4;
+
   task automatic test_invalidate();
     logic [43:0] word;
     logic [63:0] value;
+    longint reads;
+    int held;
+    int other;
     start_up();
     word = INVALIDATE_BASE + 44'd12;
     slow_line = word[43:1];
@@ -885,6 +923,47 @@ module rfu_tb;
     wait_all();
     for (int p = 0; p < PIPES; p++)
       rsp_ready_pct[p] = 100;
+    read_latency_min = 2;
+    read_latency_max = 6;
+
+    // Every L2 line filled, its words changed and every pipe invalidated, so that a valid
+    // bit left set by INVALIDATE returns the old word
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        for (int w = 0; w < 2048; w++)
+          map_set(INVALIDATE_BASE + 44'h8000 + 44'(w), {$urandom, $urandom});
+        for (int p = 0; p < PIPES; p++)
+          push_config(p, OP_INVALIDATE, junk48());
+      end
+      for (int p = 0; p < PIPES; p++)
+        for (int q = 0; q < 128; q++)
+          push_words(p, quad(INVALIDATE_BASE + 44'h8000 + 44'(512 * p), q));
+      wait_all();
+    end
+
+    // One INVALIDATE held at the bank stage, behind results that are not taken, clears
+    // the L2 once. Meanwhile another pipe keeps looking up one word, evicting it from its
+    // own L1 in between, so memory sees that line read at most twice.
+    for (int round = 0; round < PIPES; round++) begin
+      held = round;
+      other = (round + 1) % PIPES;
+      word = INVALIDATE_BASE + 44'hc000 + 44'(16 * round);
+      reads = line_reads.exists(word[43:1]) ? line_reads[word[43:1]] : 0;
+      rsp_ready_pct[held] = 0;
+      for (int i = 0; i < HELD_AHEAD; i++)
+        push_words(held, '{INVALIDATE_BASE + 44'hd100 + 44'(i)});
+      push_config(held, OP_INVALIDATE, junk48());
+      for (int i = 0; i < 16; i++) begin
+        push_words(other, '{word});
+        push_words(other, '{word + 44'h400});
+      end
+      wait_pipe(other);
+      if (line_reads[word[43:1]] - reads > 2)
+        fail($sformatf("invalidate: line %h read %0d times around one INVALIDATE held on pipe %0d",
+                       {word[43:1], 4'h0}, line_reads[word[43:1]] - reads, held));
+      rsp_ready_pct[held] = 100;
+      wait_all();
+    end
   endtask
 
   // Feedback streams of the full-rate rule, and evictions with feedback held
@@ -1172,23 +1251,102 @@ module rfu_tb;
     crossing_sweep(1'b1, 1'b1);
   endtask
 
-  // Reset from a random start, every line touched, and no write-back
+  // Reset from a random start and no write-back. Every L1 and L2 line is filled before
+  // the reset, the words change in memory, and each pipe looks up its words again after
+  // the reset, so a valid bit that the reset leaves set returns the old word.
   task automatic test_reset_start();
     expect_no_writeback = 1'b1;
     start_up();
     for (int p = 0; p < PIPES; p++)
-      for (int q = 0; q < 256; q += 4)
-        push_words(p, quad(RESET_BASE + 44'h80000, q + p));
+      for (int q = 0; q < 256; q++)
+        push_words(p, quad(RESET_BASE + 44'h80000 + 44'(1024 * (p % 2)), q));
     wait_all();
+    for (int w = 0; w < 2048; w++)
+      map_set(RESET_BASE + 44'h80000 + 44'(w), {$urandom, $urandom});
     core_reset_min();
     clear_unsent();
     for (int p = 0; p < PIPES; p++) begin
       configure(p, 1'b1);
       for (int q = 0; q < 256; q++)
-        push_words(p, quad(RESET_BASE + 44'h80400, q));
+        push_words(p, quad(RESET_BASE + 44'h80000 + 44'(1024 * (p % 2)), q));
     end
     wait_all();
     expect_no_writeback = 1'b0;
+  endtask
+
+  // Share of the top between pipes that all ask for more than it can take
+  localparam logic [43:0] SHARE_BASE = 44'h0_0060_0000;
+  localparam int SHARE_BEATS = 24;
+  localparam int SHARE_ENTRIES = 64;
+  longint share_done [PIPES];
+
+  // The top serves the slices round robin. With equal work on every pipe, the first pipe
+  // to finish must take at least three quarters of the time of the last.
+  task automatic share_wait(input string what, input longint started);
+    int first;
+    int last;
+    while (!(share_done[0] > 0 && share_done[1] > 0 && share_done[2] > 0 && share_done[3] > 0)) begin
+      @(posedge clk_core);
+      for (int p = 0; p < PIPES; p++)
+        if (share_done[p] == 0 && pipe_done(p))
+          share_done[p] = core_cycle;
+    end
+    first = 0;
+    last = 0;
+    for (int p = 0; p < PIPES; p++) begin
+      if (share_done[p] < share_done[first])
+        first = p;
+      if (share_done[p] > share_done[last])
+        last = p;
+    end
+    $display("SHARE %s: pipes done after %0d %0d %0d %0d cycles", what, share_done[0] - started,
+             share_done[1] - started, share_done[2] - started, share_done[3] - started);
+    if (4 * (share_done[first] - started) < 3 * (share_done[last] - started))
+      fail($sformatf("share: %s of pipe %0d took %0d cycles, those of pipe %0d only %0d", what, last,
+                     share_done[last] - started, first, share_done[first] - started));
+    for (int p = 0; p < PIPES; p++)
+      share_done[p] = 0;
+  endtask
+
+  task automatic test_share();
+    longint started;
+    logic [43:0] word;
+    start_up();
+    for (int p = 0; p < PIPES; p++)
+      share_done[p] = 0;
+
+    // Line requests: each beat misses four words in four L2 lines, so the pipes together
+    // ask for twice the miss registers of the L2, and the reads are slow
+    read_latency_min = 80;
+    read_latency_max = 120;
+    started = core_cycle;
+    for (int p = 0; p < PIPES; p++)
+      for (int q = 0; q < SHARE_BEATS; q++) begin
+        word = SHARE_BASE + 44'(4096 * p + 16 * q);
+        push_words(p, '{word, word + 44'd5, word + 44'd10, word + 44'd15});
+      end
+    share_wait("line requests", started);
+    read_latency_min = 2;
+    read_latency_max = 6;
+    for (int p = 0; p < PIPES; p++)
+      push_config(p, OP_FLUSH, junk48());
+    wait_all();
+
+    // Write-backs: every pipe holds the same number of entries at distinct addresses, all
+    // four flush at once, and the fabric is slow enough to keep the write-back table full
+    for (int p = 0; p < PIPES; p++)
+      for (int q = 0; q < SHARE_ENTRIES / 4; q++)
+        push(p, lookup_beat(quad(SHARE_BASE + 44'h8000 + 44'(4096 * p), q), 8'h00, 8'h0f, 100));
+    wait_all();
+    read_latency_min = 40;
+    read_latency_max = 60;
+    write_latency_min = 40;
+    write_latency_max = 60;
+    started = core_cycle;
+    for (int p = 0; p < PIPES; p++)
+      push_config(p, OP_FLUSH, junk48());
+    share_wait("write-backs", started);
+    set_subordinate_defaults();
   endtask
 
   // Run
@@ -1215,6 +1373,7 @@ module rfu_tb;
       "reset_fabric": test_reset_fabric();
       "reset_both": test_reset_both();
       "reset_start": test_reset_start();
+      "share": test_share();
       default: fail($sformatf("no test named %s", name));
     endcase
     final_check();
