@@ -18,10 +18,12 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 6.16
 # Wires of 1 um and more on M8 and M9 need 1 um to a long neighbour, so the pair of straps stands that far apart.
 # M8 and M9 carry no signals, so the pairs repeat every 5.4 um: the mesh then spreads each slice's
-# 180 mA a net at about 1.4 ohm a square. The M8 offset puts a strap of each net within about 2 um of
-# every slice's M6 pin of that net, and the M9 offset a VDD strap over the slices' middle line.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 3.697
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 3.88
+# 180 mA a net at about 1.4 ohm a square. Sign-off feeds each slice at the middle of its M6 pin pairs,
+# which stand every 5.4 um with VSS 0.38 um below VDD. The M8 pair straddles each pin pair, its VDD
+# strap 0.3 um and its VSS strap 0.5 um from the pins, and the M9 pair straddles the slices' middle
+# line 1.3 um either side, so that neither net reaches the mesh over a long M7 or M8 stretch.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 5.258
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.58
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
