@@ -123,6 +123,8 @@ checks-selftest: $(CHECK_CELLS)
 	$(call check_fails,reset_x,tclsh scripts/reset_x.tcl -out $(CHECKS_DIR)/selftest/reset_x -sim '$(CHECK_SIM)' \
 	    $(foreach file,$(filter-out rtl/rfu_reset_sync.sv,$(CHECK_RTL)) tests/cases/reset_x/rfu_reset_sync.sv \
 	    $(sort $(wildcard tb/macros/*.v)) $(sort $(wildcard tb/cells/*.v)),-file $(file)))
+	$(call check_fails,bump_sources,python3 scripts/bump_sources.py tests/cases/bump_sources/grid.def \
+	    --check tests/cases/bump_sources/stale.toml)
 	$(call check_fails,flat_timing,env CORNER=slow SDC_FILE=tests/cases/flat_timing/tiny.sdc \
 	    PLATFORM_DIR=$(CHECK_PLATFORM) TOP=tiny_top TOP_NETLIST=tests/cases/flat_timing/tiny_top.v \
 	    BLOCK_NETLISTS=tests/cases/flat_timing/tiny_block.v BLOCK_SPEFS="u_block tests/cases/flat_timing/tiny_block.spef" \

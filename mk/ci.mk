@@ -4,7 +4,7 @@
 CI_DIR = $(BUILD)/ci
 CI_THREADS ?= 4
 CI_STAGES ?= synth floorplan pdn place cts route final
-CI_ONLY ?= lock,design,bench,mutants
+CI_ONLY ?= lock,design,bench,coverage,mutants
 CI_STEP_LIMIT ?= 3600
 
 .PHONY: ci check-timing
@@ -72,6 +72,9 @@ ci:
 	$(call ci_step,early_rfu_top,$(call ci_early,rfu_top))
 	$(call ci_step,check_floorplan,$(MAKE) --no-print-directory check-floorplan)
 	$(call ci_step,check_withdrawn,$(MAKE) --no-print-directory check-withdrawn)
+	$(call ci_step,bump_sources,$(MAKE) --no-print-directory check-bump-sources)
+	$(call ci_step,bump_sources_bad_case,! python3 scripts/bump_sources.py tests/cases/bump_sources/grid.def \
+	    --check tests/cases/bump_sources/stale.toml)
 
 	$(call ci_listed_step,equiv_rfu_slice,flow_equiv/rfu_slice,$(MAKE) --no-print-directory equiv LEVEL=rfu_slice FLOW_THREADS=$(CI_THREADS))
 	$(call ci_listed_step,equiv_rfu_top,flow_equiv/rfu_top,$(MAKE) --no-print-directory equiv LEVEL=rfu_top FLOW_THREADS=$(CI_THREADS))

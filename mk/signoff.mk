@@ -4,12 +4,23 @@
 
 SIGNOFF_THREADS ?= 6
 
-.PHONY: signoff
+.PHONY: signoff bump-sources check-bump-sources
 signoff:
 	rm -rf $(BUILD)/rfu_slice $(BUILD)/rfu_top $(BUILD)/signoff
 	$(MAKE) --no-print-directory final LEVEL=rfu_slice FLOW_THREADS=8
 	$(MAKE) --no-print-directory abstract LEVEL=rfu_slice FLOW_THREADS=8
 	$(MAKE) --no-print-directory final LEVEL=rfu_top FLOW_THREADS=8
+	$(MAKE) --no-print-directory check-bump-sources
 	signoff run signoff/rfu_slice.toml -j $(SIGNOFF_THREADS)
 	signoff run signoff/rfu_top.toml -j $(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory checks
+
+# The top's feed points under the bump pads, read from the routed grid
+BUMP_SOURCES = python3 scripts/bump_sources.py $(BUILD)/rfu_top/6_final.def --generator "build/rfu_top/6_final.def"
+
+bump-sources:
+	$(BUMP_SOURCES) > signoff/rfu_top.bumps.toml
+
+# The committed feed points must still lie on the routed grid's straps
+check-bump-sources:
+	$(BUMP_SOURCES) --check signoff/rfu_top.bumps.toml

@@ -1,7 +1,11 @@
 # rfu_top: the unit, with the four slices as hardened blocks
 
-include = "signoff/rfu_top.limits.toml"
+include = ["signoff/rfu_top.limits.toml", "signoff/rfu_top.bumps.toml"]
 design = "designs/rfu_top.json"
+
+# The timing audit traces the top's 4,800 port bits one at a time, before and after the
+# exceptions, at about a second each, and ran out of its 60 minutes at patience 3.
+patience = 10
 
 [files]
 synth = "build/rfu_top/synth/rfu_top.v"
@@ -106,46 +110,16 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 
 # Power
-# Bumps stand on a 43.2 um array, twice the M9 strap pitch, with VDD and VSS
-# alternating along each row and column. Each feeds the M9 strap of its net
-# beneath it. The northeast quarter is the filter block's and has no strap.
+# The bumps stand on a 43.2 um array with VDD and VSS alternating along each row and
+# column, and each 20 um pad feeds every M9 strap of its net that runs under it.
+# Neither figure is given by the specification. The feed points are generated from
+# the routed DEF by scripts/bump_sources.py (make bump-sources). The northeast
+# quarter is the filter block's and has no strap.
 [power]
 mode = "func"
 workload = "test=workload"
 macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeram7_256x34 = 3.0
-sources.VDD = [
-    ["M9", 8.48, 21.60], ["M9", 94.88, 21.60], ["M9", 181.28, 21.60], ["M9", 267.68, 21.60], ["M9", 354.08, 21.60],
-    ["M9", 51.68, 64.80], ["M9", 138.08, 64.80], ["M9", 224.48, 64.80], ["M9", 310.88, 64.80],
-    ["M9", 8.48, 108.00], ["M9", 94.88, 108.00], ["M9", 181.28, 108.00], ["M9", 267.68, 108.00], ["M9", 354.08, 108.00],
-    ["M9", 51.68, 151.20], ["M9", 138.08, 151.20], ["M9", 224.48, 151.20], ["M9", 310.88, 151.20],
-    ["M9", 8.48, 194.40], ["M9", 94.88, 194.40], ["M9", 181.28, 194.40], ["M9", 267.68, 194.40], ["M9", 354.08, 194.40],
-    ["M9", 51.68, 237.60], ["M9", 138.08, 237.60], ["M9", 224.48, 237.60], ["M9", 310.88, 237.60],
-    ["M9", 8.48, 280.80], ["M9", 94.88, 280.80], ["M9", 181.28, 280.80], ["M9", 267.68, 280.80], ["M9", 354.08, 280.80],
-    ["M9", 51.68, 324.00], ["M9", 138.08, 324.00],
-    ["M9", 8.48, 367.20], ["M9", 94.88, 367.20], ["M9", 181.28, 367.20],
-    ["M9", 51.68, 410.40], ["M9", 138.08, 410.40],
-    ["M9", 8.48, 453.60], ["M9", 94.88, 453.60], ["M9", 181.28, 453.60],
-    ["M9", 51.68, 496.80], ["M9", 138.08, 496.80],
-    ["M9", 8.48, 540.00], ["M9", 94.88, 540.00], ["M9", 181.28, 540.00],
-    ["M9", 51.68, 583.20], ["M9", 138.08, 583.20],
-]
-sources.VSS = [
-    ["M9", 49.68, 21.60], ["M9", 136.08, 21.60], ["M9", 222.48, 21.60], ["M9", 308.88, 21.60],
-    ["M9", 6.48, 64.80], ["M9", 92.88, 64.80], ["M9", 179.28, 64.80], ["M9", 265.68, 64.80], ["M9", 352.08, 64.80],
-    ["M9", 49.68, 108.00], ["M9", 136.08, 108.00], ["M9", 222.48, 108.00], ["M9", 308.88, 108.00],
-    ["M9", 6.48, 151.20], ["M9", 92.88, 151.20], ["M9", 179.28, 151.20], ["M9", 265.68, 151.20], ["M9", 352.08, 151.20],
-    ["M9", 49.68, 194.40], ["M9", 136.08, 194.40], ["M9", 222.48, 194.40], ["M9", 308.88, 194.40],
-    ["M9", 6.48, 237.60], ["M9", 92.88, 237.60], ["M9", 179.28, 237.60], ["M9", 265.68, 237.60], ["M9", 352.08, 237.60],
-    ["M9", 49.68, 280.80], ["M9", 136.08, 280.80], ["M9", 222.48, 280.80], ["M9", 308.88, 280.80],
-    ["M9", 6.48, 324.00], ["M9", 92.88, 324.00], ["M9", 179.28, 324.00],
-    ["M9", 49.68, 367.20], ["M9", 136.08, 367.20],
-    ["M9", 6.48, 410.40], ["M9", 92.88, 410.40], ["M9", 179.28, 410.40],
-    ["M9", 49.68, 453.60], ["M9", 136.08, 453.60],
-    ["M9", 6.48, 496.80], ["M9", 92.88, 496.80], ["M9", 179.28, 496.80],
-    ["M9", 49.68, 540.00], ["M9", 136.08, 540.00],
-    ["M9", 6.48, 583.20], ["M9", 92.88, 583.20], ["M9", 179.28, 583.20],
-]
 
 [routing]
 top_supply_layer = "M9"
