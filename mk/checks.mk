@@ -37,13 +37,18 @@ CHECK_CELL_LIBS = $(foreach vt,L R SL,$(wildcard $(CHECK_PLATFORM)/lib/NLDM/asap
 CHECK_CELLS = $(CHECKS_DIR)/cells/asap7_cells.v
 CHECK_PHYSICAL_CELLS = TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 
-$(CHECK_CELLS): $(CHECK_CELL_LIBS)
+$(CHECK_CELLS): $(CHECK_CELL_LIBS) tb/cells/ICGx1_ASAP7_75t_R.v
 	@test -n "$(CHECK_CELL_LIBS)" || { echo "no cell libraries under $(CHECK_PLATFORM)"; exit 1; }
 	@mkdir -p $(@D)
 	@echo "cell models: $@"
 	@TMPDIR=/tmp yosys -q -l $(@D)/yosys.log \
 	    -p '$(foreach lib,$(CHECK_CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new'
 	@printf 'module %s;\nendmodule\n' $(CHECK_PHYSICAL_CELLS) >> $@.new
+	@# The resizer swaps the clock gates for larger ones, which take the ICGx1 model under their own names.
+	@for cell in $$(zcat -f $(foreach lib,$(CHECK_CELL_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib))) | sed -n 's/^ *cell *( *\(ICG[A-Za-z0-9_]*\) *).*/\1/p' \
+	    | sort -u | grep -v -x ICGx1_ASAP7_75t_R); do \
+	    sed -n '/^module/,$$p' tb/cells/ICGx1_ASAP7_75t_R.v | sed "s/ICGx1_ASAP7_75t_R/$$cell/"; \
+	done >> $@.new
 	@mv $@.new $@
 
 CHECK_MODELS = $(CHECK_CELLS) $(sort $(wildcard tb/cells/*.v)) $(sort $(wildcard tb/macros/*.v))
@@ -80,6 +85,7 @@ check-reset-x-netlist: $(CHECK_CELLS) $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST
 	    $(foreach file,$(CHECK_MODELS) $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST),-file $(file))
 
 # Flat timing of the top with its four slices, at both corners in both modes
+# Each run sets the mode that it names, since the flow exports its own layout mode to every recipe.
 # The netlists and SPEFs can be given on the command line. Clocks are ideal without the top's SPEF.
 FLAT_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
 FLAT_SLICE_NETLIST ?= $(CHECK_SLICE_NETLIST)
@@ -93,12 +99,13 @@ check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_RUNS))
 check-flat-timing-%: $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/flat_timing
 	@CORNER=$(word 1,$(subst -, ,$*)) SDC_FILE=constraints/rfu_top_$(word 2,$(subst -, ,$*)).sdc \
+	    RFU_SDC_MODE=$(word 2,$(subst -, ,$*)) \
 	    PLATFORM_DIR=$(CHECK_PLATFORM) MACROS="$(CHECK_MACROS)" TOP=rfu_top \
 	    TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) BLOCK_NETLISTS=$(FLAT_SLICE_NETLIST) \
 	    BLOCK_SPEFS="$(if $(FLAT_SLICE_SPEF),$(foreach instance,$(SLICE_INSTANCES),$(instance) $(FLAT_SLICE_SPEF)))" \
 	    REPORT=$(CHECKS_DIR)/flat_timing/$*.txt \
 	    $(CHECK_PNR_RUN) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing/$*.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|flat_timing)' $(CHECKS_DIR)/flat_timing/$*.log; exit $$status
+	grep -E '^(PASS|FAIL|flat_timing|note)' $(CHECKS_DIR)/flat_timing/$*.log; exit $$status
 
 # Each check on its bad input, where it must report a failure (exit 1), not merely stop (exit 2)
 define check_fails

@@ -66,15 +66,20 @@ if {$propagated} {
 }
 
 # Slack
-set setup [worst_slack -max]
-set hold [worst_slack -min]
-set setup_total [total_negative_slack -max]
-set hold_total [total_negative_slack -min]
-foreach value [list $setup $hold $setup_total $hold_total] {
-    if {![string is double -strict $value] || abs($value) > 1e12} {
-        fail "no constrained path ($setup $hold)"
+proc slacks {} {
+    set found [list [worst_slack -max] [worst_slack -min] [total_negative_slack -max] [total_negative_slack -min]]
+    foreach value $found {
+        if {![string is double -strict $value] || abs($value) > 1e12} { fail "no constrained path ($found)" }
     }
+    return $found
 }
+set with_ports [slacks]
+
+# Port budgets refer to the mean clock arrival at the level's own registers, which the level's sign-off
+# times. Flat, that mean takes in every slice register as well, so port paths are reported here but not judged.
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
+lassign [slacks] setup hold setup_total hold_total
 
 # Worst paths of each kind for the record
 with_output_to_variable paths {
@@ -91,4 +96,6 @@ puts [format "%s %s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f (ps), %s
     $verdict $corner [file rootname [file tail $sdc]] $setup $setup_total $hold $hold_total \
     [expr {$propagated ? "propagated" : "ideal"}] [expr {$top_spef ne "" ? "top SPEF" : "no top SPEF"}] \
     [expr {[llength $block_spefs] / 2}]]
+puts [format "note: with port paths, not judged: setup WNS %.1f, hold WNS %.1f (ps)" \
+    [lindex $with_ports 0] [lindex $with_ports 1]]
 exit [expr {$verdict eq "FAIL"}]
