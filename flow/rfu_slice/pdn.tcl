@@ -1,5 +1,5 @@
-# Slice power grid: M1 and M2 rails, M5 and M6 straps, pins on M6 for the
-# top's M7 straps
+# Slice power grid: M1 and M2 rails, M5 and M6 straps, pins on M6 where the
+# top's M7 straps tap them
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -103,4 +103,42 @@ foreach net_name {VDD VSS} {
             error "pdn: no $net_name strap within 1 um of the row end at ([expr {double($end) / $dbu}], [expr {double($row_bottom) / $dbu}])"
         }
     }
+}
+
+# Pins at the top's taps
+# The top's M7 straps cross the slice every 10.8 um and tap each M6 strap of
+# their net there. The supply pins are drawn only at those taps, so that the
+# top's drop analysis, which draws a block's current at the middle of each of
+# its pin shapes, spreads the slice's current over the taps as the metal does.
+# The offsets are the top's M7 strap centres less the slices' x origin (17.28 um).
+set tap_pitch 10.8
+set tap_half 0.6
+set tap_offset [dict create VSS 0.76 VDD 1.40]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set strips {}
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend strips [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            odb::dbBPin_destroy $bpin
+        }
+    }
+    set bterm [lindex [$net getBTerms] 0]
+    set bpin [odb::dbBPin_create $bterm]
+    set count 0
+    foreach strip $strips {
+        lassign $strip layer left bottom right top
+        for {set center [dict get $tap_offset $net_name]} {$center * $dbu < $right} {set center [expr {$center + $tap_pitch}]} {
+            set tap_left [expr {round(($center - $tap_half) * $dbu)}]
+            set tap_right [expr {round(($center + $tap_half) * $dbu)}]
+            if {$tap_left < $left || $tap_right > $right} continue
+            odb::dbBox_create $bpin $layer $tap_left $bottom $tap_right $top
+            incr count
+        }
+    }
+    $bpin setPlacementStatus FIRM
+    if {$count == 0} { error "pdn: no $net_name tap pin" }
+    puts "pdn: $net_name pins at $count taps"
 }

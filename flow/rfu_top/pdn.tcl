@@ -13,15 +13,14 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# Sign-off draws a slice's whole current at the middle of its M6 pins (x = 93.96), so a pair of M7
-# straps straddles that line, 0.32 um either side of it.
+# The slices' supply pins stand only where these straps cross the slices' M6 straps, so their
+# offset and pitch must match the tap offsets in flow/rfu_slice/pdn.tcl.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 6.16
 # Wires of 1 um and more on M8 and M9 need 1 um to a long neighbour, so the pair of straps stands that far apart.
 # M8 and M9 carry no signals, so the pairs repeat every 5.4 um: the mesh then spreads each slice's
-# 180 mA a net at about 1.4 ohm a square. Sign-off feeds each slice at the middle of its M6 pin pairs,
-# which stand every 5.4 um with VSS 0.38 um below VDD. The M8 pair straddles each pin pair, its VDD
-# strap 0.3 um and its VSS strap 0.5 um from the pins, and the M9 pair straddles the slices' middle
-# line 1.3 um either side, so that neither net reaches the mesh over a long M7 or M8 stretch.
+# 180 mA a net at about 1.4 ohm a square. The slices' M6 straps stand in pairs every 5.4 um with
+# VSS 0.38 um below VDD; the M8 pair straddles each of them, and the M9 pair stands 1.3 um either
+# side of the slices' middle line.
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 5.258
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.58
 
