@@ -441,3 +441,14 @@ The 3% static drop per rail is therefore split as 0.75% in the slice, whose
 own grid from the M1 rails to M5 and M6 straps is short and dense, and 2.25%
 at the top, whose M7 straps tap every M6 strap of each slice and whose M8 and
 M9 mesh is fed from the straps under every bump.
+
+The bump array over the unit is taken as 43.2 um square, with VDD and VSS
+alternating along rows and columns and a 20 um pad at each bump, since the
+specification gives neither figure. Each pad feeds every M9 strap of its net
+that runs under it. M8 and M9 carry pairs of 1.6 um straps every 5.4 um, the
+widest that the deck's 1 um spacing for long wires allows. Sign-off draws a
+slice's current at the middle of its M6 pin pairs, so the M8 pair straddles
+each pin pair and the M9 pair stands 1.3 um either side of the slices' middle
+line. With these feeds the top drops 1.60% on VDD and 1.47% on VSS
+(``runs/r11_top_drop.rst``), and the slice adds 0.47% of its own, about 2.1%
+a rail in all.

@@ -137,3 +137,36 @@ that holds the RTL that the run measured.
      - 1
      - 0
      - -
+   * - r11a
+     - top
+     - layout of 33ccf25, feed points of 68bb310
+     - ``signoff run signoff/rfu_top.toml --only ir``
+     - drop: VDD 2.16%, VSS 2.95%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r11b
+     - top
+     - b2caf6f
+     - ``signoff run signoff/rfu_top.toml --only ir``
+     - drop void: the slices were taken at 0 W
+     - +6.3
+     - 0
+     - +3.1
+     - 2
+     - 0
+     - -
+   * - r12s
+     - slice
+     - c89e86e
+     - ``signoff run signoff/rfu_slice.toml -j 4 --record``
+     - sign-off, PASS
+     - +7.3
+     - 0
+     - +5.0
+     - -
+     - 0
+     - 9,929
