@@ -447,8 +447,12 @@ alternating along rows and columns and a 20 um pad at each bump, since the
 specification gives neither figure. Each pad feeds every M9 strap of its net
 that runs under it. M8 and M9 carry pairs of 1.6 um straps every 5.4 um, the
 widest that the deck's 1 um spacing for long wires allows. Sign-off draws a
-slice's current at the middle of its M6 pin pairs, so the M8 pair straddles
-each pin pair and the M9 pair stands 1.3 um either side of the slices' middle
-line. With these feeds the top drops 1.60% on VDD and 1.47% on VSS
-(``runs/r11_top_drop.rst``), and the slice adds 0.47% of its own, about 2.1%
-a rail in all.
+hardened block's current at the middle of each of its supply pin shapes. With
+whole M6 straps as the slice's pins, every slice's current entered the top on
+its middle line, and the top dropped 2.46% on VDD and 2.74% on VSS
+(``runs/r11_top_drop.rst``). The slice therefore draws its M6 pins only where
+the top's M7 straps cross them, 338 a net, and the current spreads over the
+taps as it does in the metal. In a trial of that change the top dropped 1.60%
+on VDD and 1.49% on VSS, with the worst point at the L2 tag macros, and the
+slice 0.66% of its own (``runs/r14_slice_tap_pins.rst``), so the two add to
+less than 2.3% on either rail.
