@@ -170,3 +170,14 @@ that holds the RTL that the run measured.
      - -
      - 0
      - 9,929
+   * - r13t
+     - top
+     - e2f256f
+     - ``signoff run signoff/rfu_top.toml -j 4 --record``
+     - sign-off, FAIL on drop only
+     - +2.4
+     - 0
+     - +2.6
+     - 2
+     - 0
+     - 10,807
