@@ -181,3 +181,14 @@ that holds the RTL that the run measured.
      - 2
      - 0
      - 10,807
+   * - r15s
+     - slice
+     - 3a699ca
+     - ``signoff run signoff/rfu_slice.toml -j 6 --record``
+     - sign-off, PASS
+     - +8.1
+     - 0
+     - +5.2
+     - -
+     - 0
+     - 9,911

@@ -39,5 +39,7 @@ clone's configuration only (without it the slices were taken at 0 W).
 The slices' own worst point at the top fell from 17.2 mV to 2.4 mV on VDD.
 The slice's own drop rises, since it is now fed at 338 small pins a net
 rather than along whole straps, but stays inside its 0.75%. None of these is a
-whole run: the slice and the top must each be run whole on the committed flow
-before either figure counts.
+whole run. On the committed flow (commit 3a699ca) the slice's whole run r15s,
+``signoff run signoff/rfu_slice.toml -j 6 --record``, gives SIGNOFF PASS with
+28 checks passed, drop 0.55% on VDD and 0.66% on VSS, setup +8.1 ps and hold
++5.2 ps. The top has not had a whole run on it.
