@@ -192,3 +192,14 @@ that holds the RTL that the run measured.
      - -
      - 0
      - 9,911
+   * - r15t
+     - top
+     - 3a699ca
+     - ``signoff run signoff/rfu_top.toml --only ir,grid,routing,lvs,levels,slack,electrical``
+     - drop 1.60% VDD, 1.49% VSS; hold open
+     - met
+     - 0
+     - -1.9
+     - 2
+     - 0
+     - -

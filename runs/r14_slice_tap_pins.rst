@@ -42,4 +42,11 @@ rather than along whole straps, but stays inside its 0.75%. None of these is a
 whole run. On the committed flow (commit 3a699ca) the slice's whole run r15s,
 ``signoff run signoff/rfu_slice.toml -j 6 --record``, gives SIGNOFF PASS with
 28 checks passed, drop 0.55% on VDD and 0.66% on VSS, setup +8.1 ps and hold
-+5.2 ps. The top has not had a whole run on it.
++5.2 ps. On the top built from that commit, r15t (``signoff run signoff/rfu_top.toml
+--only ir,grid,routing,lvs,levels,slack,electrical -j 6``) reads 1.60% on VDD
+and 1.49% on VSS, both at the L2 tag macros, with grid, routing, LVS, levels
+and electrical passed. Its hold at the fast corner misses by 1.9 ps on 8
+request-port endpoints (req0_addr[412] to
+g_pipe[0].u_req_port.skid_data[540]), where the flow's report read +3.9 ps;
+the top's ECO keeps 2 ps of hold in hand, against 5 at the slice. The top has
+not had a whole run on this flow.
