@@ -49,3 +49,9 @@ ROUTE_LAYER_ADJUSTMENTS = M2 0.45 M3 0.30 M4 0.20 M5 0.20 M6 0.20 M7 0.20
 # without cloned gates, the global route's estimate of the wires into the slices read -48 ps on a top
 # that met setup at +9.5 ps once routed in detail, with no repair in between.
 DETAIL_ROUTE_MIN_SETUP = -60
+
+# ECO
+# Sign-off refers the port budgets to the register nearest the mean clock arrival at one corner alone; the
+# flow, with both corners loaded, picks one register for both, and read the request ports' hold at the fast
+# corner 5.8 ps better than sign-off (runs/r15: +3.9 ps against -1.9 ps). The ECO keeps 8 ps of hold in hand.
+ECO_HOLD_MARGIN = 8
