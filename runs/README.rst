@@ -203,3 +203,25 @@ that holds the RTL that the run measured.
      - 2
      - 0
      - -
+   * - r16t-slack
+     - top
+     - 63e401e
+     - ``signoff run signoff/rfu_top.toml --only slack -j 6``
+     - hold passed (+0.1 ps)
+     - +14.3
+     - 0
+     - +0.1
+     - -
+     - -
+     - -
+   * - r16t
+     - top
+     - 63e401e (run at f8b755d)
+     - ``signoff run signoff/rfu_top.toml -j 6 --record``
+     - sign-off, PASS
+     - +14.3
+     - 0
+     - +0.1
+     - -
+     - 0
+     - 10,986

@@ -25,11 +25,12 @@ at both corners in both modes, and have had a whole sign-off run.
 * `rfu_slice` is **signed off** on the committed flow: its whole run r15s
   gives SIGNOFF PASS (28 checks passed, none open) and is recorded in
   `runs/signoff.csv`.
-* `rfu_top` is **not signed off**. Its last whole run, r13t, was made before
-  the slice's supply pins moved to the top's taps (0963b7f). It passed 28 checks, timing, DRC, LVS,
-  equivalence, gates, coverage, mutants and the timing audit among them, and
-  failed one: the static drop (see below). Setup slack is +2.4 ps and hold
-  slack +2.6 ps over both corners and both modes.
+* `rfu_top` is **signed off** on the committed flow: its whole run r16t
+  gives SIGNOFF PASS (29 checks passed, none open; frozen, antenna, rebuilt
+  and faults not applicable) and is recorded in `runs/signoff.csv`. Setup
+  slack is +14.3 ps and hold slack +0.1 ps over every corner and both modes;
+  static drop 1.60% on VDD and 1.49% on VSS; power 594.0 mW with the slices
+  at their own 123.9 mW each.
 * **RTL freeze** is declared at commit 60636cd; `rtl/` has not changed since.
   At that RTL, synthesis gives `rfu_slice` 53,123 standard cells (8,178 um2)
   and 14 macros (4,764 um2), and `rfu_top` 49,781 standard cells of its own
@@ -40,16 +41,11 @@ at both corners in both modes, and have had a whole sign-off run.
 
 Open items stand in `signoff/pending`, each with its figure:
 
-* the top's hold at the fast corner on the committed flow: -1.9 ps on 8
-  request-port endpoints in r15t, where the flow's own report read +3.9 ps;
-  the top's ECO keeps only 2 ps of hold in hand. The drop that failed r13t
-  (2.46% and 2.74%) is mended: sign-off draws a block's current at the middle
-  of each supply pin shape, and since 0963b7f the slice's pins stand only at
-  the top's M7 taps, so r15t reads 1.60% on VDD and 1.49% on VSS. The top
-  still needs a whole run on the committed flow.
-* equivalence of the routed top in the flow's own check: proved in 32 s on
-  the layout built with 8 threads, no answer within 600 s on the one that CI
-  builds with 4 threads (666 points on registers that find no partner).
+* equivalence of the routed top in the flow's own check (eqcheck): no answer
+  on the layouts of 63e401e, neither the one built with 8 threads (533 s)
+  nor the one that CI builds with 4 (525 s); the search runs out of budget on
+  registers that find no partner. An earlier 8-thread layout (e2f256f)
+  proved in 32 s. Sign-off's own equivalence check passed in r16t.
 * the top's inputs `axi_rlast` and `axi_rresp[0]`, which the design does not
   read, show as unconstrained endpoints in the flow's report.
 
@@ -70,14 +66,21 @@ Known weaknesses, listed rather than fixed:
   carries a 10% derate and their power is an estimate.
 * Flat timing judges register paths only: port budgets refer to the mean clock
   arrival at the top's own registers, which flat timing cannot separate from
-  the slices' registers. Flat, the port paths read -0.6 ps of hold at the fast
-  corner.
+  the slices' registers. Flat, on the layouts of 63e401e, the port paths read
+  -42.1 ps of setup at the slow corner and -3.5 ps of hold at the fast one;
+  those paths were not looked into further.
+* The top's hold passes by 0.1 ps at FF (r16t), on the request-port inputs.
+  The flow, with both corners loaded, refers the port budgets to a register
+  chosen across both corners, where sign-off chooses one at each corner
+  alone, and it read those paths 6.7 ps better (runs/r16). The ECO's 8 ps margin covers it on this layout; a flow
+  that chose sign-off's register at each corner was not made.
 
 Figures below name their run. r15s is `signoff run signoff/rfu_slice.toml -j 6
---record` on commit 3a699ca, r13t is `signoff run signoff/rfu_top.toml -j 4
---record` on the build of commit e2f256f, and r15t is `signoff run
-signoff/rfu_top.toml --only ir,grid,routing,lvs,levels,slack,electrical` on
-the build of 3a699ca; runs/ gives every run with its command.
+--record` on commit 3a699ca; r16t is `signoff run signoff/rfu_top.toml -j 6
+--record` on the top built from commit 63e401e (`make final LEVEL=rfu_top
+FLOW_THREADS=8`, run at f8b755d, which only removes a pending row) with the
+slice layout of r15s; `make checks` figures are from the same two layouts.
+runs/ gives every run with its command.
 
 ## Targets and results
 
@@ -85,23 +88,23 @@ All limits are the specification's, as locked in `signoff/*.limits.toml`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.45 GHz (689.6 ps), 3% setup and 8 ps hold uncertainty | slice: setup +8.1 ps, hold +5.2 ps; top: setup +2.4 ps, hold +2.6 ps before 0963b7f, hold -1.9 ps after it (open) | r15s; r13t; r15t |
-| Fabric clock (top) | 1.1 GHz (909 ps), asynchronous | slack check passed | r13t |
-| Flat timing, top with four slices | setup and hold at both corners in both modes | register paths: setup +6.3 ps, hold +3.1 ps (fast) | `make checks` on the layouts of e2f256f |
-| Scan shift | 100 MHz, 12 chains a slice, 6 at the top | 12 and 54 chains shifted on the routed netlists | `make checks`, e2f256f |
+| Core clock, SS 0.63 V 100 C | 1.45 GHz (689.6 ps), 3% setup and 8 ps hold uncertainty | slice: setup +8.1 ps, hold +5.2 ps; top: setup +14.3 ps, hold +0.1 ps (FF) | r15s; r16t |
+| Fabric clock (top) | 1.1 GHz (909 ps), asynchronous | slack check passed | r16t |
+| Flat timing, top with four slices | setup and hold at both corners in both modes | register paths: setup +7.1 ps (slow), hold +5.3 ps (fast) | `make checks` on the layouts of r15s and r16t |
+| Scan shift | 100 MHz, 12 chains a slice, 6 at the top | 12 and 54 chains shifted on the routed netlists | `make checks`, layouts of r15s and r16t |
 | Hit latency | at most 8 cycles | 7 | `FIGURE hit_latency_cycles`, r15s |
 | Beat rate, full-rate workload | 100% | 100% | `FIGURE beat_rate_pct`, r15s |
-| Port budgets | request 280 ps, result 310 ps, fabric 455 ps | slice: sdc passed; top: sdc passed | r15s; r13t |
-| Static IR drop | 3% a rail: 0.75% slice, 2.25% top | slice 0.55% VDD, 0.66% VSS; top 1.60% VDD, 1.49% VSS | r15s; r15t |
-| SLVT share | at most 25% at each level | 0% (LVT 25.2% slice, 16.6% top) | `make checks`, e2f256f |
+| Port budgets | request 280 ps, result 310 ps, fabric 455 ps | slice: sdc passed; top: sdc passed | r15s; r16t |
+| Static IR drop | 3% a rail: 0.75% slice, 2.25% top | slice 0.55% VDD, 0.66% VSS; top 1.60% VDD, 1.49% VSS | r15s; r16t |
+| SLVT share | at most 25% at each level | 0% (LVT 25.7% slice, 22.6% top) | `make checks`, layouts of r15s and r16t |
 | Slice utilization | 63% at the floorplan | 62.9% (cells and macros over core) | `make check-floorplan` |
 | Channels between slices | at most 12 um | 10.8 um | `make check-floorplan` |
-| Routing layers | slice M1 to M6, top M7, M8 and M9 power | routing passed at both levels | r15s; r13t, r15t |
+| Routing layers | slice M1 to M6, top M7, M8 and M9 power | routing passed at both levels | r15s; r16t |
 | Macros | 14 a slice, 8 at the top, 64 in all; no 256x64 | 64; withdrawn-shape check passed | `make check-withdrawn` |
-| Instances as placed | about 310,000 (70,000 a slice, 30,000 top) | 321,707: slice 63,461 (4 copies), top 67,863 of its own | cells counted by `make checks` (Vt share), e2f256f |
-| Coverage | 90% of lines and branches | passed at both levels | r15s; r13t |
-| Mutants | 26 of 30, and 14 of 20 in control logic | slice: 1 survivor; top: 2 survivors | r15s; r13t |
-| DRC, LVS | no class beyond a stock block's | passed at both levels | r15s; r13t |
+| Instances as placed | about 310,000 (70,000 a slice, 30,000 top) | 323,298: slice 63,290 (4 copies), top 70,138 of its own | cells counted by `make checks` (Vt share), layouts of r15s and r16t |
+| Coverage | 90% of lines and branches | passed at both levels | r15s; r16t |
+| Mutants | 26 of 30, and 14 of 20 in control logic | slice: 1 survivor; top: 2 survivors (21, 94) | r15s; r16t |
+| DRC, LVS | no class beyond a stock block's | passed at both levels | r15s; r16t |
 | Slice die | from 63% | 153.36 x 139.32 um | r15s |
 | Top die | an L about 380 x 600 um | 388.8 x 601.56 um, northeast quarter blocked | `flow/rfu_top/config.mk` |
 
@@ -117,9 +120,9 @@ final stage at each level, the early sign-off on each placed level, the
 floorplan, withdrawn-shape and bump feed-point checks, equivalence of each
 level's last netlist with the RTL, and the timing and router-violation check
 of each level's reports against `signoff/pending`. It ends with a line `N
-passed, M failed`. A trial of `.ci/run` in a fresh clone of e2f256f took 45
-minutes 16 seconds; its one failure, the top's equivalence, is now listed in
-`signoff/pending`, which the step reads.
+passed, M failed`. A trial of `.ci/run` in a fresh clone of 63e401e took 36
+minutes 44 seconds (2,204 s) and ended `28 passed, 0 failed`, with the top's
+equivalence reported open, as `signoff/pending` lists it.
 
 Other targets:
 
