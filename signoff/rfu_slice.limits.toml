@@ -25,3 +25,7 @@ top_layer = "M6"
 [[goal]]
 figure = "bench_beat_rate_pct"
 min = 100
+
+[[goal]]
+figure = "die_area_um2"
+max = 21367

@@ -53,3 +53,7 @@ max = 8
 [[goal]]
 figure = "bench_beat_rate_pct"
 min = 100
+
+[[goal]]
+figure = "die_area_um2"
+max = 233890
