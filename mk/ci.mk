@@ -12,6 +12,8 @@ CI_STEP_LIMIT ?= 3600
 ci_signoff = signoff run signoff/$1.toml --only $(CI_ONLY) -j $(CI_THREADS) --out $(CI_DIR)/signoff/$1
 ci_early = signoff run signoff/$1.toml --early $(BUILD)/$1/3_place.def -j $(CI_THREADS) --out $(CI_DIR)/early/$1
 CI_BAD_TIMING = tests/cases/timing_bad --level rfu_slice --pending tests/cases/timing_bad/pending
+CI_UNREAD_TIMING = tests/cases/timing_unread --level rfu_top --pending tests/cases/timing_unread/pending
+CI_UNREAD_MISS = FAIL flow_constrained/rfu_top: unconstrained endpoints: axi_rresp[1]
 
 # One counted step: $(call ci_step,NAME,COMMAND)
 define ci_step
@@ -82,6 +84,7 @@ ci:
 	$(call ci_step,timing_rfu_slice,python3 scripts/check_timing.py $(BUILD)/rfu_slice --level rfu_slice)
 	$(call ci_step,timing_rfu_top,python3 scripts/check_timing.py $(BUILD)/rfu_top --level rfu_top)
 	$(call ci_step,timing_bad_case,! python3 scripts/check_timing.py $(CI_BAD_TIMING))
+	$(call ci_step,timing_unread_case,python3 scripts/check_timing.py $(CI_UNREAD_TIMING) | grep -x -F "$(CI_UNREAD_MISS)")
 
 	@echo "ci: $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) s in all, logs in $(CI_DIR)/logs"
 	@passed=$$(grep -c -E "^(pass|open) " $(CI_DIR)/steps.txt); \
@@ -94,3 +97,4 @@ check-timing:
 	python3 scripts/check_timing.py $(BUILD)/rfu_slice --level rfu_slice
 	python3 scripts/check_timing.py $(BUILD)/rfu_top --level rfu_top
 	! python3 scripts/check_timing.py $(CI_BAD_TIMING) > /dev/null
+	python3 scripts/check_timing.py $(CI_UNREAD_TIMING) | grep -x -F "$(CI_UNREAD_MISS)"

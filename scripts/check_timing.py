@@ -5,8 +5,9 @@ import argparse
 import pathlib
 import re
 import sys
+import tomllib
 
-STAGES = ("6_final", "5_2_eco", "5_route", "5_1_grt", "4_cts", "3_place", "2_pdn", "1_floorplan")
+STAGES = ("6_final", "5_3_hold", "5_2_eco", "5_route", "5_1_grt", "4_cts", "3_place", "2_pdn", "1_floorplan")
 UNMATCHED = re.compile(r"\[WARNING STA-\d+\].*(not found|does nothing|matches nothing)")
 
 
@@ -24,6 +25,39 @@ def listed(key, rows):
     return [row for row in rows if re.fullmatch(".*".join(map(re.escape, row.split("*"))), key)]
 
 
+def unread_inputs(config):
+    """Names of the inputs that the design does not read, from the [[allow]] entries of a sign-off configuration."""
+    names, files = [], [config]
+    while files:
+        data = tomllib.loads(files.pop(0).read_text())
+        include = data.get("include", [])
+        files += [pathlib.Path(path) for path in ([include] if isinstance(include, str) else include)]
+        names += [name for allow in data.get("allow", []) if allow.get("what") == "unread_input" for name in allow["names"]]
+    return names
+
+
+def constraint_warnings(text, unread):
+    """Each warning of the constraint check, less the endpoints that are unread inputs."""
+    warnings, lines = [], text.splitlines()
+    for number, line in enumerate(lines):
+        if not line.startswith("Warning: "):
+            continue
+        names = []
+        for name in lines[number + 1:]:
+            if not name.startswith(" "):
+                break
+            names.append(name.strip())
+        count = re.fullmatch(r"Warning: There (?:are|is) (\d+) (.*?)\.", line)
+        if not count or int(count.group(1)) != len(names):
+            warnings.append(f"{line[9:]} (names not listed)")
+            continue
+        if count.group(2).startswith("unconstrained endpoint"):
+            names = [name for name in names if not listed(name, unread)]
+        if names:
+            warnings.append(f"{count.group(2)}: {', '.join(names)}")
+    return warnings
+
+
 def last_report(reports):
     for stage in STAGES:
         if (reports / f"{stage}.txt").is_file():
@@ -31,7 +65,7 @@ def last_report(reports):
     return None
 
 
-def misses(level, build, stage):
+def misses(level, build, stage, unread_names):
     """{key: figure} of every miss, the keys that were judged, and the reports that could not be read."""
     reports = build / "reports"
     found, judged, unread = {}, [], []
@@ -50,11 +84,12 @@ def misses(level, build, stage):
             found[key] = f"{worst[0]:.1f} ps at {worst[1]} after {stage}"
 
     # Unconstrained endpoints and ports
+    # An input that the design does not read ends no path, so it shows as an unconstrained endpoint.
     setup_file = reports / f"{stage}.setup.txt"
     if setup_file.is_file():
         key = f"flow_constrained/{level}"
         judged.append(key)
-        warnings = re.findall(r"^Warning: (.*)$", setup_file.read_text(), re.M)
+        warnings = constraint_warnings(setup_file.read_text(), unread_names)
         if warnings:
             found[key] = "; ".join(warnings)
     else:
@@ -72,8 +107,9 @@ def misses(level, build, stage):
     # Router violations, once detailed routing has run
     # The ECO stage reroutes and writes its own report, which then counts
     drc_file = reports / "5_route_drc.rpt"
-    if STAGES.index(stage) <= STAGES.index("5_2_eco") and (reports / "5_2_eco_drc.rpt").is_file():
-        drc_file = reports / "5_2_eco_drc.rpt"
+    for eco in ("5_2_eco", "5_3_hold"):
+        if STAGES.index(stage) <= STAGES.index(eco) and (reports / f"{eco}_drc.rpt").is_file():
+            drc_file = reports / f"{eco}_drc.rpt"
     if STAGES.index(stage) <= STAGES.index("5_route"):
         if drc_file.is_file():
             key = f"flow_drc/{level}"
@@ -92,13 +128,19 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--stage", help="default: the last stage with a report")
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
+    parser.add_argument("--config", type=pathlib.Path, help="sign-off configuration; default: signoff/LEVEL.toml")
     args = parser.parse_args()
+    config = args.config or pathlib.Path(f"signoff/{args.level}.toml")
+    if not config.is_file():
+        print(f"FAIL {args.level}: no sign-off configuration {config}")
+        return 1
 
     stage = args.stage or last_report(args.build / "reports")
     if not stage or not (args.build / "reports" / f"{stage}.txt").is_file():
         print(f"FAIL {args.level}: no stage report in {args.build / 'reports'}")
         return 1
-    found, judged, unread = misses(args.level, args.build, stage)
+    unread_names = unread_inputs(config)
+    found, judged, unread = misses(args.level, args.build, stage, unread_names)
     rows = pending_rows(args.pending)
 
     # A report that is missing fails, whatever the pending list says
@@ -113,6 +155,8 @@ def main():
             failures += 1
         else:
             print(f"pass {key}")
+    if unread_names:
+        print(f"note: unread inputs from {config}: {', '.join(unread_names)}")
 
     # A row of this check under which nothing fails must go
     for row in rows:
