@@ -1,13 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before any design work by engineers who had no part in it
-and were given only the requirements and the plan. They worked concrete cases
-through it and reported the faults that they could show. The plan was then
-fixed. A second reading of the plan and the requirements gave the cases S1 to
-S4. Each row names the test or run that covers it. Test names are the bench's
-runs (``+test=NAME``, see :doc:`verification`), and runs are records in
-``runs/``.
+The plan was reviewed against the requirements before any design work began.
+Concrete cases were worked through it, and each fault that a case could show
+was recorded and the plan fixed (R1 to R12). A second reading of the plan
+against the requirements gave the cases S1 to S4. Each row names the test or
+run that covers it. Test names are the bench's runs (``+test=NAME``, see
+:doc:`verification`), and runs are records in ``runs/``.
 
 .. list-table::
    :header-rows: 1

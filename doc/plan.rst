@@ -10,8 +10,7 @@ direct-mapped residency banks, clamps each lane's LOD and folds each lane's
 requested mip into a feedback store. Misses go to the top's shared L2, and the
 L2's misses and the feedback write-backs go to memory over a 128-bit AXI4 port
 in the fabric clock domain. What is seen at the ports is specified in
-:doc:`interface`, and this document describes how the design achieves it, how
-it is placed and how it is clocked.
+:doc:`interface`.
 
 Bank map
 --------
@@ -424,6 +423,205 @@ of the southeast quarter for the return buses and their repeaters.
 
 A slice has about 1,350 pins, 923 of them on the west edge for the request at
 16 lanes, about 0.15 um apart over 138 um, spread over two layers.
+
+Size of the top
+---------------
+
+The requirements estimate the top's own logic at about 30,000 instances. The
+top built at commit 63e401e (``make final LEVEL=rfu_top FLOW_THREADS=8``) is
+well over that, with 49,719 standard cells after synthesis and 70,138 after
+routing, macros, slices, taps and fill not counted. The counts below are from
+``scripts/cell_breakdown.py build/rfu_top`` on that build. The netlist is flat,
+so flops and clock gates are grouped by their instance names, and each unnamed
+logic cell is counted with the nearest flop, macro or output port that it
+feeds.
+
+.. list-table:: Synthesized cells of the top (63e401e)
+   :header-rows: 1
+   :widths: 28 14 14 14 14 16
+
+   * - Module (instances)
+     - Flops
+     - Clock gates
+     - Logic
+     - Total
+     - Inverters at flop outputs
+   * - request ports (``g_pipe[k].u_req_port``)
+     - 7,384
+     - 4
+     - 14,869
+     - 22,257
+     - 7,377
+   * - fabric engine and AXI (``u_fabric``)
+     - 1,187
+     - 3
+     - 5,028
+     - 6,218
+     - 1,093
+   * - L2 stages, miss registers and fills (``u_l2``)
+     - 1,377
+     - 16
+     - 3,962
+     - 5,355
+     - 731
+   * - result ports (``g_pipe[k].u_rsp_port``)
+     - 1,368
+     - 4
+     - 2,769
+     - 4,141
+     - 1,364
+   * - L2 banks and valid flops (``u_l2.g_bank[b]``)
+     - 1,028
+     - 0
+     - 3,094
+     - 4,122
+     - 1,196
+   * - write-back table (``u_writeback``)
+     - 1,659
+     - 24
+     - 1,483
+     - 3,166
+     - 186
+   * - crossing FIFOs (``u_read_fifo``, ``u_wb_fifo``, ``u_fill_fifo``,
+       ``u_done_fifo``)
+     - 1,640
+     - 20
+     - 727
+     - 2,387
+     - 284
+   * - L2 input queues (``u_l2.g_queue[k]``)
+     - 764
+     - 16
+     - 245
+     - 1,025
+     - 122
+   * - repeaters (``g_pipe[2]`` and ``g_pipe[3]``, ``u_up`` and ``u_down``)
+     - 454
+     - 0
+     - 468
+     - 922
+     - 452
+   * - resets (synchronizers, regional reset registers, ``slice_started``)
+     - 52
+     - 0
+     - 34
+     - 86
+     - 22
+   * - L2 arbiter (``u_l2.u_arbiter``)
+     - 4
+     - 0
+     - 30
+     - 34
+     - 5
+   * - top level, driving output ports directly
+     - 0
+     - 0
+     - 6
+     - 6
+     - 0
+   * - all
+     - 16,917
+     - 87
+     - 32,715
+     - 49,719
+     - 12,832
+
+Two things make the top larger than the estimate. The request ports hold 45%
+of the cells. Each pipe's port register carries a 921-bit main register and a
+921-bit skid entry, so that ``reqK_ready`` comes from a flop as the interface
+specification requires, and the main register takes a two-level select in
+front of every bit. The flops that synthesis may use have only an inverted
+output (the kit's flop with a true output has no scan version), and every
+register is kept at the polarity that the RTL gives it, so nearly every flop is
+followed by an inverter (12,832 of the 32,715 logic cells).
+
+The layout leaves 21,048 cells of its own and removes 629 of the synthesized
+ones, mostly buffers at placement and select gates that repair rebuilt at the
+clock tree stage. Each stage gives its new
+cells names of its own, and the table counts them by name in the stage
+databases of the same build.
+
+.. list-table:: Cells added by the layout of the top (63e401e)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Kind (instance names)
+     - Placement
+     - Clock tree
+     - Global route
+     - ECO
+     - In the final layout
+     - Delay cells among them
+   * - port buffers (``input*``, ``output*``)
+     - 4,885
+     - 0
+     - 0
+     - 0
+     - 4,885
+     - 3,824
+   * - hold buffers (``hold*``)
+     - 0
+     - 2,690
+     - 921
+     - 112
+     - 3,723
+     - 3,461
+   * - rebuffering (``rebuffer*``)
+     - 6,440
+     - 533 added, 1,253 removed
+     - 523 added, 339 removed
+     - 0
+     - 5,904
+     - 4
+   * - slew and load repair (``load_slew*``)
+     - 702
+     - 11 added, 52 removed
+     - 4,498 added, 29 removed
+     - 0
+     - 5,130
+     - 3
+   * - wire length repair (``max_length*``)
+     - 23
+     - 9 removed
+     - 2
+     - 0
+     - 16
+     - 0
+   * - rebuilt logic (``remap*``)
+     - 0
+     - 499
+     - 111 added, 30 removed
+     - 0
+     - 580
+     - 0
+   * - clock tree buffers (``clkbuf_*``)
+     - 0
+     - 789
+     - 0
+     - 0
+     - 789
+     - 0
+   * - tie cells split per load (named after the load)
+     - 21
+     - 0
+     - 0
+     - 0
+     - 21
+     - 0
+   * - synthesized cells removed
+     - 144
+     - 439
+     - 46
+     - 0
+     - 49,090 left
+     - 0
+
+The ECO stage inserted no port buffer of its own (``port_buffer_*``) on this
+build, and the final stage adds only fill. The clock tree stage turns the
+input port buffers into delay cells where an input misses hold, which covers
+3,823 of the 3,890 input buffers, and 3,461 of the 3,723 hold buffers are
+delay cells too. Hold therefore accounts for about 7,500 of the cells that the
+layout adds.
 
 The port budgets leave, after the 3% uncertainty, 389 ps from a west pin to
 the request register (689.6 - 280 - 20.7), 359 ps from the result register to

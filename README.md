@@ -41,7 +41,7 @@ at both corners in both modes, and have had a whole sign-off run.
 
 Open items stand in `signoff/pending`, each with its figure:
 
-* equivalence of the routed top in the flow's own check (eqcheck): no answer
+* the routed top in the flow's own equivalence check: no answer
   on the layouts of 63e401e, neither the one built with 8 threads (533 s)
   nor the one that CI builds with 4 (525 s); the search runs out of budget on
   registers that find no partner. An earlier 8-thread layout (e2f256f)
@@ -51,9 +51,11 @@ Open items stand in `signoff/pending`, each with its figure:
 
 Known weaknesses, listed rather than fixed:
 
-* The top has 49,781 cells of its own against the plan's estimate of about
-  30,000; the request port registers keep a skid entry so that ready comes
-  from a flop.
+* The top has 49,719 synthesized cells of its own and 70,138 as placed
+  (63e401e) against the requirements' estimate of about 30,000. The request
+  port registers, which keep a skid entry so that ready comes from a flop,
+  hold 45% of the synthesized cells, and doc/plan.rst (Size of the top) gives
+  the whole breakdown.
 * The mutant survivors top 21, top 94 and slice 107 change nothing that the
   interface specification fixes (doc/verification.rst gives the reasons).
 * The sign-off command takes a hardened block's power from that block's own
@@ -72,8 +74,9 @@ Known weaknesses, listed rather than fixed:
 * The top's hold passes by 0.1 ps at FF (r16t), on the request-port inputs.
   The flow, with both corners loaded, refers the port budgets to a register
   chosen across both corners, where sign-off chooses one at each corner
-  alone, and it read those paths 6.7 ps better (runs/r16). The ECO's 8 ps margin covers it on this layout; a flow
-  that chose sign-off's register at each corner was not made.
+  alone, and it read those paths 6.7 ps better (runs/r16). The ECO's 8 ps
+  margin covers it on this layout. A flow that chose sign-off's register at
+  each corner was not made.
 
 Figures below name their run. r15s is `signoff run signoff/rfu_slice.toml -j 6
 --record` on commit 3a699ca; r16t is `signoff run signoff/rfu_top.toml -j 6
