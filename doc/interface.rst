@@ -972,10 +972,42 @@ released in any order and at any phase. ``rfu_slice`` alone needs 8 cycles of
 ``clk_core``.
 
 After ``rst_core_n`` rises, the slice clears its feedback store in 128 cycles
-before it accepts a request. Counting the first rising edge of ``clk_core``
-after the pin rises as edge 1, ``req_ready`` of the slice and ``reqK_ready``
-of the top are low at every edge up to and including edge 130. ``req_ready``
-is high after edge 134 at the latest and ``reqK_ready`` after edge 136.
+before it accepts a request. We count the first rising edge of ``clk_core``
+after the pin rises as edge 1. For a rise well clear of the edges, the
+release follows the two synchronizer stages, the clearing and the ready
+registers edge by edge:
+
+.. list-table:: Release of ``rst_core_n``
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Event
+   * - 1
+     - The first synchronizer stage takes the pin.
+   * - 2
+     - The second stage releases the slice's logic and opens the gates on
+       its valid and ready outputs.
+   * - 3 to 130
+     - The clearing sweep steps through the 128 words of the feedback
+       store.
+   * - 131
+     - The slice's ready register is set.
+   * - 132
+     - ``req_ready`` of the slice is high, and a waiting request is taken.
+   * - 133
+     - ``reqK_ready`` of the top is high, and a waiting beat is taken. The
+       top's request port opens one edge after it sees the slice's ready.
+
+Both ready outputs are low at every earlier edge, and no valid output rises
+before a request has been taken. A rise inside the recovery and removal
+window of the first stage counts as coming just before that edge, which is
+then edge 1. The stage may resolve to 0 there, and every event in the table
+then comes one edge later, so ``reqK_ready`` is first high at edge 133 or
+134. The edges are counted at the synchronizer. In the layout, the pin's path
+to it is bounded only from above, by one period, and is not matched to the
+clock tree, so measured at the pins a rise well clear of an edge can still be
+taken one edge early or late.
 
 After ``rst_fabric_n`` rises, the AXI valid and ready outputs stay low at
 least until the second rising edge of ``clk_fabric``. ``rready`` and

@@ -74,7 +74,11 @@ about 30 s of CPU together in Verilator.
 Every reset is held for the minimum length of :doc:`interface`, 8 cycles of
 the slower clock, and placed at a random phase. A beat waits at every pipe
 when a reset ends, so the first access comes at the first edge with
-``reqK_ready`` high. In every run the bench checks that no hand-shake
+``reqK_ready`` high. That must be edge 133 after ``rst_core_n`` rises, or
+edge 134 when the pin rose within a quarter period of an edge, which stands
+for the synchronizer's window. At power-up the pin is released between a
+third and two thirds of a period after an edge, so every run holds each pipe
+to edge 133 at least once. In every run the bench checks that no hand-shake
 completes on a port while its domain's reset pin is low (R7), that results
 hold steady until taken, and that no control output is unknown.
 
@@ -93,10 +97,20 @@ Other checks
 * Sign-off's own coverage and mutant checks run on this bench. A survivor is
   answered with a better test, never by a change of the design. Some
   mutants change nothing that :doc:`interface` fixes at the ports, and no
-  test is written for them. A slice reset synchronizer that releases one
-  edge early still raises ``reqK_ready`` inside the window of the
-  specification (edge 132 instead of 133 in the bench). A valid flop that
-  loses its reset is cleared by its own input within two edges, while the
-  logic behind it is still in reset. The gate on a slice's own
-  ``req_ready`` is not seen at the top, whose port gate closes with the pin
-  and whose beat in flight to the slice is lost in the reset either way.
+  test is written for them.
+
+  * A valid flop that loses its reset is cleared by its own input within two
+    edges, while the logic behind it is still in reset. For ``pass_valid``
+    of the coalescer, the input needs ``s1_valid``, which the reset clears
+    at the first edge, so ``pass_valid`` is 0 from the second edge. The
+    skid queue behind it keeps its valid bits in reset for the whole pulse
+    of at least 8 cycles, and the data it loads meanwhile is overwritten
+    before any entry becomes valid again.
+  * The gate on a slice's own ``req_ready`` is not seen at the top. The
+    slice's ready register is cleared at the first edge after the pin
+    falls, so without the gate ``req_ready`` stays high only until that
+    edge. The top's own gate on ``reqK_ready`` closes with the pin, a beat
+    that the port register hands to the slice at that edge is dropped by
+    the slice, which is already in reset, and the port register is cleared
+    at the next edge. After the release the ready register holds
+    ``req_ready`` low until edge 132, long after the gate has opened.

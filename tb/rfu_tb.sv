@@ -541,7 +541,9 @@ module rfu_tb;
     #(0.4 + reset_min);
     fork
       begin
-        #(0.001 * pick(0, 1000) + 0.0005);
+        // Core pin released mid-cycle, so that every run holds reqK_ready to its exact edge
+        @(posedge clk_core);
+        #(0.001 * pick(core_period_ps / 3, 2 * core_period_ps / 3) + 0.0005);
         rst_core_n = 1'b1;
       end
       begin

@@ -32,7 +32,10 @@ module rfu_tb_pipe #(
   bit held;
   logic [RESULT_W-1:0] held_result;
   int release_edges;
-  bit ready_seen;
+  int ready_latest;
+  realtime core_rise;
+  realtime rise_phase;
+  realtime last_edge;
   longint last_progress;
 
   function automatic string beat_text(input beat_t beat);
@@ -200,34 +203,40 @@ module rfu_tb_pipe #(
     end
   endtask
 
-  // Nothing transfers during a reset, and ready returns in its window
+  // Nothing transfers during a reset, and ready returns at its edge
+  // A rise within a quarter period of an edge stands for one inside the synchronizer's
+  // window, where the specification allows one more edge.
   task automatic check_reset_rules();
+    realtime period;
     if (!rst_core_n) begin
       if (req_ready !== 1'b0)
         fail($sformatf("pipe %0d: req_ready high at an edge during rst_core_n", PIPE));
       if (rsp_valid !== 1'b0)
         fail($sformatf("pipe %0d: rsp_valid high at an edge during rst_core_n", PIPE));
       release_edges = 0;
-      ready_seen = 1'b0;
       return;
     end
     if ($isunknown({req_ready, rsp_valid}))
       fail($sformatf("pipe %0d: req_ready or rsp_valid unknown out of reset", PIPE));
     if (rsp_valid === 1'b1 && $isunknown({rsp_kind, rsp_tag, rsp_mask, rsp_lod, rsp_resident}))
       fail($sformatf("pipe %0d: result payload unknown while rsp_valid is high", PIPE));
-    if (release_edges >= 0 && release_edges <= READY_HIGH_EDGE + 1) begin
-      release_edges++;
-      if (req_ready === 1'b1) begin
-        if (release_edges <= READY_LOW_EDGES)
-          fail($sformatf("pipe %0d: req_ready high at edge %0d after rst_core_n rose (low through %0d)",
-                         PIPE, release_edges, READY_LOW_EDGES));
-        ready_seen = 1'b1;
-      end
-      if (release_edges == READY_HIGH_EDGE + 1 && !ready_seen)
-        fail($sformatf("pipe %0d: req_ready still low at edge %0d after rst_core_n rose", PIPE, release_edges));
-      if (ready_seen)
-        release_edges = READY_HIGH_EDGE + 2;
+    if (release_edges < 0)
+      return;
+
+    release_edges++;
+    if (release_edges == 1) begin
+      period = $realtime - last_edge;
+      rise_phase = core_rise - last_edge;
+      ready_latest = (rise_phase >= period / 4 && period - rise_phase >= period / 4) ? READY_EDGE : READY_EDGE + 1;
     end
+    if (req_ready === 1'b1 && release_edges < READY_EDGE)
+      fail($sformatf("pipe %0d: req_ready high at edge %0d after rst_core_n rose, expected first at edge %0d",
+                     PIPE, release_edges, READY_EDGE));
+    if (req_ready !== 1'b1 && release_edges == ready_latest)
+      fail($sformatf("pipe %0d: req_ready still low at edge %0d after rst_core_n rose %0.4f ns after an edge",
+                     PIPE, release_edges, rise_phase));
+    if (req_ready === 1'b1 || release_edges >= ready_latest)
+      release_edges = -1;
   endtask
 
   initial begin
@@ -243,11 +252,15 @@ module rfu_tb_pipe #(
     held = 1'b0;
     held_result = '0;
     release_edges = -1;
-    ready_seen = 1'b0;
+    ready_latest = READY_EDGE;
+    core_rise = 0.0;
+    rise_phase = 0.0;
+    last_edge = 0.0;
     last_progress = 0;
     forever begin
       @(posedge clk_core);
       check_reset_rules();
+      last_edge = $realtime;
 
       // Results hold steady until they are taken
       if (held && rst_core_n) begin
@@ -301,6 +314,13 @@ module rfu_tb_pipe #(
         end
       end
       rsp_ready = chance(rsp_ready_pct[PIPE]);
+    end
+  end
+
+  initial begin
+    forever begin
+      @(posedge rst_core_n);
+      core_rise = $realtime;
     end
   end
 

@@ -10,9 +10,9 @@ package rfu_tb_pkg;
 
   // Reset pins stay low at least 8 cycles of each clock
   localparam int RESET_CYCLES = 8;
-  // req_ready is low through edge 130 after rst_core_n rises, and high after edge 136
-  localparam int READY_LOW_EDGES = 130;
-  localparam int READY_HIGH_EDGE = 136;
+  // reqK_ready is first high at this edge after rst_core_n rises well clear of a clk_core
+  // edge, and at this edge or the next after a rise near one
+  localparam int READY_EDGE = 133;
   localparam int HIT_LATENCY = 7;
   localparam int HIT_LATENCY_LIMIT = 8;
   // Bench outputs change this long after the edge that decides them. Resets are placed
