@@ -6,6 +6,9 @@ Residency and feedback unit
 
    plan
    interface
+   integration
+   bank_map
+   slice_pins
    models
    verification
    design_review
