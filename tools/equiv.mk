@@ -42,6 +42,11 @@ equiv: setup
 	    $(foreach lib,$(EQUIV_LIBERTY),--lib $(lib)) $(foreach block,$(BLOCKS),--blackbox $(block)) \
 	    --remove-port $(SCAN_OUT_PORT) --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/in/ref.v $(SYNTH_SOURCES))
 
+# Synthesis writes its stages with the hardened blocks instantiated but not defined. Without the
+# reference's box declarations the check reads none of the stages, so it loses the register ladder
+# and has to search for the registers that synthesis removed as unread.
+	for stage in $(EQUIV_DIR)/in/stages/*.v; do cat $(EQUIV_DIR)/in/ref.v.boxes >> $$stage || exit 1; done
+
 	@golden_x=free; \
 	if grep -qE '$(EQUIV_UNKNOWN)' $(EQUIV_DIR)/findings.txt; then golden_x=dont_care; fi; \
 	echo "equiv: golden_x $$golden_x"; \
