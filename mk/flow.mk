@@ -11,7 +11,7 @@ LEVEL_SETTINGS = DESIGN_TOP MACROS BLOCKS SYNTH_SOURCES SDC_FILE CORE_UTILIZATIO
     CORE_MIN_HEIGHT CORE_MARGIN DIE_AREA CORE_AREA MACRO_HALO_X MACRO_HALO_Y ROW_MIN_WIDTH TAP_DISTANCE \
     SCAN_CHAINS SCAN_STRIPES SCAN_FIRST_CHAIN SCAN_EXCLUDE PLACE_DENSITY CELL_PAD MIN_CLOCK_LAYER \
     MAX_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENTS HOLD_MARGIN SETUP_MARGIN \
-    ECO_SETUP_MARGIN ECO_HOLD_MARGIN DETAIL_ROUTE_MIN_SETUP
+    ECO_SETUP_MARGIN ECO_HOLD_MARGIN FAST_HOLD_ROUND DETAIL_ROUTE_MIN_SETUP
 $(foreach setting,$(LEVEL_SETTINGS),$(if $(filter environment%,$(origin $(setting))),$(eval undefine $(setting))))
 
 include flow/$(LEVEL)/config.mk
@@ -173,14 +173,22 @@ $(eval $(call layout_stage,3_place,place.tcl,$(LEVEL_BUILD)/2_pdn.odb,$(FLOW_SCR
 $(eval $(call layout_stage,4_cts,cts.tcl,$(LEVEL_BUILD)/3_place.odb,,$(CTS_SETTINGS) $(HOLD_DELAY_CELLS)))
 $(eval $(call layout_stage,5_route,route.tcl,$(LEVEL_BUILD)/4_cts.odb,,$(ROUTE_SETTINGS) $(HOLD_DELAY_CELLS),CLOCK_TREE_BUILT=1))
 $(eval $(call layout_stage,5_2_eco,eco.tcl,$(LEVEL_BUILD)/5_route.odb,$(FLOW_SCRIPTS)/port_buffers.tcl,$(ECO_SETTINGS) $(HOLD_DELAY_CELLS),CLOCK_TREE_BUILT=1))
-$(eval $(call layout_stage,6_final,final.tcl,$(LEVEL_BUILD)/5_2_eco.odb,$(FLOW_SCRIPTS)/port_buffers.tcl,$(FILL_CELLS),CLOCK_TREE_BUILT=1))
+# Hold at the fast corner alone, as sign-off times it (FAST_HOLD_ROUND = 1)
+# With both corners loaded, and with the constraints read before the parasitics, the port budgets refer to
+# another register than sign-off's at the fast corner, and the ports' hold reads some picoseconds apart
+# (runs/r17). This second ECO round loads the fast corner alone and reads the constraints after its
+# parasitics.
+FAST_HOLD_ROUND ?= 0
+ECO_OUTPUT = $(LEVEL_BUILD)/$(if $(filter 1,$(FAST_HOLD_ROUND)),5_3_hold,5_2_eco).odb
+$(eval $(call layout_stage,5_3_hold,eco.tcl,$(LEVEL_BUILD)/5_2_eco.odb,$(FLOW_SCRIPTS)/port_buffers.tcl,$(ECO_SETTINGS) $(HOLD_DELAY_CELLS) fast,CLOCK_TREE_BUILT=1 CORNERS=fast SDC_AFTER_PARASITICS=1))
+$(eval $(call layout_stage,6_final,final.tcl,$(ECO_OUTPUT),$(FLOW_SCRIPTS)/port_buffers.tcl,$(FILL_CELLS),CLOCK_TREE_BUILT=1))
 
 floorplan: $(LEVEL_BUILD)/1_floorplan.odb
 pdn: $(LEVEL_BUILD)/2_pdn.odb
 place: $(LEVEL_BUILD)/3_place.odb
 cts: $(LEVEL_BUILD)/4_cts.odb
 route: $(LEVEL_BUILD)/5_route.odb
-eco: $(LEVEL_BUILD)/5_2_eco.odb
+eco: $(ECO_OUTPUT)
 final: $(LEVEL_BUILD)/6_final.odb gds picture
 
 # GDS: the DEF streamed over the cells' layouts, and the blocks' own GDS

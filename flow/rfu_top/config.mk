@@ -51,7 +51,8 @@ ROUTE_LAYER_ADJUSTMENTS = M2 0.45 M3 0.30 M4 0.20 M5 0.20 M6 0.20 M7 0.20
 DETAIL_ROUTE_MIN_SETUP = -60
 
 # ECO
-# Sign-off refers the port budgets to the register nearest the mean clock arrival at one corner alone; the
-# flow, with both corners loaded, picks one register for both, and read the request ports' hold at the fast
-# corner 5.8 ps better than sign-off (runs/r15: +3.9 ps against -1.9 ps). The ECO keeps 8 ps of hold in hand.
-ECO_HOLD_MARGIN = 8
+# The request and result ports' hold is short (an input delay cell and a flop), so the top times it once
+# more as sign-off does, at the fast corner alone. That round read the result ports' hold 2.1 ps above
+# sign-off's (runs/r17: +2.9 against +0.8 ps at 2 ps), so the top keeps 4 ps.
+FAST_HOLD_ROUND = 1
+ECO_HOLD_MARGIN = 4

@@ -1,9 +1,10 @@
-# Repair of slew, load and timing on the detailed routes, at both corners
+# Repair of slew, load and timing on the detailed routes, at the corners loaded
 
 source [file join [file dirname [info script]] open.tcl]
 set block [ord::get_db_block]
-set spef_file $results/5_2_eco.spef
-set drc_file $results/reports/5_2_eco_drc.rpt
+set spef_file $results/$::env(STAGE_NAME).spef
+set drc_file $results/reports/$::env(STAGE_NAME)_drc.rpt
+set input_drc_file $results/reports/[file rootname [file tail $::env(STAGE_INPUT)]]_drc.rpt
 set margins [dict create setup $::env(ECO_SETUP_MARGIN) hold $::env(ECO_HOLD_MARGIN)]
 file delete {*}[glob -nocomplain $results/$::env(STAGE_NAME)_failed.*]
 source [file join [file dirname [info script]] port_buffers.tcl]
@@ -58,8 +59,11 @@ proc cell_snapshot {block} {
 
 # State of the routed design
 read_extraction
+if {$::sdc_after_parasitics} {
+    read_constraints read_extraction
+}
 set before [timing_state]
-set before_violations [router_violations $results/reports/5_route_drc.rpt]
+set before_violations [router_violations $input_drc_file]
 set short {}
 dict for {key slack} $before {
     if {[llength $key] == 2 && $slack ne "none" && $slack < [dict get $margins [lindex $key 1]]} {
@@ -78,7 +82,11 @@ if {!$needed} {
         file copy -force [file rootname $::env(STAGE_INPUT)].$extension $results/$::env(STAGE_NAME).$extension
         file mtime $results/$::env(STAGE_NAME).$extension [clock seconds]
     }
+    # The input's router report stands for this stage's, so that a later stage compares with it.
     file delete $drc_file
+    if {[file exists $input_drc_file]} {
+        file copy $input_drc_file $drc_file
+    }
     puts "eco: nothing to repair, $::env(STAGE_NAME) is a copy of [file tail $::env(STAGE_INPUT)]"
     set after $before
     set changes {added 0 removed 0 resized 0 moved 0 rerouted 0}
@@ -204,7 +212,7 @@ foreach limit {slew capacitance fanout} {
     if {[dict get $after $limit] > 0} { lappend failures "[dict get $after $limit] pins over their $limit limit" }
 }
 if {$violations > $before_violations} {
-    lappend failures "$violations router violations (5_route left $before_violations)"
+    lappend failures "$violations router violations ([file tail $input_drc_file] gave $before_violations)"
 }
 set table [open $results/reports/$::env(STAGE_NAME)_changes.txt w]
 puts $table [format "%-16s %10s %10s" "" before after]

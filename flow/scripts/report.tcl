@@ -25,6 +25,35 @@ foreach corner $corners {
 }
 close $summary
 
+# Worst port paths by port group (the name up to its first underscore) at each corner
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set port_groups {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
+    regexp {^[^_\[]+} $name group
+    dict lappend port_groups "$group [get_property $port direction]" $port
+}
+set summary [open $results/reports/$::env(STAGE_NAME).ports.txt w]
+puts $summary [format "%-8s %-14s %-6s %10s %10s" corner group side setup hold]
+foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    dict for {key ports} $port_groups {
+        lassign $key group direction
+        set side [expr {$direction eq "input" ? "-from" : "-to"}]
+        set slacks {}
+        foreach delay {max min} {
+            set path [lindex [find_timing_paths $side $ports -path_delay $delay {*}$scene -group_path_count 1 -sort_by_slack] 0]
+            lappend slacks [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+        }
+        puts $summary [format "%-8s %-14s %-6s %10s %10s" $corner $group $direction {*}$slacks]
+    }
+}
+close $summary
+
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report_file
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $report_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
