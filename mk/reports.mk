@@ -6,9 +6,9 @@ REPORT_SLICE_SPEF = $(BUILD)/rfu_slice/6_final.spef
 REPORT_LAYOUTS = $(BUILD)/rfu_slice/6_final.v $(REPORT_SLICE_SPEF) $(BUILD)/rfu_slice/views/rfu_slice.lef \
     $(BUILD)/rfu_top/6_final.v $(BUILD)/rfu_top/6_final.spef $(BUILD)/rfu_top/6_final.def
 
-.PHONY: reports report-clocks report-risks
+.PHONY: reports report-clocks report-risks report-ports
 
-reports: report-clocks report-risks
+reports: report-clocks report-risks report-ports
 
 # The slice alone, and the top flat with its four slices
 report_slice = CORNER=$1 SDC_FILE=constraints/rfu_slice.sdc PLATFORM_DIR=$(CHECK_PLATFORM) MACROS="$(CHECK_MACROS)" \
@@ -41,3 +41,14 @@ $(REPORTS_DIR)/risks/rfu_slice_%.txt: scripts/known_risks.tcl constraints/rfu_sl
 
 $(REPORTS_DIR)/risks/rfu_top_%.txt: scripts/known_risks.tcl constraints/rfu_top_func.sdc $(REPORT_LAYOUTS)
 	$(call report_run,$<,$(call report_top,$*))
+
+# Worst port paths of the top by port group, at each corner alone, with the constraints read after the
+# parasitics as sign-off reads them
+report_ports = PLATFORM_DIR=$(CHECK_PLATFORM) LEVEL_BUILD=$(BUILD)/rfu_top LEVEL_DIR=flow/rfu_top DESIGN_TOP=rfu_top \
+    THREADS=2 VT_LIST="L R" MACROS="$(shell sed -n 's/^MACROS *?*= *//p' flow/rfu_top/config.mk)" BLOCKS=rfu_slice BLOCKS_DIR=$(BUILD) \
+    SDC_FILE=constraints/rfu_top_func.sdc RFU_SDC_MODE=layout CORNER=$1
+
+report-ports: $(foreach corner,slow fast,$(REPORTS_DIR)/ports/rfu_top_$(corner).txt)
+
+$(REPORTS_DIR)/ports/rfu_top_%.txt: scripts/port_groups.tcl constraints/rfu_top_func.sdc $(REPORT_LAYOUTS)
+	$(call report_run,$<,$(call report_ports,$*))
