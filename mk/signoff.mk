@@ -1,8 +1,10 @@
 # Whole sign-off: every level from a clean build to GDS, the ECO stage
 # included, then the sign-off command on each level, the slice first, and
-# the project's own checks. It runs outside CI and takes about two hours.
+# the project's own checks. It runs outside CI and takes about three and a half hours.
 
 SIGNOFF_THREADS ?= 6
+# --record writes the figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff bump-sources check-bump-sources
 signoff:
@@ -11,8 +13,8 @@ signoff:
 	$(MAKE) --no-print-directory abstract LEVEL=rfu_slice FLOW_THREADS=8
 	$(MAKE) --no-print-directory final LEVEL=rfu_top FLOW_THREADS=8
 	$(MAKE) --no-print-directory check-bump-sources
-	signoff run signoff/rfu_slice.toml -j $(SIGNOFF_THREADS)
-	signoff run signoff/rfu_top.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/rfu_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/rfu_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks
 
 # The top's feed points under the bump pads, read from the routed grid
