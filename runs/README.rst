@@ -225,3 +225,25 @@ that holds the RTL that the run measured.
      - -
      - 0
      - 10,986
+   * - r17a
+     - top
+     - 7cee414 with ``ECO_HOLD_MARGIN = 2``
+     - ``signoff run signoff/rfu_top.toml --only slack -j 6``
+     - hold passed (+0.8 ps)
+     - +14.3
+     - 0
+     - +0.8
+     - -
+     - -
+     - -
+   * - r17b
+     - top
+     - 7cee414
+     - ``signoff run signoff/rfu_top.toml --only slack -j 6``
+     - hold passed (+3.3 ps)
+     - +11.6
+     - 0
+     - +3.3
+     - -
+     - -
+     - -
