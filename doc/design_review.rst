@@ -165,3 +165,62 @@ run that covers it. Test names are the bench's runs (``+test=NAME``, see
      - A beat is held at the bank stage until its updates fit, and the merger's
        ready counts every update already past the coalescer.
      - Merger model; ``feedback`` (the alternating stream)
+
+The layouts were then read against sign-off and against the bench, and each
+difference that held was treated as a fault of the plan or the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - The top's request inputs missed hold at FF by 1.9 ps in sign-off
+       while the flow read +3.9 ps. The SDC picks the register that the port
+       budgets refer to when it is read, and the flow read it before the
+       parasitics, so it picked by latencies without wires.
+     - serious
+     - A second ECO round at the top's fast corner alone reads the SDC after
+       the extracted parasitics and repairs hold as sign-off reads it; the
+       8 ps margin that stood in for the gap was removed.
+     - ``runs/r17_port_hold_cause.rst`` (r17b: sign-off hold +3.3 ps); the
+       clean run r18
+   * - L2
+     - The project's equivalence check of the routed top gave no answer: the
+       synthesis stages name the hardened slice without defining it, so the
+       check read none of them and lost the record of the 41 registers that
+       synthesis removed as unread.
+     - moderate
+     - The stages get the reference's box declarations before the compare.
+     - ``make equiv LEVEL=rfu_top`` (proves in 17 s on the layouts of
+       63e401e); CI step ``equiv_rfu_top``
+   * - L3
+     - Flat timing judged register paths only: the port budgets referred to
+       the mean over every register, the slices' included, and read -42.1 ps
+       of setup and -3.5 ps of hold that sign-off does not see.
+     - moderate
+     - The flat run takes the port delays from a session of the top alone at
+       the same corner, with the register that the top's sign-off picks, and
+       judges port and register paths.
+     - ``make check-flat-timing``; its bad inputs in ``make checks-selftest``
+   * - L4
+     - A slice whose reset synchronizer lost its first stage left reset one
+       edge early and the bench passed (mutant 107), because the interface
+       allowed a window of edges.
+     - minor
+     - The interface gives the exact edge for a release well clear of the
+       clock, and the window that a real synchronizer adds; the bench holds
+       the release to that edge.
+     - Sign-off's mutant check (slice: 30 of 30 caught)
+   * - L5
+     - The top's unread inputs ``axi_rlast`` and ``axi_rresp[0]`` showed as
+       unconstrained endpoints and were carried as an open item.
+     - minor
+     - The timing check takes the unread inputs from the design's own list
+       (the structure allowance in ``signoff/rfu_top.toml``) and fails on any
+       other unconstrained endpoint.
+     - ``scripts/check_timing.py``; its bad input ``tests/cases/timing_unread``
