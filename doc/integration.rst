@@ -505,9 +505,61 @@ its layouts differ from these.
      - the clock and known-risk reports of this page, from the final layouts
    * - ``make signoff``
      - both levels from a clean tree, the sign-off command on each, and the
-       project's own checks (about two hours)
+       project's own checks (about three and a half hours)
+
+Set-up script
+-------------
+
+``flow/scripts/setup_platform.tcl`` is the set-up script that every build
+starts with (``make setup``, run by the flow's first stage). It copies the
+installed ASAP7 platform to ``build/platform/asap7`` and deletes every view of
+the withdrawn 256x64 memory (``fakeram_256x64``: LEF, NLDM and CCS Liberty,
+Verilog and GDS). It leaves every other view of the platform, the 256x128
+memory and the ASAP7 7-track memories that the unit uses among them. It also
+puts our own memory models in place of the kit's Verilog models, and gives M8
+and M9 the resistance of the extraction rules in ``setRC.tcl``. The script
+fails if any file of the withdrawn shape is left in the copy.
+
+``make check-withdrawn`` fails if a netlist, DEF or GDS under ``build/``
+instantiates ``fakeram_256x64``, or if the platform copy still holds one of its
+views. A withdrawn view that comes back in the kit is deleted again at the
+next set-up. One that comes back in a design, through an RTL or macro-list
+change, finds no view of it in the copy (a case that was not tried), and its
+netlist fails ``make check-withdrawn``. CI runs that check, and its bad input
+(``tests/cases/withdrawn``) must fail it.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views that the GPU's integration takes.
+``make handoff`` builds, from the final layouts in ``build/``, one folder a
+level under ``build/handoff``: the GDS, the routed database, the netlist with
+and without supplies, the SPEF, the LEF, the Liberty at the slow, fast and
+typical corners, the SDC of each mode (func and shift), and a manifest with
+each file's contents, source, layout commit and run, and sha256.
+``make check-handoff`` reads the folders back: every file present and
+matching its checksum, and the pins of the LEF and each Liberty equal to the
+netlist's. The views are built, never committed.
+
+The Liberty is written one corner a session from the level's SDC without its
+``set_driving_cell`` lines. ASAP7 has one extraction rule set, so there is
+one SPEF for all corners. Both levels' SDCs source the sign-off command's
+``sdc.tcl`` for the port budgets' reference register, which an integrator's
+machine will not have. Pass the run and commit of the layouts on the command
+line, for example ``make handoff HANDOFF_RUN_rfu_top=r18t
+HANDOFF_COMMIT_rfu_top=a7859fe``, or the manifest says ``unrecorded``.
+
+The top's abstract is the L's bounding box (``SIZE 388.8 BY 601.56``). Its
+northeast quarter, x from 194.4 um and y from 300.78 um, belongs to the
+texture filter block. On every layer that the top uses, the abstract's
+obstructions cover only the L, as two rectangles, (0, 0) to (194.4, 601.56)
+and (194.4, 0) to (388.8, 300.78). The same two rectangles are given on the
+OVERLAP layer, so a placer that reads OVERLAP sees the L. ASAP7's technology
+LEF has that layer commented out. Without it, OpenROAD warns once that the
+layer is undefined and drops those shapes, but still keeps the quarter free
+through the per-layer obstructions. To keep the OVERLAP shapes, add
+``LAYER OVERLAP TYPE OVERLAP ; END OVERLAP`` to a run-time copy of the
+technology LEF. The last full row below the quarter ends in a VSS rail on M1
+and M2, centred on y = 300.78 um and reaching 9 nm into the quarter, and its
+wells and implants reach up to 22 nm. A block that abuts there should start
+with a row whose bottom rail is VSS. Nothing of the top lies across the west
+edge of the quarter.
