@@ -247,3 +247,14 @@ that holds the RTL that the run measured.
      - -
      - -
      - -
+   * - r17e
+     - top
+     - 96b42ce
+     - ``make equiv LEVEL=rfu_top`` on the layout of 63e401e
+     - equivalence proved (17 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
