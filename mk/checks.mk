@@ -87,25 +87,39 @@ check-reset-x-netlist: $(CHECK_CELLS) $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST
 # Flat timing of the top with its four slices, at both corners in both modes
 # Each run sets the mode that it names, since the flow exports its own layout mode to every recipe.
 # The netlists and SPEFs can be given on the command line. Clocks are ideal without the top's SPEF.
+# With it, the top is first timed alone with the slices' views, in OpenROAD as in sign-off, because the
+# router takes another branch of the SDC helper. Its port delays then replace the flat session's own.
 FLAT_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
 FLAT_SLICE_NETLIST ?= $(CHECK_SLICE_NETLIST)
 FLAT_TOP_SPEF ?= $(if $(filter 6_final,$(TOP_STAGE)),$(BUILD)/rfu_top/6_final.spef)
 FLAT_SLICE_SPEF ?= $(if $(filter 6_final,$(SLICE_STAGE)),$(BUILD)/rfu_slice/6_final.spef)
+FLAT_SLICE_VIEWS = $(BUILD)/rfu_slice/views
 CHECK_MACROS = $(sort $(foreach level,$(CHECK_LEVELS),$(shell sed -n 's/^MACROS *?*= *//p' flow/$(level)/config.mk)))
+CHECK_STA_RUN = openroad -no_init -no_splash -threads 2 -exit
+# The flat session runs in OpenSTA, because the router's timer measures an output's setup from the early
+# arrival at its delay's reference pin (and hold from the late one), where sign-off does the reverse.
+FLAT_STA_RUN = sta -no_init -no_splash -threads 2 -exit
 FLAT_RUNS = slow-func slow-shift fast-func fast-shift
 
 check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_RUNS))
 
+flat_setting = CORNER=$(word 1,$(subst -, ,$1)) SDC_FILE=constraints/rfu_top_$(word 2,$(subst -, ,$1)).sdc \
+    RFU_SDC_MODE=$(word 2,$(subst -, ,$1)) PLATFORM_DIR=$(CHECK_PLATFORM) MACROS="$(CHECK_MACROS)" TOP=rfu_top \
+    TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+    PORT_DELAYS=$(if $(FLAT_TOP_SPEF),$(CHECKS_DIR)/flat_timing/ports-$1.sdc)
+
 check-flat-timing-%: $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/flat_timing
-	@CORNER=$(word 1,$(subst -, ,$*)) SDC_FILE=constraints/rfu_top_$(word 2,$(subst -, ,$*)).sdc \
-	    RFU_SDC_MODE=$(word 2,$(subst -, ,$*)) \
-	    PLATFORM_DIR=$(CHECK_PLATFORM) MACROS="$(CHECK_MACROS)" TOP=rfu_top \
-	    TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) BLOCK_NETLISTS=$(FLAT_SLICE_NETLIST) \
+	@rm -f $(CHECKS_DIR)/flat_timing/ports-$*.sdc
+	@$(if $(FLAT_TOP_SPEF),$(call flat_setting,$*) LEFS="$(CHECK_LEFS)" \
+	    BLOCK_VIEWS=$(FLAT_SLICE_VIEWS)/rfu_slice_$(word 1,$(subst -, ,$*)).lib REPORT=$(CHECKS_DIR)/flat_timing/ports-$*.txt \
+	    $(CHECK_STA_RUN) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing/ports-$*.log 2>&1; status=$$?; \
+	grep -E '^(budgets|flat_timing|reference)' $(CHECKS_DIR)/flat_timing/ports-$*.log; test $$status -eq 0 || exit $$status;) \
+	$(call flat_setting,$*) BLOCK_NETLISTS=$(FLAT_SLICE_NETLIST) \
 	    BLOCK_SPEFS="$(if $(FLAT_SLICE_SPEF),$(foreach instance,$(SLICE_INSTANCES),$(instance) $(FLAT_SLICE_SPEF)))" \
 	    REPORT=$(CHECKS_DIR)/flat_timing/$*.txt \
-	    $(CHECK_PNR_RUN) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing/$*.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|flat_timing|note)' $(CHECKS_DIR)/flat_timing/$*.log; exit $$status
+	    $(FLAT_STA_RUN) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing/$*.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|flat_timing|note|miss)' $(CHECKS_DIR)/flat_timing/$*.log; exit $$status
 
 # Each check on its bad input, where it must report a failure (exit 1), not merely stop (exit 2)
 define check_fails
@@ -135,4 +149,8 @@ checks-selftest: $(CHECK_CELLS)
 	$(call check_fails,flat_timing,env CORNER=slow SDC_FILE=tests/cases/flat_timing/tiny.sdc \
 	    PLATFORM_DIR=$(CHECK_PLATFORM) TOP=tiny_top TOP_NETLIST=tests/cases/flat_timing/tiny_top.v \
 	    BLOCK_NETLISTS=tests/cases/flat_timing/tiny_block.v BLOCK_SPEFS="u_block tests/cases/flat_timing/tiny_block.spef" \
-	    REPORT=$(CHECKS_DIR)/selftest/flat_timing.txt $(CHECK_PNR_RUN) scripts/flat_timing.tcl)
+	    REPORT=$(CHECKS_DIR)/selftest/flat_timing.txt $(FLAT_STA_RUN) scripts/flat_timing.tcl)
+	$(call check_fails,flat_timing_ports,env CORNER=slow SDC_FILE=tests/cases/flat_timing/ports.sdc \
+	    PLATFORM_DIR=$(CHECK_PLATFORM) TOP=tiny_top TOP_NETLIST=tests/cases/flat_timing/tiny_top.v \
+	    BLOCK_NETLISTS=tests/cases/flat_timing/tiny_block.v BLOCK_SPEFS="u_block tests/cases/flat_timing/tiny_block.spef" \
+	    REPORT=$(CHECKS_DIR)/selftest/flat_timing_ports.txt $(FLAT_STA_RUN) scripts/flat_timing.tcl)
