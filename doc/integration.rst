@@ -11,14 +11,22 @@ above it through its own M8 and M9 mesh. This page collects what an
 integrator needs from the built layouts. Port behaviour is specified in
 :doc:`interface` and the design is described in :doc:`plan`.
 
-Unless a table says otherwise, the figures come from two runs. r15s is the
-slice built at commit 3a699ca and signed off with ``signoff run
-signoff/rfu_slice.toml -j 6 --record``. r16t is the top built at commit
-63e401e with ``make final LEVEL=rfu_top FLOW_THREADS=8`` on that slice, and
-signed off with ``signoff run signoff/rfu_top.toml -j 6 --record``. Figures
-marked "reports" are from ``make reports`` on the same two layouts, which
+The layouts described here are those of r18, a clean run of ``make signoff
+SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record`` at commit a7859fe. Figures marked
+"reports" are from ``make reports`` at commit 4d017ee on those layouts, which
 runs ``scripts/clock_report.tcl`` and ``scripts/known_risks.tcl`` and
 writes under ``build/reports``.
+
+Sign-off figures name their own run. r18's slice is identical to the slice
+of r15s (commit 3a699ca, signed off with ``signoff run
+signoff/rfu_slice.toml -j 6 --record``), so the slice's sign-off figures are
+those of r15s. The top's sign-off setup and hold are from r17b, ``signoff run
+signoff/rfu_top.toml --only slack -j 6`` on the same top layout as r18. Its
+other sign-off figures are still those of r16t, the top built at commit
+63e401e with ``make final LEVEL=rfu_top FLOW_THREADS=8`` and signed off with
+``signoff run signoff/rfu_top.toml -j 6 --record``. Since r16t a second hold
+round at the fast corner has added 818 hold cells to the top, and those
+figures have not yet been measured on the r18 layout.
 
 Clocks
 ------
@@ -86,10 +94,10 @@ with its own parasitics.
      - 21.5
    * - ``rfu_top``, its own ``clk_core`` flops
      - SS
-     - 438.9
+     - 438.8
      - 449.5
-     - 467.1
-     - 28.2
+     - 467.0
+     - 28.3
    * -
      - TT
      - 327.3
@@ -106,14 +114,14 @@ with its own parasitics.
      - SS
      - 425.4
      - 443.9
-     - 467.1
+     - 467.0
      - 41.7
    * -
      - TT
      - 313.6
      - 330.9
      - 349.6
-     - 36.0
+     - 35.9
    * -
      - FF
      - 251.5
@@ -136,7 +144,7 @@ with its own parasitics.
      - FF
      - 96.2
      - 102.0
-     - 104.9
+     - 104.8
      - 8.6
 
 Seen from the top's ``clk_core`` pin, the slices' flops have mean insertion
@@ -145,16 +153,16 @@ tree reaches the four slice clock pins between 194 and 205 ps after its own
 pin. The memories sit on the register tree and are a little later than the
 flops around them: at SS the slice's 14 memory clock pins have a mean of
 251.6 ps and a maximum of 272.8 ps alone, and the L2's 8 have a mean of
-456.0 ps. The widest early-to-late span of a single group at SS is 409.7 to
-499.2 ps, at the top's own flops, with the 5% derate.
+456.0 ps. With the 5% derate, the early-to-late span at SS runs from 394.9 to
+499.2 ps over every flop, and from 402.6 to 508.1 ps over every memory.
 
 Sign-off, which times the top with the slices as Liberty views, reads the
 mean at the top's own registers as 445.7 ps at SS, 333.1 ps at TT and
 269.3 ps at FF (r16t), up to 3.8 ps below the flat figures above. Its means at
 the slice (r15s) agree with the slice rows to 0.5 ps. Its clock checks pass
 with the port registers within 14.6 ps of the mean (limit 34.5 ps) and a
-worst clock slew of 36.2 ps in the slice and 33.7 ps at the top, at TT
-(limit 60 ps).
+worst clock slew of 36.2 ps in the slice (r15s) and 33.7 ps at the top
+(r16t), at TT (limit 60 ps).
 
 Resets
 ------
@@ -268,11 +276,12 @@ different flop at each corner. Hold budgets are 0 at the top.
    * - ``rfu_top``
      - SS
      - 445.7 ps
-     - setup +14.3 ps, ``g_pipe[3].u_rsp_port.main_data[20]`` to ``rsp3_lod[4]``
+     - setup +14.3 ps (r16t), ``g_pipe[3].u_rsp_port.main_data[20]`` to
+       ``rsp3_lod[4]``
    * -
      - FF
      - 269.3 ps
-     - hold +0.1 ps, ``req0_addr[517]`` to ``g_pipe[0].u_req_port.skid_data[645]``
+     - hold +3.3 ps (r17b), from ``req0_addr[12]``
    * - ``rfu_slice``
      - SS
      - 240.6 ps
@@ -283,7 +292,11 @@ different flop at each corner. Hold budgets are 0 at the top.
      - hold +5.2 ps, on a register path (``u_result.out_q[17]`` to a scan
        input); the worst port hold is +12.9 ps, on ``fill_addr[37]`` at SS
 
-The mean arrivals and margins are sign-off's (r16t, r15s). With the reports'
+The mean arrivals and margins are sign-off's. At the top the mean arrivals
+and the setup margin are from r16t and the hold margin from r17b, and the
+slice's are from r15s. On the r18 layout the top's worst sign-off setup is
++11.6 ps at SS (r17b), on a ``clk_fabric`` path from ``u_wb_fifo`` to
+``u_fabric`` rather than at a port. With the reports'
 figures, the slice's flop nearest the mean at SS is
 ``u_merger.u_queue0.g_slot[4].entry[22]``. The hold margin at the top's request inputs is the
 smallest figure in the unit and depends on the driver that the SDC assumes
@@ -304,7 +317,7 @@ both resets held high. ``scan_en`` is 0 in functional operation and also
 works as the test enable of every clock gate. The synchronizer stages are
 not scan flops.
 
-.. list-table:: Scan chains (``build/*/scan_chains.txt``, layouts of r15s and r16t)
+.. list-table:: Scan chains (``build/*/scan_chains.txt``, layouts of r18)
    :header-rows: 1
    :widths: 22 16 18 44
 
@@ -545,7 +558,7 @@ The Liberty is written one corner a session from the level's SDC without its
 one SPEF for all corners. Both levels' SDCs source the sign-off command's
 ``sdc.tcl`` for the port budgets' reference register, which an integrator's
 machine will not have. Pass the run and commit of the layouts on the command
-line, for example ``make handoff HANDOFF_RUN_rfu_top=r18t
+line, for example ``make handoff HANDOFF_RUN_rfu_top=r18
 HANDOFF_COMMIT_rfu_top=a7859fe``, or the manifest says ``unrecorded``.
 
 The top's abstract is the L's bounding box (``SIZE 388.8 BY 601.56``). Its

@@ -20,10 +20,12 @@ and the derates and uncertainty of its SDC:
   ``constraints/rfu_top_func.sdc``, for the hand-offs between the slices and
   the arbiter, as ``make check-flat-timing`` loads it.
 
-The figures below are from the layouts of r15s (slice, commit 3a699ca) and
-r16t (top, commit 63e401e), both built with ``FLOW_THREADS=8``. Each risk is
-found by the register names of the RTL, so a renamed register stops the
-script with an error rather than a blank row. The script writes a table
+The figures below are from ``make reports`` at commit 4d017ee on the layouts
+of r18, the clean run ``make signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record``
+at commit a7859fe, which builds both levels with ``FLOW_THREADS=8``. Its slice
+is identical to that of r15s. Each risk is found by the register names of the
+RTL, so a renamed register stops the script with an error rather than a blank
+row. The script writes a table
 (``risks/<level>_slow.txt``) and the full path of each row
 (``risks/<level>_slow.paths``).
 
@@ -95,35 +97,36 @@ out the access time.
      - Worst path
    * - ``u_slice1``
      - 21.2 um, nearest
-     - +202.0
-     - +211.0
-     - down: ``u_writeback.wb_ack[1]`` to ``u_slice1/wb_ack_q``
+     - +202.4
+     - +211.1
+     - up: ``u_slice1/u_east_reset_sync.rst_out_n`` to
+       ``u_l2.g_queue[1].u_queue.count[2]``
    * - ``u_slice0``
      - 74.2 um
-     - +95.9
+     - +96.5
      - +174.0
      - up: ``u_slice0/u_east_reset_sync.rst_out_n`` to a write-back queue
        clock gate
    * - ``u_slice2``
      - 129.1 um
      - +133.4
-     - +116.1
+     - +116.2
      - down: ``g_pipe[2].u_down.g_stage.data_q[11]`` to
        ``u_slice2/u_miss.fill_in_data[11]``
    * - ``u_slice3``
      - 280.3 um, farthest
-     - +64.2
-     - +34.4
+     - +64.5
+     - +34.5
      - down: ``g_pipe[3].u_down.g_stage.data_q[13]`` to
        ``u_slice3/u_miss.fill_in_data[13]``
 
 Distance is from the mean position of the arbiter's cells to the nearest
 point of the slice. The legs between the repeaters and the L2 keep +166.5 ps
-(up) and +225.4 ps (down) for ``u_slice2`` and +206.3 ps and +244.1 ps for
+(up) and +225.4 ps (down) for ``u_slice2`` and +205.6 ps and +244.1 ps for
 ``u_slice3``. A few lines of the report::
 
-    u_slice3/up     64.2  558.2  440.5  u_slice3/u_east_reset_sync.rst_out_n$_DFF_PN0_/QN  g_pipe[3].u_up.g_stage.valid_q[0]$_DFF_P_/D
-    u_slice3/down   34.4  574.7  437.0  g_pipe[3].u_down.g_stage.data_q[13]$_DFF_P_/QN     u_slice3/u_miss.fill_in_data[13]$_DFF_P_/D
+    u_slice3/up     64.5  558.2  440.3  u_slice3/u_east_reset_sync.rst_out_n$_DFF_PN0_/QN  g_pipe[3].u_up.g_stage.valid_q[0]$_DFF_P_/D
+    u_slice3/down   34.5  574.6  437.1  g_pipe[3].u_down.g_stage.data_q[13]$_DFF_P_/QN     u_slice3/u_miss.fill_in_data[13]$_DFF_P_/D
 
 What each risk cost
 -------------------
@@ -176,8 +179,8 @@ the L2 logic, ``u_slice2`` and ``u_slice3``, have a repeater register in each
 direction of their hand-offs (``REPEATER`` in ``rfu_top``), 454 flops in
 the routed netlist, and one more cycle of latency on a miss that the credits absorb. Their
 wires run down a corridor about 24 um wide east of the slice column. The
-farthest slice keeps 34.4 ps on its down leg, from the repeater to the slice's
-fill register, and 64.2 ps up. In every slice the worst up path is the reset
+farthest slice keeps 34.5 ps on its down leg, from the repeater to the slice's
+fill register, and 64.5 ps up. In every slice the worst up path is the reset
 gate on the valid outputs (``u_east_reset_sync``), not the payload.
 ``u_slice1``, the nearest, keeps more than 200 ps both ways, and ``u_slice2``,
 at 129 um, keeps more with its repeaters than ``u_slice0`` does at 74 um
