@@ -122,7 +122,7 @@ define run_stage
 	if [ $$status -ne 0 ]; then tail -20 $(LOGS)/$1.log; exit $$status; fi
 endef
 
-.PHONY: FORCE setup synth floorplan pdn place cts route eco final abstract gds picture check-withdrawn check-floorplan
+.PHONY: FORCE setup synth floorplan pdn place cts route eco final corners abstract gds picture check-withdrawn check-floorplan
 FORCE:
 
 # Set-up: run-time platform copy
@@ -189,7 +189,7 @@ place: $(LEVEL_BUILD)/3_place.odb
 cts: $(LEVEL_BUILD)/4_cts.odb
 route: $(LEVEL_BUILD)/5_route.odb
 eco: $(ECO_OUTPUT)
-final: $(LEVEL_BUILD)/6_final.odb gds picture
+final: $(LEVEL_BUILD)/6_final.odb corners gds picture
 
 # GDS: the DEF streamed over the cells' layouts, and the blocks' own GDS
 GDS_FILE = $(LEVEL_BUILD)/6_final.gds
@@ -205,9 +205,25 @@ $(GDS_FILE): $(STAMPS)/gds.sum
 	    -r $(FLOW_SCRIPTS)/merge_gds.py)
 gds: $(GDS_FILE)
 
-# Open tools for the GDS and the pictures
+# Open tools for the GDS, the pictures and the final timing at each corner
+# The final timing runs in OpenROAD, because the router's timer measures an output's setup from the early
+# arrival at its delay's reference pin, where sign-off takes the late one (runs/r17).
 GDS_RUN = klayout -zz
 PICTURE_RUN = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+CORNER_REPORT_RUN = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+# Final timing, each corner in a session of its own with the SDC read after the parasitics, as sign-off
+# reads it; the project's timing check judges these lines
+CORNER_REPORTS = $(foreach corner,slow fast,$(LEVEL_BUILD)/reports/6_final.$(corner).txt)
+CORNER_INPUTS = $(FLOW_SCRIPTS)/corner_report.tcl $(LEVEL_BUILD)/6_final.v $(LEVEL_BUILD)/6_final.spef $(SDC_FILE) \
+    /opt/signoff/sdc.tcl $(BLOCK_VIEWS)
+$(STAMPS)/corners.sum: FORCE $(LEVEL_BUILD)/6_final.odb
+	$(call stamp,$@,$(CORNER_INPUTS),$(VT_LIST) $(MACROS) $(BLOCKS))
+$(LEVEL_BUILD)/reports/6_final.%.txt: $(STAMPS)/corners.sum
+	$(call run_stage,corner_$*,CORNER=$* REPORT=$@ $(CORNER_REPORT_RUN) $(FLOW_SCRIPTS)/corner_report.tcl)
+$(LEVEL_BUILD)/reports/6_final.corners.txt: $(CORNER_REPORTS)
+	cat $^ > $@
+corners: $(LEVEL_BUILD)/reports/6_final.corners.txt
 
 # Layout pictures: make picture STAGE=3_place, by default of the final DEF
 STAGE ?= 6_final

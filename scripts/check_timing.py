@@ -71,10 +71,12 @@ def misses(level, build, stage, unread_names):
     found, judged, unread = {}, [], []
 
     # Slack at every corner
-    text = (reports / f"{stage}.txt").read_text()
+    # The final stage's slack is judged as sign-off reads it (reports/6_final.corners.txt, make corners).
+    slack_file = reports / (f"{stage}.corners.txt" if stage == "6_final" else f"{stage}.txt")
+    text = slack_file.read_text() if slack_file.is_file() else ""
     corners = re.findall(r"^corner (\S+) (setup|hold) (\S+)$", text, re.M)
     if not corners:
-        unread.append(f"{reports / stage}.txt has no corner slack lines")
+        unread.append(f"{slack_file} has no corner slack lines")
     for side in ("setup", "hold") if corners else ():
         key = f"flow_slack/{level}/{side}"
         judged.append(key)
