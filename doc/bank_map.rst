@@ -57,8 +57,8 @@ Map word
 A map word holds 16 entries of 4 bits, little endian, and tile ``t`` is in
 bits ``[4t+3:4t]``. Four neighbouring tiles form a region, ``r`` = ``N[3:2]``,
 which is the unit of feedback. The L1 stores the word in two 256x32 macros
-read together, so the low macro holds regions 0 and 1 and the high macro
-regions 2 and 3.
+that are read together. The low macro holds regions 0 and 1 and the high
+macro regions 2 and 3.
 
 .. list-table::
    :header-rows: 1
@@ -93,10 +93,10 @@ Feedback store
 --------------
 
 The merger keeps, for every L1 line, the lowest requested mip of each of its
-four regions, 4 bits each, so 16 bits a line. The two 128x64 register files
-hold the 1,024 lines of the four L1 banks: the line at index ``i`` of L1 bank
-``b`` is in feedback bank ``i[0]`` = ``N[6]``, word ``i[7:1]`` = ``N[13:7]``,
-field ``b`` = ``N[5:4]``.
+four regions, 4 bits each, which makes 16 bits per line. The two 128x64
+register files hold the 1,024 lines of the four L1 banks: the line at index
+``i`` of L1 bank ``b`` is in feedback bank ``i[0]`` = ``N[6]``, word
+``i[7:1]`` = ``N[13:7]``, field ``b`` = ``N[5:4]``.
 
 .. list-table::
    :header-rows: 1

@@ -7,8 +7,7 @@ texture filter block. The four ``rfu_slice`` blocks stand in a column along
 the west edge, and the L2, the arbiter and the fabric engine fill the
 southeast quarter. The unit runs on two asynchronous clocks, ``clk_core`` at
 1.45 GHz and ``clk_fabric`` at 1.1 GHz, and takes its supply from the bumps
-above it through its own M8 and M9 mesh. This page collects what an
-integrator needs from the built layouts. Port behaviour is specified in
+above it through its own M8 and M9 mesh. Port behaviour is specified in
 :doc:`interface` and the design is described in :doc:`plan`.
 
 The layouts described here are those of r18, a clean run of ``make signoff
@@ -147,14 +146,14 @@ with its own parasitics.
      - 104.8
      - 8.6
 
-Seen from the top's ``clk_core`` pin, the slices' flops have mean insertion
-delays of 435.0 (``u_slice2``) to 445.4 ps (``u_slice1``) at SS, so the top's
-tree reaches the four slice clock pins between 194 and 205 ps after its own
-pin. The memories sit on the register tree and are a little later than the
-flops around them: at SS the slice's 14 memory clock pins have a mean of
-251.6 ps and a maximum of 272.8 ps alone, and the L2's 8 have a mean of
-456.0 ps. With the 5% derate, the early-to-late span at SS runs from 394.9 to
-499.2 ps over every flop, and from 402.6 to 508.1 ps over every memory.
+In the same reports, seen from the top's ``clk_core`` pin, the slices' flops
+have mean insertion delays of 435.0 (``u_slice2``) to 445.4 ps (``u_slice1``)
+at SS, so the top's tree reaches the four slice clock pins between 194 and 205
+ps after its own pin. The memories sit on the register tree and are a little
+later than the flops around them. At SS the slice's 14 memory clock pins have
+a mean of 251.6 ps and a maximum of 272.8 ps alone, and the L2's 8 have a mean
+of 456.0 ps. With the 5% derate, the early-to-late span at SS runs from 394.9
+to 499.2 ps over every flop, and from 402.6 to 508.1 ps over every memory.
 
 Sign-off, which times the top with the slices as Liberty views, reads the
 mean at the top's own registers as 445.7 ps at SS, 333.1 ps at TT and
@@ -210,9 +209,9 @@ Port budgets
 
 Every budget is an input or output delay outside the unit, referred to the
 mean clock arrival at the level's own registers (``at_mean_arrival`` of the
-sign-off command's SDC helper). The helper picks the register whose latency
-lies nearest that mean at the corner being timed, so the reference is a
-different flop at each corner. Hold budgets are 0 at the top.
+sign-off command's ``sdc.tcl``). That procedure picks the register whose
+latency lies nearest that mean at the corner being timed, so the reference is
+a different flop at each corner. Hold budgets are 0 at the top.
 
 .. list-table:: Top port budgets, func mode (``constraints/rfu_top_func.sdc``)
    :header-rows: 1
@@ -250,12 +249,12 @@ different flop at each corner. Hold budgets are 0 at the top.
    * - ``scan_in[52:0]``, ``scan_out[52:0]``
      - ``clk_core``
      - 280 ps
-     - the first and last flop of each chain; setup of the chain pins is
-       timed in shift only
+     - the first and last flop of each chain (setup of the chain pins is
+       timed in shift only)
    * - ``scan_en``
      - ``clk_core``
      - 280 ps
-     - scan multiplexers and clock-gate test enables; held at 0 in func
+     - scan multiplexers and clock-gate test enables (held at 0 in func)
    * - ``scan_in[53]``, ``scan_out[53]``
      - ``clk_fabric``
      - 455 ps
@@ -290,16 +289,16 @@ different flop at each corner. Hold budgets are 0 at the top.
      - FF
      - 145.0 ps
      - hold +5.2 ps, on a register path (``u_result.out_q[17]`` to a scan
-       input); the worst port hold is +12.9 ps, on ``fill_addr[37]`` at SS
+       input). The worst port hold is +12.9 ps, on ``fill_addr[37]`` at SS.
 
 The mean arrivals and margins are sign-off's. At the top the mean arrivals
 and the setup margin are from r16t and the hold margin from r17b, and the
 slice's are from r15s. On the r18 layout the top's worst sign-off setup is
-+11.6 ps at SS (r17b), on a ``clk_fabric`` path from ``u_wb_fifo`` to
-``u_fabric`` rather than at a port. With the reports'
-figures, the slice's flop nearest the mean at SS is
-``u_merger.u_queue0.g_slot[4].entry[22]``. The hold margin at the top's request inputs is the
-smallest figure in the unit and depends on the driver that the SDC assumes
++11.6 ps at SS (r17b), on the ``rsp0_ready`` input into the result port,
+which lost setup to the hold cells of the fast corner's round. With the reports' figures, the slice's
+flop nearest the mean at SS is ``u_merger.u_queue0.g_slot[4].entry[22]``.
+The hold margin at the top's request inputs is the smallest figure in the
+unit and depends on the driver that the SDC assumes
 (``BUFx4_ASAP7_75t_R``, 2 fF load). A real driver with less delay than that,
 or a clock that reaches the launching register later than the mean, takes
 from it directly.
@@ -323,7 +322,7 @@ not scan flops.
 
    * - Chains
      - Clock
-     - Flops a chain
+     - Flops per chain
      - Pins
    * - 0 to 47 (12 in each slice, chain ``12k + j`` is slice ``k``'s chain ``j``)
      - ``clk_core``
@@ -356,14 +355,15 @@ feed it.
    * - Layer
      - Use
    * - M9, M8
-     - Mesh over the whole L except the northeast quarter: pairs of 1.6 um
-       straps 1 um apart, every 5.4 um. M9 carries the unit's supply pins.
+     - Mesh over the whole L except the northeast quarter, in pairs of
+       1.6 um straps 1 um apart every 5.4 um. M9 carries the unit's supply
+       pins.
    * - M7
      - 0.544 um straps every 10.8 um over the top and the slices, each tapping
        every M6 strap of the slice below it.
    * - M6, M5
      - The top's own straps every 5.4 um, and the slices' grid. The slice's
-       pins are M6 shapes at the 338 taps a net where the top's M7 straps
+       pins are M6 shapes at the 338 taps per net where the top's M7 straps
        cross them.
    * - M2, M1
      - Row rails.
@@ -427,9 +427,9 @@ sign-off found none above M7 (r16t).
 Blockages
 ---------
 
-Over the L itself the integrator can route nothing: the unit uses every
-layer up to M7 for signals and M8 and M9 for its mesh. The northeast quarter
-is free for the texture filter block.
+The integrator can route nothing over the L itself, because the unit uses
+every layer up to M7 for signals and M8 and M9 for its mesh. The northeast
+quarter is free for the texture filter block.
 
 .. list-table:: Blockages in the top's layout (``flow/rfu_top/macros.tcl``)
    :header-rows: 1
@@ -439,10 +439,10 @@ is free for the texture filter block.
      - Kind
      - Purpose
    * - (194.4, 300.78) to (388.8, 601.56)
-     - placement, and obstruction on M3 to M9 and Pad; on M1 and M2 from
-       one row (0.27 um) inside the corner
-     - the northeast quarter, left for the filter block; its rows are cut
-       back to the west arm and it holds no strap
+     - placement, and obstruction on M3 to M9 and Pad (on M1 and M2 from
+       one row, 0.27 um, inside the corner)
+     - the northeast quarter, left for the filter block. Its rows are cut
+       back to the west arm and it holds no strap.
    * - (170.64, 268.38) to (194.4, 333.18)
      - soft placement
      - the corridor's mouth under the notch
@@ -549,9 +549,9 @@ level under ``build/handoff``: the GDS, the routed database, the netlist with
 and without supplies, the SPEF, the LEF, the Liberty at the slow, fast and
 typical corners, the SDC of each mode (func and shift), and a manifest with
 each file's contents, source, layout commit and run, and sha256.
-``make check-handoff`` reads the folders back: every file present and
-matching its checksum, and the pins of the LEF and each Liberty equal to the
-netlist's. The views are built, never committed.
+``make check-handoff`` reads the folders back and checks that every file is
+present and matches its checksum, and that the pins of the LEF and of each
+Liberty equal the netlist's. The views are built, never committed.
 
 The Liberty is written one corner a session from the level's SDC without its
 ``set_driving_cell`` lines. ASAP7 has one extraction rule set, so there is

@@ -1006,8 +1006,8 @@ then edge 1. The stage may resolve to 0 there, and every event in the table
 then comes one edge later, so ``reqK_ready`` is first high at edge 133 or
 134. The edges are counted at the synchronizer. In the layout, the pin's path
 to it is bounded only from above, by one period, and is not matched to the
-clock tree, so measured at the pins a rise well clear of an edge can still be
-taken one edge early or late.
+clock tree, so, measured at the pins, a rise well clear of an edge can still
+be taken one edge early or late.
 
 After ``rst_fabric_n`` rises, the AXI valid and ready outputs stay low at
 least until the second rising edge of ``clk_fabric``. ``rready`` and

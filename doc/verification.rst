@@ -97,7 +97,7 @@ Other checks
 * Sign-off's own coverage and mutant checks run on this bench. A survivor is
   answered with a better test, never by a change of the design. Some
   mutants change nothing that :doc:`interface` fixes at the ports, and no
-  test is written for them.
+  test is written for them. The argument for each follows.
 
   * A valid flop that loses its reset is cleared by its own input within two
     edges, while the logic behind it is still in reset. For ``pass_valid``
@@ -109,7 +109,7 @@ Other checks
   * The gate on a slice's own ``req_ready`` is not seen at the top. The
     slice's ready register is cleared at the first edge after the pin
     falls, so without the gate ``req_ready`` stays high only until that
-    edge. The top's own gate on ``reqK_ready`` closes with the pin, a beat
+    edge. The top's own gate on ``reqK_ready`` closes with the pin. A beat
     that the port register hands to the slice at that edge is dropped by
     the slice, which is already in reset, and the port register is cleared
     at the next edge. After the release the ready register holds

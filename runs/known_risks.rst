@@ -25,9 +25,8 @@ of r18, the clean run ``make signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record``
 at commit a7859fe, which builds both levels with ``FLOW_THREADS=8``. Its slice
 is identical to that of r15s. Each risk is found by the register names of the
 RTL, so a renamed register stops the script with an error rather than a blank
-row. The script writes a table
-(``risks/<level>_slow.txt``) and the full path of each row
-(``risks/<level>_slow.paths``).
+row. The script writes a table (``risks/<level>_slow.txt``) and the full path
+of each row (``risks/<level>_slow.paths``).
 
 Results
 -------
@@ -144,8 +143,8 @@ high data half, with its pins facing the middle band where the bank stage
 sits. In every bank the worst path runs from the tag array through the
 compare into the bank's hit bit (``entry[560]`` to ``entry[563]``), while the
 data halves alone keep 150.1 ps. Bank 0's path after the macro is 37 ps
-longer than bank 3's. The read
-cycle has 51.6 ps left, and all of it rests on the typical macro view.
+longer than bank 3's. The read cycle has 51.6 ps left, and all of it rests on
+the typical macro view.
 
 Tile compare. The all-pairs compare of the lanes' 44-bit words has a stage
 of its own, s1, one of the 7 cycles of the hit latency. Each pair's match is
@@ -174,17 +173,17 @@ after a first floorplan that put them in the middle band overflowed. The
 read from the macro has 14.0 ps left and the forwarding alone 23.2 ps. The
 read figure, like the read cycle's, is an estimate from the typical view.
 
-Slices to the arbiter. The slices that are more than a cycle of wire from
-the L2 logic, ``u_slice2`` and ``u_slice3``, have a repeater register in each
-direction of their hand-offs (``REPEATER`` in ``rfu_top``), 454 flops in
-the routed netlist, and one more cycle of latency on a miss that the credits absorb. Their
-wires run down a corridor about 24 um wide east of the slice column. The
-farthest slice keeps 34.5 ps on its down leg, from the repeater to the slice's
-fill register, and 64.5 ps up. In every slice the worst up path is the reset
-gate on the valid outputs (``u_east_reset_sync``), not the payload.
-``u_slice1``, the nearest, keeps more than 200 ps both ways, and ``u_slice2``,
-at 129 um, keeps more with its repeaters than ``u_slice0`` does at 74 um
-without one.
+Slices to the arbiter. The slices that are more than a cycle of wire from the
+L2 logic, ``u_slice2`` and ``u_slice3``, have a repeater register in each
+direction of their hand-offs (``REPEATER`` in ``rfu_top``), 454 flops in the
+routed netlist. This adds one more cycle of latency on a miss, which the
+credits absorb. Their wires run down a corridor about 24 um wide east of the
+slice column. The farthest slice keeps 34.5 ps on its down leg, from the
+repeater to the slice's fill register, and 64.5 ps up. In every slice the
+worst up path is the reset gate on the valid outputs (``u_east_reset_sync``),
+not the payload. ``u_slice1``, the nearest, keeps more than 200 ps both ways,
+and ``u_slice2``, at 129 um, keeps more with its repeaters than ``u_slice0``
+does at 74 um without one.
 
 Not checked
 -----------

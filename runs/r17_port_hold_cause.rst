@@ -1,11 +1,11 @@
 r17: the cause of the top's port hold gap, and the fast corner's own round
-=========================================================================
+==========================================================================
 
 Runs
 ----
 
-All on the slice layout that r15s signed off (its DEF and views were
-rebuilt and compared equal) and the top built in a scratch clone with
+Every run used the slice layout that r15s signed off (its DEF and views
+were rebuilt and compared equal) and the top built in a scratch clone with
 ``make final LEVEL=rfu_top FLOW_THREADS=8``:
 
 * r17-probe: one session of the router's timer on the top's ``5_3_hold``
@@ -33,11 +33,11 @@ database at the fast corner::
     SDC before SPEF: g_pipe[0].u_rsp_port.skid_data[162]/SI    5.11 (MET)
     SDC after SPEF:  g_pipe[0].u_req_port.skid_data[540]/D    -2.53 (VIOLATED)
 
-A 7.6 ps difference, all of it on the request and result inputs, whose paths
-are an input delay cell and a flop. runs/r16 put the gap down to the two
-corners loaded together; that was not the cause, since the fast corner
-alone, read before the parasitics, gave the same 5.11 ps as both corners
-(``5_3_hold`` of the first trial: nothing to repair).
+The two readings differ by 7.6 ps, all of it on the request and result
+inputs, whose paths are an input delay cell and a flop. The r16 record put the
+gap down to the two corners loaded together. That was not the cause, because
+the fast corner alone, read before the parasitics, gave the same 5.11 ps as
+both corners (the first trial's ``5_3_hold`` had nothing to repair).
 
 Fix
 ---
@@ -45,16 +45,17 @@ Fix
 A second ECO round, ``5_3_hold``, loads the fast corner alone and reads the
 SDC after the extracted parasitics, then repairs hold as sign-off reads it
 (``FAST_HOLD_ROUND = 1`` in ``flow/rfu_top/config.mk``). The other stages keep
-the early read. Moving it to every stage behind the tree was tried: at the
-slow corner the router's timer then took the reference register's early
-arrival (420.6 ps) for the result outputs' budget and read
+the early read. Moving the late read to every stage behind the tree was
+tried. At the slow corner the router's timer then took the reference
+register's early arrival (420.6 ps) for the result outputs' budget and read
 ``g_pipe[3].u_rsp_port.main_data[20]`` to ``rsp3_lod[4]`` at -28.5 ps, where
-sign-off reads the same layout at +14.3 ps, and the final report's check
-would have failed a layout that sign-off passes.
+sign-off reads the same layout at +14.3 ps. The final report's check would
+have failed a layout that sign-off passes.
 
-The 8 ps margin of r16 is gone. With 2 ps (r17a), the round ended at +1.4 ps
-and sign-off read +0.8 ps on ``rsp0_ready`` into the result port, 2.1 ps below
-the round's own +2.9 ps for that group. The top keeps 4 ps (r17b).
+The 8 ps ECO hold margin of r16 is no longer used. With 2 ps (r17a), the round
+ended at +1.4 ps and sign-off read +0.8 ps on ``rsp0_ready`` into the result
+port, 2.1 ps below the round's own +2.9 ps for that group. The top keeps 4 ps
+(r17b).
 
 Before and after
 ----------------
@@ -73,7 +74,7 @@ Before and after
    * - Sign-off setup, SS
      - +14.3 ps
      - +14.3 ps
-     - +11.6 ps (``u_wb_fifo`` to ``u_fabric``, clk_fabric)
+     - +11.6 ps (``rsp0_ready`` into ``g_pipe[0].u_rsp_port``)
    * - Hold cells added by the ECO rounds
      - 112
      - 3 and 324
@@ -83,8 +84,9 @@ Before and after
      - not counted
      - 4,430
 
-Hold at FF and setup at SS by port group, from ``make report-ports`` (the
-router's timer; sign-off's worst figures are in the table above):
+Hold at FF and setup at SS by port group come from ``make report-ports``,
+which uses the router's timer. Sign-off's worst figures are in the table
+above.
 
 .. list-table::
    :header-rows: 1
@@ -125,15 +127,16 @@ router's timer; sign-off's worst figures are in the table above):
      - +25.8 ps and more
      - +26.6 ps and more
 
-The router's timer reads the result outputs' setup at SS about 24 ps below
-sign-off (``rsp3`` outputs -8.6 ps here, while sign-off's worst setup of the
-whole top is +11.6 ps); that is the early-arrival reading described above,
+The router's timer reads the result outputs' setup at SS about 22 ps below
+sign-off (``rsp3`` outputs -8.6 ps here, +13.8 ps in sign-off's r17b
+report). That is the early-arrival reading described above,
 and those figures are not judged. The ``rsp0_ready`` input lost 44 ps of
-setup to the round's hold cells and keeps 7.1 ps.
+setup to the round's hold cells and keeps 7.1 ps here, +11.6 ps in
+sign-off, the worst setup of the top in r17b.
 
 Not done
 --------
 
 Which register each timer picks was not listed for every corner. The slice
-keeps the early read in every stage; its sign-off hold (+5.2 ps in r15s) did
+keeps the early read in every stage. Its sign-off hold (+5.2 ps in r15s) did
 not call for the round, and the round would change its signed-off layout.
