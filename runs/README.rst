@@ -258,3 +258,25 @@ that holds the RTL that the run measured.
      - -
      - -
      - -
+   * - r18s
+     - slice
+     - a7859fe (fresh clone)
+     - ``make signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record``
+     - sign-off, PASS
+     - +8.1
+     - 0
+     - +5.2
+     - -
+     - 0
+     - 9,911
+   * - r18t
+     - top
+     - a7859fe (fresh clone)
+     - ``make signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record``
+     - sign-off, PASS
+     - +11.6
+     - 0
+     - +3.3
+     - -
+     - 0
+     - 11,028

@@ -16,16 +16,16 @@ rfu_slice,timed_endpoints,52362
 rfu_slice,wire_length_um,504096
 rfu_top,bench_beat_rate_pct,100
 rfu_top,bench_hit_latency_cycles,7
-rfu_top,cell_area_um2,10986.4
+rfu_top,cell_area_um2,11027.6
 rfu_top,core_area_um2,231752
 rfu_top,die_area_um2,233887
 rfu_top,excepted_endpoints,3700
 rfu_top,exceptions,18
-rfu_top,hold_slack_ns,0.000117
+rfu_top,hold_slack_ns,0.003259
 rfu_top,max_delays_ns,11.5986
 rfu_top,period_ns,0.6896
-rfu_top,power_mw,594.047
-rfu_top,setup_slack_ns,0.014267
+rfu_top,power_mw,594.061
+rfu_top,setup_slack_ns,0.011615
 rfu_top,synth_cells,49719
 rfu_top,timed_endpoints,79472
-rfu_top,wire_length_um,829867
+rfu_top,wire_length_um,830339

@@ -18,46 +18,72 @@ review (doc/design_review.rst). Runs and their records are in [runs/](runs/).
 
 ## Status
 
-Both levels are built at full size (`LANES` = 16) from RTL to GDS by the
-flow in this repository, route with no router violations, meet setup and hold
-at both corners in both modes, and have had a whole sign-off run.
+Both levels are signed off in one clean run, r18: `make signoff
+SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record` in a fresh clone of commit a7859fe,
+which builds both levels from RTL to GDS at 8 threads, runs the sign-off
+command on each, the slice first, and then the project's own checks. It took
+10,220 s (2 h 50 min); runs/r18_clean_signoff.rst gives its verdict lines.
 
-* `rfu_slice` is **signed off** on the committed flow: its whole run r15s
-  gives SIGNOFF PASS (28 checks passed, none open) and is recorded in
-  `runs/signoff.csv`.
-* `rfu_top` is **signed off** on the committed flow: its whole run r16t
-  gives SIGNOFF PASS (29 checks passed, none open; frozen, antenna, rebuilt
-  and faults not applicable) and is recorded in `runs/signoff.csv`. Setup
-  slack is +14.3 ps and hold slack +0.1 ps over every corner and both modes;
-  static drop 1.60% on VDD and 1.49% on VSS; power 594.0 mW with the slices
-  at their own 123.9 mW each.
+* `rfu_slice`: **SIGNOFF PASS** (r18s), 27 checks passed, none open; lock,
+  frozen, antenna, rebuilt, levels and faults not applicable. Its layout is
+  the one that r15s signed off (the DEF compares equal).
+* `rfu_top`: **SIGNOFF PASS** (r18t), 28 checks passed, none open; lock,
+  frozen, antenna, rebuilt and faults not applicable. Setup slack +11.6 ps
+  and hold slack +3.3 ps over every corner and both modes, static drop 1.60%
+  on VDD and 1.49% on VSS (2.15% a rail with the slice's, against 3%), power
+  594.1 mW.
+* The clone stood where the locked limits are not beside it, so both runs
+  give lock as not applicable. `signoff lock` in this repository passes.
+* The project's own checks in that run pass on the same layouts: SLVT 0% at
+  both levels (LVT 25.7% and 22.4%), scan shift through 12 and 54 chains,
+  the four-state reset run on RTL and netlists, and flat timing of register
+  paths (setup +7.1 ps slow, hold +4.1 ps fast). Flat timing of port and
+  register paths came after a7859fe. It was run on r18's layouts at commit
+  a11c1a7 (`make check-flat-timing`) and passes at both corners in both
+  modes (ports: setup +6.9 ps slow, hold +3.4 ps fast). Utilization,
+  channels and floorplan targets pass in CI (`make check-floorplan`), and
+  every own check fails on its bad input (`make checks-selftest`, a11c1a7).
+* `signoff/pending` is empty.
+* **Release 1.0** is this state (below). The sign-off command's
+  `--release` runs were not made (see Open).
 * **RTL freeze** is declared at commit 60636cd; `rtl/` has not changed since.
-  At that RTL, synthesis gives `rfu_slice` 53,123 standard cells (8,178 um2)
-  and 14 macros (4,764 um2), and `rfu_top` 49,781 standard cells of its own
-  (7,902 um2) and 8 macros (6,966 um2) beside the four slices. At 63%
-  utilization of cells and macros the slice outline is 153.36 x 139.32 um
-  (62.9% as placed). A later RTL change needs a reason from a report, a
-  review or a failing test, written in its commit.
+  A later RTL change needs a reason from a report, a review or a failing
+  test, written in its commit.
 
-Open items stand in `signoff/pending`, each with its figure:
+Closed since the first sign-off of each level:
 
-* the routed top in the flow's own equivalence check: no answer
-  on the layouts of 63e401e, neither the one built with 8 threads (533 s)
-  nor the one that CI builds with 4 (525 s); the search runs out of budget on
-  registers that find no partner. An earlier 8-thread layout (e2f256f)
-  proved in 32 s. Sign-off's own equivalence check passed in r16t.
-* the top's inputs `axi_rlast` and `axi_rresp[0]`, which the design does not
-  read, show as unconstrained endpoints in the flow's report.
+* The top's port hold: the SDC picks the register that the port budgets refer
+  to when it is read, and the flow read it before the parasitics. A second ECO
+  round at the top's fast corner alone reads it as sign-off does, and the
+  8 ps margin that stood in for the gap is gone. Sign-off hold at FF went
+  from +0.1 ps (r16t) to +3.3 ps (runs/r17_port_hold_cause.rst).
+* The routed top's own equivalence check proves (17 s on 63e401e's layout,
+  runs/r17e_top_equivalence.rst); it had no answer because the check read
+  none of synthesis's stages.
+* Flat timing judges the port paths too, with the port delays of a session
+  of the top alone and the flat session in OpenSTA.
+* The top's unread inputs come from the design's one list, and any other
+  unconstrained endpoint fails the timing check.
+* Mutant 107 of the slice is caught: the interface gives the exact reset
+  release edge and the bench holds it.
+
+Open:
+
+* The sign-off command's `--release` runs of both levels were not made: a
+  whole run of the top takes about 2 h 20 min and could not follow the
+  clean run in the time this work had. Release 1.0 therefore stands on r18's
+  SIGNOFF PASS, not on the release bars.
+* The top's survivors 21 and 94 change nothing that a port or register of
+  the interface shows; doc/verification.rst gives the argument for each.
 
 Known weaknesses, listed rather than fixed:
 
-* The top has 49,719 synthesized cells of its own and 70,138 as placed
-  (63e401e) against the requirements' estimate of about 30,000. The request
-  port registers, which keep a skid entry so that ready comes from a flop,
-  hold 45% of the synthesized cells, and doc/plan.rst (Size of the top) gives
-  the whole breakdown.
-* The mutant survivors top 21, top 94 and slice 107 change nothing that the
-  interface specification fixes (doc/verification.rst gives the reasons).
+* The top has 49,719 synthesized cells of its own and 70,845 as placed
+  (r18) against the requirements' estimate of about 30,000. The request port
+  registers, which keep a skid entry so that ready comes from a flop, hold
+  45% of the synthesized cells, and every flop is followed by an inverter
+  (the scan flop has only an inverted output): doc/plan.rst (Size of the top)
+  gives the breakdown.
 * The sign-off command takes a hardened block's power from that block's own
   report. When the report was missing or from another layout, it took 0 W
   without a warning, and one drop figure of this project (r11b) was read that
@@ -66,24 +92,21 @@ Known weaknesses, listed rather than fixed:
   assumption; the specification gives neither.
 * The macros' timing and power views are typical only, so slack through them
   carries a 10% derate and their power is an estimate.
-* Flat timing judges register paths only: port budgets refer to the mean clock
-  arrival at the top's own registers, which flat timing cannot separate from
-  the slices' registers. Flat, on the layouts of 63e401e, the port paths read
-  -42.1 ps of setup at the slow corner and -3.5 ps of hold at the fast one;
-  those paths were not looked into further.
-* The top's hold passes by 0.1 ps at FF (r16t), on the request-port inputs.
-  The flow, with both corners loaded, refers the port budgets to a register
-  chosen across both corners, where sign-off chooses one at each corner
-  alone, and it read those paths 6.7 ps better (runs/r16). The ECO's 8 ps
-  margin covers it on this layout. A flow that chose sign-off's register at
-  each corner was not made.
+* The flow's stages before the fast corner's round read the SDC before the
+  parasitics, so their own reports of port paths differ from sign-off's by
+  some picoseconds. The router's timer reads an output's setup from the
+  reference register's early arrival, about 22 ps below sign-off, so the
+  final stage is judged from sessions in OpenROAD (`make corners`) instead of
+  the router's own report, which read `rsp0_ready` at -2.9 ps of setup where
+  sign-off reads +11.6 ps (runs/r17, flow/README.rst).
+* The slice's placement gives channels of 11.88, 9.72 and 11.88 um between
+  the slices where the floorplan script asks for 10.8 um; all are within the
+  12 um limit.
 
-Figures below name their run. r15s is `signoff run signoff/rfu_slice.toml -j 6
---record` on commit 3a699ca; r16t is `signoff run signoff/rfu_top.toml -j 6
---record` on the top built from commit 63e401e (`make final LEVEL=rfu_top
-FLOW_THREADS=8`, run at f8b755d, which only removes a pending row) with the
-slice layout of r15s; `make checks` figures are from the same two layouts.
-runs/ gives every run with its command.
+Figures below name their run. r18s and r18t are the two sign-off runs of r18
+(`signoff run signoff/NAME.toml -j 6 --record`, recorded in
+`runs/signoff.csv`); `make checks` and `make reports` figures are from the
+same layouts. runs/ gives every run with its command.
 
 ## Targets and results
 
@@ -91,25 +114,45 @@ All limits are the specification's, as locked in `signoff/*.limits.toml`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.45 GHz (689.6 ps), 3% setup and 8 ps hold uncertainty | slice: setup +8.1 ps, hold +5.2 ps; top: setup +14.3 ps, hold +0.1 ps (FF) | r15s; r16t |
-| Fabric clock (top) | 1.1 GHz (909 ps), asynchronous | slack check passed | r16t |
-| Flat timing, top with four slices | setup and hold at both corners in both modes | register paths: setup +7.1 ps (slow), hold +5.3 ps (fast) | `make checks` on the layouts of r15s and r16t |
-| Scan shift | 100 MHz, 12 chains a slice, 6 at the top | 12 and 54 chains shifted on the routed netlists | `make checks`, layouts of r15s and r16t |
-| Hit latency | at most 8 cycles | 7 | `FIGURE hit_latency_cycles`, r15s |
-| Beat rate, full-rate workload | 100% | 100% | `FIGURE beat_rate_pct`, r15s |
-| Port budgets | request 280 ps, result 310 ps, fabric 455 ps | slice: sdc passed; top: sdc passed | r15s; r16t |
-| Static IR drop | 3% a rail: 0.75% slice, 2.25% top | slice 0.55% VDD, 0.66% VSS; top 1.60% VDD, 1.49% VSS | r15s; r16t |
-| SLVT share | at most 25% at each level | 0% (LVT 25.7% slice, 22.6% top) | `make checks`, layouts of r15s and r16t |
+| Core clock, SS 0.63 V 100 C | 1.45 GHz (689.6 ps), 3% setup and 8 ps hold uncertainty | slice: setup +8.1 ps, hold +5.2 ps; top: setup +11.6 ps, hold +3.3 ps (FF) | r18s; r18t |
+| Fabric clock (top) | 1.1 GHz (909 ps), asynchronous | slack check passed | r18t |
+| Flat timing, top with four slices | setup and hold at both corners in both modes | registers: setup +7.6 ps (slow), hold +4.1 ps (fast); ports: setup +6.9 ps (slow), hold +3.4 ps (fast) | `make check-flat-timing` (a11c1a7) on the layouts of r18 |
+| Scan shift | 100 MHz, 12 chains a slice, 6 at the top | 12 and 54 chains shifted on the routed netlists | `make checks`, r18 |
+| Hit latency | at most 8 cycles | 7 | `FIGURE hit_latency_cycles`, r18s |
+| Beat rate, full-rate workload | 100% | 100% | `FIGURE beat_rate_pct`, r18s |
+| Port budgets | request 280 ps, result 310 ps, fabric 455 ps | sdc passed at both levels | r18s; r18t |
+| Static IR drop | 3% a rail: 0.75% slice, 2.25% top | slice 0.55% VDD, 0.66% VSS; top 1.60% VDD, 1.49% VSS (with the slice's, 2.15% a rail against 3%) | r18s; r18t |
+| SLVT share | at most 25% at each level | 0% (LVT 25.7% slice, 22.4% top) | `make checks`, r18 |
 | Slice utilization | 63% at the floorplan | 62.9% (cells and macros over core) | `make check-floorplan` |
-| Channels between slices | at most 12 um | 10.8 um | `make check-floorplan` |
-| Routing layers | slice M1 to M6, top M7, M8 and M9 power | routing passed at both levels | r15s; r16t |
+| Channels between slices | at most 12 um | 11.88, 9.72 and 11.88 um | `make check-floorplan` |
+| Routing layers | slice M1 to M6, top M7, M8 and M9 power | routing passed at both levels | r18s; r18t |
 | Macros | 14 a slice, 8 at the top, 64 in all; no 256x64 | 64; withdrawn-shape check passed | `make check-withdrawn` |
-| Instances as placed | about 310,000 (70,000 a slice, 30,000 top) | 323,298: slice 63,290 (4 copies), top 70,138 of its own | cells counted by `make checks` (Vt share), layouts of r15s and r16t |
-| Coverage | 90% of lines and branches | passed at both levels | r15s; r16t |
-| Mutants | 26 of 30, and 14 of 20 in control logic | slice: 1 survivor; top: 2 survivors (21, 94) | r15s; r16t |
-| DRC, LVS | no class beyond a stock block's | passed at both levels | r15s; r16t |
-| Slice die | from 63% | 153.36 x 139.32 um | r15s |
-| Top die | an L about 380 x 600 um | 388.8 x 601.56 um, northeast quarter blocked | `flow/rfu_top/config.mk` |
+| Instances as placed | about 310,000 (70,000 a slice, 30,000 top) | 324,005: slice 63,290 (4 copies), top 70,845 of its own | `make checks` (Vt share), r18 |
+| Coverage | 90% of lines and branches | passed at both levels | r18s; r18t |
+| Mutants | 26 of 30, and 14 of 20 in control logic | slice: 30 of 30 caught; top: 2 survivors (21, 94) | r18s; r18t |
+| DRC, LVS | no class beyond a stock block's | passed at both levels | r18s; r18t |
+| Slice die | from 63%, at most 21,367 um2 | 153.36 x 139.32 um (21,366 um2) | r18s |
+| Top die | the L's bounding box, at most 233,890 um2 | 388.8 x 601.56 um (233,885 um2), northeast quarter blocked | r18t |
+
+## Release 1.0
+
+Release 1.0 is commit @RELEASE@. Its layouts are r18's: no layout stage has
+changed since a7859fe, and later commits added only reports, checks and
+documents. It holds:
+
+* `rfu_slice` and `rfu_top` signed off by r18 (SIGNOFF PASS at both levels);
+* the hand-off views, built by `make handoff` from r18's build and read
+  back by `make check-handoff`: for each level the GDS, routed database,
+  netlists, SPEF, LEF (the top's as the L, with OVERLAP shapes), Liberty at
+  the slow, fast and typical corners and the SDC of each mode, with a
+  manifest (doc/integration.rst, Hand-off views);
+* the set-up script that drops the withdrawn 256x64 views
+  (`flow/scripts/setup_platform.tcl`), the bank map (doc/bank_map.rst), the
+  slice pin order (doc/slice_pins.rst), the integration notes
+  (doc/integration.rst) and the known-risk record (runs/known_risks.rst).
+
+Open at the release: the `--release` runs (not made) and the top's two
+mutant survivors (argued, not killed).
 
 ## Building and testing
 
@@ -123,9 +166,9 @@ final stage at each level, the early sign-off on each placed level, the
 floorplan, withdrawn-shape and bump feed-point checks, equivalence of each
 level's last netlist with the RTL, and the timing and router-violation check
 of each level's reports against `signoff/pending`. It ends with a line `N
-passed, M failed`. A trial of `.ci/run` in a fresh clone of 63e401e took 36
-minutes 44 seconds (2,204 s) and ended `28 passed, 0 failed`, with the top's
-equivalence reported open, as `signoff/pending` lists it.
+passed, M failed`. A trial of `.ci/run` in a fresh clone of 8725458, with an
+empty `HOME`, took 39 minutes 19 seconds (2,359 s) and ended `29 passed, 0
+failed`.
 
 Other targets:
 
@@ -138,7 +181,11 @@ Other targets:
 | `make bump-sources` | the top's feed points under the bump pads, from the routed grid |
 | `make checks` | the project's own checks on the latest layout |
 | `make checks-selftest` | each own check on its bad input in `tests/cases/` |
-| `make signoff` | every level from a clean tree to GDS, then the sign-off command and the own checks |
+| `make signoff` | every level from a clean tree to GDS, then the sign-off command and the own checks (about 3 h 30 min) |
+| `make corners` | the final timing of a level at each corner, as sign-off reads it (part of `make final`) |
+| `make handoff`, `make check-handoff` | the hand-off views of both levels from the final layouts, and their read-back |
+| `make reports` | clock insertion and skew, known-risk paths and port slack by group, from the final layouts |
+| `make doc-tables` | the bank map's instance table and the slice pin order, from the routed layouts |
 
 Each stage saves a database and is redone only when the content of its inputs
 changes. `build/` may be a link to a cache folder; a clean checkout builds
