@@ -19,13 +19,9 @@ writes under ``build/reports``.
 Sign-off figures name their own run. r18's slice is identical to the slice
 of r15s (commit 3a699ca, signed off with ``signoff run
 signoff/rfu_slice.toml -j 6 --record``), so the slice's sign-off figures are
-those of r15s. The top's sign-off setup and hold are from r17b, ``signoff run
-signoff/rfu_top.toml --only slack -j 6`` on the same top layout as r18. Its
-other sign-off figures are still those of r16t, the top built at commit
-63e401e with ``make final LEVEL=rfu_top FLOW_THREADS=8`` and signed off with
-``signoff run signoff/rfu_top.toml -j 6 --record``. Since r16t a second hold
-round at the fast corner has added 818 hold cells to the top, and those
-figures have not yet been measured on the r18 layout.
+those of r15s. The top's sign-off figures are those of
+r18t, the top's run in r18 (r17b, ``signoff run signoff/rfu_top.toml --only
+slack -j 6`` on the same layout, read the same slacks).
 
 Clocks
 ------
@@ -157,11 +153,11 @@ to 499.2 ps over every flop, and from 402.6 to 508.1 ps over every memory.
 
 Sign-off, which times the top with the slices as Liberty views, reads the
 mean at the top's own registers as 445.7 ps at SS, 333.1 ps at TT and
-269.3 ps at FF (r16t), up to 3.8 ps below the flat figures above. Its means at
+269.3 ps at FF (r18t), up to 3.8 ps below the flat figures above. Its means at
 the slice (r15s) agree with the slice rows to 0.5 ps. Its clock checks pass
-with the port registers within 14.6 ps of the mean (limit 34.5 ps) and a
-worst clock slew of 36.2 ps in the slice (r15s) and 33.7 ps at the top
-(r16t), at TT (limit 60 ps).
+with the port registers within 14.7 ps of the mean (limit 34.5 ps) and a
+worst clock slew of 36.2 ps in the slice (r15s) and 34.2 ps at the top
+(r18t), at TT (limit 60 ps).
 
 Resets
 ------
@@ -275,12 +271,11 @@ a different flop at each corner. Hold budgets are 0 at the top.
    * - ``rfu_top``
      - SS
      - 445.7 ps
-     - setup +14.3 ps (r16t), ``g_pipe[3].u_rsp_port.main_data[20]`` to
-       ``rsp3_lod[4]``
+     - setup +11.6 ps (r18t), ``rsp0_ready`` into the result port
    * -
      - FF
      - 269.3 ps
-     - hold +3.3 ps (r17b), from ``req0_addr[12]``
+     - hold +3.3 ps (r18t), from ``req0_addr[12]``
    * - ``rfu_slice``
      - SS
      - 240.6 ps
@@ -291,11 +286,10 @@ a different flop at each corner. Hold budgets are 0 at the top.
      - hold +5.2 ps, on a register path (``u_result.out_q[17]`` to a scan
        input). The worst port hold is +12.9 ps, on ``fill_addr[37]`` at SS.
 
-The mean arrivals and margins are sign-off's. At the top the mean arrivals
-and the setup margin are from r16t and the hold margin from r17b, and the
-slice's are from r15s. On the r18 layout the top's worst sign-off setup is
-+11.6 ps at SS (r17b), on the ``rsp0_ready`` input into the result port,
-which lost setup to the hold cells of the fast corner's round. With the reports' figures, the slice's
+The mean arrivals and margins are sign-off's, from r18t at the top and from
+r15s at the slice. The top's worst setup is at the ``rsp0_ready`` input,
+which lost setup to the hold cells of the fast corner's round.
+With the reports' figures, the slice's
 flop nearest the mean at SS is ``u_merger.u_queue0.g_slot[4].entry[22]``.
 The hold margin at the top's request inputs is the smallest figure in the
 unit and depends on the driver that the SDC assumes
@@ -393,12 +387,12 @@ against the package. They give 950 ``VDD`` and 920 ``VSS`` feed points
      - 2.25%
      - 1.60% (11.2 mV)
      - 1.49% (10.4 mV)
-     - r16t
+     - r18t
 
 The worst points are the slice's ``u_bank1`` low data macro and feedback
 bank 0 and, at the top, the L2 tag macros of banks 2 and 1. Power on the
-workload at TT is 594.0 mW for the unit, of which each slice draws 123.9 mW
-(r16t, r15s).
+workload at TT is 594.1 mW for the unit, of which each slice draws 123.9 mW
+(r18t, r18s).
 
 Routing layers
 --------------
@@ -422,7 +416,7 @@ Routing layers
 
 Signal pins are on M4 and M6 along the west and east edges and on M5 and M7
 along the south edge. No signal of the unit is routed on M8 or M9, and
-sign-off found none above M7 (r16t).
+sign-off found none above M7 (r18t).
 
 Blockages
 ---------
