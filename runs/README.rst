@@ -280,3 +280,14 @@ that holds the RTL that the run measured.
      - -
      - 0
      - 11,028
+   * - r18s-release
+     - slice
+     - a7859fe (fresh clone)
+     - ``signoff run signoff/rfu_slice.toml --release -j 6``
+     - release bars, PASS
+     - +8.1
+     - 0
+     - +5.2
+     - -
+     - 0
+     - 9,911

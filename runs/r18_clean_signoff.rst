@@ -178,6 +178,52 @@ Figures
 
 The figures were written to ``runs/signoff.csv`` by ``--record``.
 
+Release bars
+------------
+
+``signoff run signoff/rfu_slice.toml --release -j 6`` in the same clone and
+build, after r18, took 1,716 s. The deck ran on 45 of the die's 224
+windows::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 23 s
+    PASS  size         2 of 2 items passed, 26 s
+    PASS  structure    6 of 6 items passed, 30 s
+    PASS  grid         7 of 7 items passed, 35 s
+    PASS  design       14 of 14 items passed, 76 s
+    PASS  crossings    3 of 3 items passed, 79 s
+    PASS  lvs          7 of 7 items passed, 204 s
+    PASS  rtl          6 of 6 items passed, 327 s
+    PASS  equiv        6 of 6 items passed, 328 s
+    PASS  parasitics   3 of 3 items passed, 412 s
+    PASS  electrical   13 of 13 items passed, 412 s
+    PASS  slack        39 of 39 items passed, 413 s
+    PASS  corners      11 of 11 items passed, 413 s
+    PASS  routing      6 of 6 items passed, 421 s
+    PASS  coverage     3 of 3 items passed, 428 s
+    PASS  bench        14 of 14 items passed, 467 s
+    PASS  power        3 of 3 items passed, 1381 s
+    PASS  macros       15 of 15 items passed, 1504 s
+    PASS  ir           2 of 2 items passed, 1562 s
+    PASS  drc          3 of 3 items passed, 1574 s
+    PASS  exceptions   3 of 3 items passed, 1578 s
+    PASS  constrained  19 of 19 items passed, 1579 s
+    PASS  clocks       10 of 10 items passed, 1579 s
+    PASS  sdc          20 of 20 items passed, 1580 s
+    PASS  gatesim      22 of 22 items passed, 1623 s
+    PASS  mutants      2 of 2 items passed, 1716 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rfu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The same run of the top was started after it, at 22:43, and had not ended
+when this record was written, so the top has no release verdict here.
+
 CI
 --
 

@@ -44,8 +44,9 @@ command on each, the slice first, and then the project's own checks. It took
   channels and floorplan targets pass in CI (`make check-floorplan`), and
   every own check fails on its bad input (`make checks-selftest`, a11c1a7).
 * `signoff/pending` is empty.
-* **Release 1.0** is this state (below). The sign-off command's
-  `--release` runs were not made (see Open).
+* **Release 1.0** is this state (below). The slice passes the sign-off
+  command's `--release` bars; the top's release run has no verdict yet (see
+  Open).
 * **RTL freeze** is declared at commit 60636cd; `rtl/` has not changed since.
   A later RTL change needs a reason from a report, a review or a failing
   test, written in its commit.
@@ -69,10 +70,11 @@ Closed since the first sign-off of each level:
 
 Open:
 
-* The sign-off command's `--release` runs of both levels were not made: a
-  whole run of the top takes about 2 h 20 min and could not follow the
-  clean run in the time this work had. Release 1.0 therefore stands on r18's
-  SIGNOFF PASS, not on the release bars.
+* The sign-off command's `--release` bars: the slice passes them
+  (`signoff run signoff/rfu_slice.toml --release -j 6` on r18's build, SIGNOFF
+  PASS, 28 passed). The top's run, about 2 h 20 min, was started after it and
+  had no verdict when this README was written, so Release 1.0 stands on
+  r18's SIGNOFF PASS for the top, not on the release bars.
 * The top's survivors 21 and 94 change nothing that a port or register of
   the interface shows; doc/verification.rst gives the argument for each.
 
@@ -151,8 +153,9 @@ documents. It holds:
   slice pin order (doc/slice_pins.rst), the integration notes
   (doc/integration.rst) and the known-risk record (runs/known_risks.rst).
 
-Open at the release: the `--release` runs (not made) and the top's two
-mutant survivors (argued, not killed).
+Open at the release: the top's `--release` run (no verdict yet) and the
+top's two mutant survivors, 21 and 94 (argued, not killed; the top's
+mutant scores are 29 of 30 and 19 of 20 against 26 and 14).
 
 ## Building and testing
 
