@@ -134,17 +134,18 @@ All limits are the specification's, as locked in `signoff/*.limits.toml`.
 | Mutants | 26 of 30, and 14 of 20 in control logic | slice: 30 of 30 caught; top: 2 survivors (21, 94) | r18s; r18t |
 | DRC, LVS | no class beyond a stock block's | passed at both levels | r18s; r18t |
 | Slice die | from 63%, at most 21,367 um2 | 153.36 x 139.32 um (21,366 um2) | r18s |
-| Top die | the L's bounding box, at most 233,890 um2 | 388.8 x 601.56 um (233,885 um2), northeast quarter blocked | r18t |
+| Top die | the L's bounding box, at most 233,890 um2 | 388.8 x 601.56 um (233,887 um2), northeast quarter blocked | r18t |
 
 ## Release 1.0
 
-Release 1.0 is commit @RELEASE@. Its layouts are r18's: no layout stage has
-changed since a7859fe, and later commits added only reports, checks and
-documents. It holds:
+Release 1.0 is commit 960cd10, tagged `release-1.0`. Its layouts are
+r18's: no layout stage has changed since a7859fe, and later commits added
+only reports, checks and documents. It holds:
 
 * `rfu_slice` and `rfu_top` signed off by r18 (SIGNOFF PASS at both levels);
 * the hand-off views, built by `make handoff` from r18's build and read
-  back by `make check-handoff`: for each level the GDS, routed database,
+  back by `make check-handoff` (both passed, with the hand-off scripts of
+  db64111, which have not changed since): for each level the GDS, routed database,
   netlists, SPEF, LEF (the top's as the L, with OVERLAP shapes), Liberty at
   the slow, fast and typical corners and the SDC of each mode, with a
   manifest (doc/integration.rst, Hand-off views);
