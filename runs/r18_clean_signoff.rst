@@ -224,6 +224,18 @@ windows::
 The same run of the top was started after it, at 22:43, and had not ended
 when this record was written, so the top has no release verdict here.
 
+Hand-off
+--------
+
+In a fresh clone of 52dcb28, with r18's build::
+
+    make handoff BUILD=<r18 build> HANDOFF_RUN_rfu_slice=r18s HANDOFF_COMMIT_rfu_slice=a7859fe \
+        HANDOFF_RUN_rfu_top=r18t HANDOFF_COMMIT_rfu_top=a7859fe
+    make check-handoff BUILD=<r18 build>
+
+Both passed. Each level's folder holds the GDS, database, netlists, SPEF,
+LEF, Liberty at three corners and the SDC of both modes, with the manifest.
+
 CI
 --
 
