@@ -291,3 +291,14 @@ that holds the RTL that the run measured.
      - -
      - 0
      - 9,911
+   * - r18t-release
+     - top
+     - a7859fe (fresh clone)
+     - ``signoff run signoff/rfu_top.toml --release -j 6``
+     - release bars, PASS
+     - +11.6
+     - 0
+     - +3.3
+     - -
+     - 0
+     - 11,028

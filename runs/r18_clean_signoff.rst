@@ -221,8 +221,44 @@ windows::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS rfu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The same run of the top was started after it, at 22:43, and had not ended
-when this record was written, so the top has no release verdict here.
+``signoff run signoff/rfu_top.toml --release -j 6`` followed it in the same
+clone and build and took 7,396 s::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  size         2 of 2 items passed, 31 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 36 s
+    PASS  placement    4 of 4 items passed, 80 s
+    PASS  design       14 of 14 items passed, 111 s
+    PASS  crossings    9 of 9 items passed, 116 s
+    PASS  equiv        6 of 6 items passed, 365 s
+    PASS  rtl          6 of 6 items passed, 402 s
+    PASS  parasitics   3 of 3 items passed, 406 s
+    PASS  electrical   13 of 13 items passed, 408 s
+    PASS  slack        39 of 39 items passed, 416 s
+    PASS  corners      11 of 11 items passed, 417 s
+    PASS  grid         7 of 7 items passed, 428 s
+    PASS  coverage     3 of 3 items passed, 576 s
+    PASS  bench        15 of 15 items passed, 715 s
+    PASS  lvs          7 of 7 items passed, 724 s
+    PASS  power        4 of 4 items passed, 1471 s
+    PASS  ir           2 of 2 items passed, 2174 s
+    PASS  routing      6 of 6 items passed, 2457 s
+    PASS  gatesim      22 of 22 items passed, 2624 s
+    PASS  macros       15 of 15 items passed, 2639 s
+    PASS  mutants      2 of 2 items passed, 4521 s
+    PASS  drc          3 of 3 items passed, 5548 s
+    PASS  exceptions   3 of 3 items passed, 7382 s
+    PASS  clocks       16 of 16 items passed, 7383 s
+    PASS  constrained  19 of 19 items passed, 7383 s
+    PASS  sdc          21 of 21 items passed, 7387 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rfu_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Hand-off
 --------

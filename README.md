@@ -44,9 +44,8 @@ command on each, the slice first, and then the project's own checks. It took
   channels and floorplan targets pass in CI (`make check-floorplan`), and
   every own check fails on its bad input (`make checks-selftest`, a11c1a7).
 * `signoff/pending` is empty.
-* **Release 1.0** is this state (below). The slice passes the sign-off
-  command's `--release` bars; the top's release run has no verdict yet (see
-  Open).
+* **Release 1.0** is this state (below). Both levels pass the sign-off
+  command's `--release` bars.
 * **RTL freeze** is declared at commit 60636cd; `rtl/` has not changed since.
   A later RTL change needs a reason from a report, a review or a failing
   test, written in its commit.
@@ -68,13 +67,14 @@ Closed since the first sign-off of each level:
 * Mutant 107 of the slice is caught: the interface gives the exact reset
   release edge and the bench holds it.
 
+Release bars:
+
+* Both levels pass the sign-off command's `--release` bars on r18's build
+  (`signoff run signoff/NAME.toml --release -j 6`): the slice with 28 checks
+  passed, the top with 29 (runs/r18_clean_signoff.rst).
+
 Open:
 
-* The sign-off command's `--release` bars: the slice passes them
-  (`signoff run signoff/rfu_slice.toml --release -j 6` on r18's build, SIGNOFF
-  PASS, 28 passed). The top's run, about 2 h 20 min, was started after it and
-  had no verdict when this README was written, so Release 1.0 stands on
-  r18's SIGNOFF PASS for the top, not on the release bars.
 * The top's survivors 21 and 94 change nothing that a port or register of
   the interface shows; doc/verification.rst gives the argument for each.
 
@@ -154,8 +154,7 @@ only reports, checks and documents. It holds:
   slice pin order (doc/slice_pins.rst), the integration notes
   (doc/integration.rst) and the known-risk record (runs/known_risks.rst).
 
-Open at the release: the top's `--release` run (no verdict yet) and the
-top's two mutant survivors, 21 and 94 (argued, not killed; the top's
+Open at the release: the top's two mutant survivors, 21 and 94 (argued, not killed; the top's
 mutant scores are 29 of 30 and 19 of 20 against 26 and 14).
 
 ## Building and testing
