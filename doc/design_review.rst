@@ -224,3 +224,128 @@ difference that held was treated as a fault of the plan or the flow.
        (the structure allowance in ``signoff/rfu_top.toml``) and fails on any
        other unconstrained endpoint.
      - ``scripts/check_timing.py``; its bad input ``tests/cases/timing_unread``
+
+Release 1.1, minimum LOD clamp
+------------------------------
+
+The change (``SET_MIN_LOD``, see :doc:`interface`) was reviewed before the ECO
+on 1.0's routed slice was made, and concrete cases were worked through it (E1
+to E5). A separate reading of the RTL patch and of the ECO flow against 1.0's
+routed slice gave E6 to E9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - 1.0's random traffic sends opcodes 5 to 15 with a random operand as
+       no-ops, and the model ignores them. On 1.1's RTL an opcode 5 packet
+       loads a non-zero ``min_lod`` 255 times in 256, and the unchanged model
+       then mispredicts the next lane below it.
+     - serious
+     - The bench patch adds ``min_lod`` to the model (``L'`` in result and
+       feedback, cleared by reset) and moves the no-op range to 6 to 15.
+     - Every bench run on 1.1's RTL (``eco/min_lod/bench.patch``);
+       ``min_lod``
+   * - E2
+     - A ``min_lod`` register joined to the nearest clock leaf can land behind
+       the pass register's gate. Its enable (issue) is low while a
+       configuration beat is in flight, so ``min_lod`` never loads, yet scan
+       shift passes because ``scan_en`` opens the gate.
+     - serious
+     - ``min_lod`` is clocked from the ungated ``clk_core`` tree and written
+       through a hold select like ``fb_base``. The ECO stage traces each new
+       flop's clock to the ``clk_core`` port through buffers alone and stops
+       otherwise.
+     - The ECO stage's clock trace (``eco/clock_trace.txt``); ``min_lod``
+   * - E3
+     - s1 still loads behind an issued configuration beat, so with the clamp
+       at s1, ``SET_MIN_LOD`` 0x28 issued at edge E and a lookup of ``L`` =
+       0x13 loaded into s1 at E return 0x13 and mip 1, not 0x28 and mip 2.
+       The clamp also turns ``FLUSH`` into opcode 8, a no-op.
+     - serious
+     - The clamp is applied at issue, into the s2 pass register. s0 and s1
+       are not clamped.
+     - ``min_lod`` (the opcode against the beats just before and after it,
+       ``FLUSH`` and ``INVALIDATE`` after it)
+   * - E4
+     - The planned ECO stage had no timing repair. The new scan hop and the
+       128-load ``min_lod`` net get no hold cell, while 1.0's slice meets hold
+       at FF by only +5.2 ps (r18s) on just such a scan hop, and flat timing
+       is 4 to 6 ps worse than the slice alone.
+     - serious
+     - Setup and hold repair at both corners, with new cells only and 1.0's
+       ECO hold margin (5 ps), before detailed routing, in rounds that are
+       routed and extracted.
+     - The ECO stage's change report (``reports/6_final_changes.txt``);
+       sign-off of ``rfu_slice_min_lod`` and ``rfu_top_min_lod``; flat
+       timing (``make eco-checks``)
+   * - E5
+     - The ECO changes the netlist, logic, clock_tree and base_layers kinds
+       that sign-off holds frozen, and the placement check fails on every
+       removed cone cell and filler. Nine new flops on one chain make it
+       1,053 flops long against 1,044.
+     - minor (blocks sign-off until fixed)
+     - The slice keeps its ports, pins, pin order, outline and placement,
+       with the removed cells and fillers excepted with a reason (generated
+       ``signoff/rfu_slice_min_lod.frozen.toml``). The new flops go one to a
+       chain, and the chain list that the scan check reads is rewritten.
+     - Sign-off frozen check; ``make eco-checks`` (scan shift through every
+       chain)
+   * - E6
+     - Neither equivalence nor scan shift ran on the ECO build, and sign-off
+       read 1.0's netlist and unpatched RTL, so the 405 copied cone cells
+       were never proven against the patched RTL. Equivalence holds
+       ``scan_en`` at 0, so it cannot cover the nine new chain hops either.
+     - serious
+     - ``make eco-equiv`` proves the ECO'd slice equal to the patched RTL, in
+       CI. ``make signoff`` runs ``make eco-checks`` on 1.1's layouts (scan
+       shift through every chain, four-state reset run, flat timing). 1.1's
+       sign-off configurations name the ECO's build and the patched sources.
+     - CI step ``equiv_rfu_slice_min_lod``; ``make eco-checks``
+   * - E7
+     - Three copied buffers (3.3 fF) load the reset synchronizer's output,
+       which drove one 1.17 fF buffer. On 1.0's layout at SS its worst slack
+       falls from +75.5 ps to +39.9 ps with 4 fF of added load and to -8.3 ps
+       with 12 fF, and the repair may not size the old cells.
+     - minor
+     - Every net of the released logic that a new cone reads gets a buffer
+       beside its old driver for the new loads (``ECO_READ_BUFFER``), so no
+       old register or gate drives them. This also took setup at SS from
+       -56 ps, on the pass register's LOD bits, to +4.8 ps.
+     - The ECO stage's change report; sign-off slack
+   * - E8
+     - Chains 3, 7 and 11 hold 1,045 flops and the other nine 1,044. Chosen
+       by distance alone, new flops went onto chains 3 and 7 and skipped 1
+       and 10, so the chains ended at 1,044 to 1,046.
+     - minor
+     - New flops are offered only the shortest chains, so the chains end
+       within one flop of each other (here every chain at 1,045).
+     - The chain list (``build/min_lod/rfu_slice/scan_chains.txt``);
+       ``make eco-checks``
+   * - E9
+     - Placement first saw only a new flop's scan neighbours, so
+       ``set_min_lod`` went to chain 9 at (125, 96) um, with its clock leaf
+       at (76, 73) um. Old leaf nets then get long branches, which skew flops
+       that the repair may not size, and the new scan hops get long.
+     - minor
+     - Each new flop is placed amid the old registers that it reads and
+       feeds, and takes the clock leaf of the nearest old scan flop on the
+       ungated tree. Its chain position is the nearest member of a chain of
+       its own, and scan nets do not pull it.
+     - The ECO stage's report (``eco/cones.txt``); fast-corner hold in
+       sign-off
+
+No fault was found in the RTL. These cases held in a simulation of the
+patched slice: a lookup directly behind ``SET_MIN_LOD`` (one cycle of margin),
+the examples of :doc:`interface`, beats of several passes, miss replay,
+configuration beats, a core reset with the packet in flight, ``FLUSH`` and
+``INVALIDATE`` after it, and the packet behind busy feedback. A lookup held by
+the feedback path, the clocking of the new flops, the cells removed from and
+kept in the old cones, and the names of the new cells were checked by reading
+the code, the patched synthesis and the ECO's edits, and held as well.

@@ -128,7 +128,8 @@ LOD. An entry of 15 means that no mip of the tile is resident.
      - max(``L``, ``{m, 4'b0000}``)
 
 For example, with ``m`` = 3 a lane asking for ``L`` = 0x23 (2.19) gets 0x30,
-and a lane asking for 0x5A (5.63) gets 0x5A.
+and a lane asking for 0x5A (5.63) gets 0x5A. Release 1.1 first raises ``L``
+to a minimum set by software (see Minimum LOD).
 
 Addressing
 ----------
@@ -217,6 +218,11 @@ The mask, ``req_lod[7:4]`` and every other lane are ignored.
      - Writes back every feedback entry of the slice that holds a request
        and clears it.
      - after every write-back of the slice is acknowledged
+   * - 5
+     - ``SET_MIN_LOD``
+     - Release 1.1. ``min_lod`` takes operand bits ``[7:0]``. In release 1.0
+       this code has no effect.
+     - at once
    * - other
      - none
      - No effect.
@@ -233,6 +239,50 @@ completed, feedback included, and before any later beat of that pipe is looked
 up. A later beat may therefore be held until the configuration beat's result
 is ready. Each slice has its own configuration, so software configures the
 four pipes separately and must invalidate each pipe whose map it has changed.
+
+Minimum LOD (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``min_lod`` is 8 bits in the same unsigned 4.4 fixed point as ``req_lod``.
+For every lane on the mask of a lookup beat, the slice uses ``L'`` =
+max(``L``, ``min_lod``) in place of the lane's requested LOD ``L``, in the
+result and in the feedback. The lane result and what the lane records (while
+``fb_enable`` is 1) are then:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 28 24
+
+   * - Lane
+     - ``rsp_resident``
+     - ``rsp_lod``
+     - Feedback records
+   * - off the mask, or any lane of a configuration beat
+     - 0
+     - 0
+     - nothing
+   * - on the mask, ``m`` = 15
+     - 0
+     - 0
+     - ``L'[7:4]``
+   * - on the mask, ``m`` < 15
+     - 1
+     - max(``L'``, ``{m, 4'b0000}``)
+     - ``L'[7:4]``
+
+For example, with ``min_lod`` = 0x28 a lane asking for 0x23 on a tile with
+``m`` = 1 gets 0x28 and records mip 2, and a lane asking for 0x5A gets 0x5A
+and records mip 5. On a tile with ``m`` = 3 the first lane gets 0x30.
+
+By the ordering rule above, a lookup uses the ``min_lod`` of the last
+``SET_MIN_LOD`` before it on its pipe, and feedback recorded by earlier beats
+keeps the value it had.
+
+A configuration beat is never clamped, and its opcode is lane 0's
+``req_lod[3:0]`` as sent. ``rst_core_n`` clears ``min_lod`` with the rest of
+the slice's configuration, and with ``min_lod`` = 0 every beat behaves exactly
+as in release 1.0. The ports, the hit latency and the full-rate rule are the
+same in both releases.
 
 Programmer-visible state
 ------------------------
@@ -253,6 +303,10 @@ Programmer-visible state
      - 1
      - 0
      - Lookups record feedback while it is 1.
+   * - ``min_lod``
+     - 8
+     - 0
+     - Minimum LOD of every lookup lane, 4.4 fixed point (release 1.1)
    * - epoch
      - 2
      - 0
@@ -274,10 +328,10 @@ Feedback
 --------
 
 While ``fb_enable`` is 1, every lane on the mask of a lookup records its
-requested mip ``L[7:4]`` against region ``r`` of its map word ``W``. A lane
-records exactly once, when its lookup completes, whether or not its tile is
-resident. The slice keeps, for each L1 line, the minimum requested mip of each
-of the line's four regions.
+requested mip ``L[7:4]`` (``L'[7:4]`` in release 1.1) against region ``r`` of
+its map word ``W``. A lane records exactly once, when its lookup completes,
+whether or not its tile is resident. The slice keeps, for each L1 line, the
+minimum requested mip of each of the line's four regions.
 
 The feedback entry of map word ``W`` is 16 bits at byte address
 ``E(W) = fb_base + 2W`` (modulo 2\ :sup:`48`, with ``fb_base[0]`` taken as 0),
@@ -303,11 +357,11 @@ still write back. The feedback table must not overlap the map, because the
 L2 does not see the unit's own writes.
 
 Memory therefore only ever falls, nibble by nibble, and only to values that
-lanes requested. After the result of a ``FLUSH`` on pipe ``k``, every request
+lanes recorded. After the result of a ``FLUSH`` on pipe ``k``, every request
 that pipe ``k`` recorded before the ``FLUSH`` is in memory. With the entries
 initialised by software (normally to 0xFFFF) and ``fb_base`` steady, the entry
 of ``W`` after every pipe has flushed is the nibble-wise minimum of its initial
-value and every requested mip recorded for ``W`` on any pipe. The unit never
+value and every mip recorded for ``W`` on any pipe. The unit never
 writes the map itself.
 
 Hit latency and throughput

@@ -177,6 +177,51 @@ The tag arrays are not cleared. The feedback of a line follows its tag, so a
 line's requests survive ``INVALIDATE`` and are written back when a fill next
 replaces the line, whether the line was valid or not.
 
+Minimum LOD clamp (release 1.1)
+-------------------------------
+
+Release 1.1 adds ``SET_MIN_LOD`` (opcode 5), which sets the slice's 8-bit
+``min_lod``, and clamps every lane's LOD to it. It was made as a functional
+ECO on release 1.0's routed slice (``mk/min_lod.mk``), so the RTL change is a
+patch (``eco/min_lod/rtl.patch``) and the top is not changed.
+
+The clamp sits at issue, between ``s1_beat.lod`` and the s2 pass register
+``pass_lane_lod``, which loads only when a pass issues. Nothing issues while a
+configuration packet is in flight, and every pass of a beat issues behind the
+packet that set ``min_lod``, so the clamp always sees the current value and
+the ordering rule holds. It cannot sit at s0 or s1, because s1 still loads
+behind an issued packet and would use the old ``min_lod``, and a clamp there
+would also rewrite a packet's opcode. It cannot sit later, where the lane's LOD
+meets the bank word in the result register (s4): that path is the slice's
+worst, at +6.3 ps at the slow corner in 1.0's routed database (the ECO stage's
+start figure). A packet's own lanes are clamped too, but no result or
+feedback reads them, and its opcode is taken from s1.
+
+``min_lod`` loads on the edge after ``set_min_lod``, which is set a cycle
+after the packet starts at the bank stage, as ``fb_base`` is, to keep the
+merger's idle flag off its flops. Its flops are clocked from the ungated
+``clk_core`` tree. The pass register's own clock gate is shut while a packet
+is in flight, so a ``min_lod`` behind it would never load.
+
+In 1.0's placement the LOD bits of one lane are not together. For lane 5,
+bits 0, 2, 4, 6 and 7 of both ``s1_beat`` and ``pass_lane_lod`` lie near the
+south edge and bits 1, 3 and 5 near the north edge, 130 um away, so each
+lane's comparator gathers its bits across the core and sends its select back.
+The path from ``s1_beat`` through the comparator meets the period only because
+every old flop or gate that a new cone reads drives it through a buffer of its
+own beside the driver. The old cells cannot be sized, and without these
+buffers the ``s1_beat`` flops drove the new loads with 260 ps slews and the
+path missed by 56 ps (runs/r19_min_lod_eco.rst).
+
+The size of the change was estimated from the patch before the layout was
+changed. Synthesis of the patched RTL gives 322 new logic cells in the cones
+of the 128 pass-register bits and the 9 new flops, and the old logic that the
+cones read is reached over 258 nets, each of which gets a buffer. With a tenth
+more for repair, that is about 650 cells added. Each added cell brings about
+two nets to route, so about 1,300 nets are rerouted. The sign-off goals of
+``rfu_slice_min_lod`` allow 1.5 times these figures, 975 cells and 1,950 nets,
+and no moved cell.
+
 Feedback merger
 ---------------
 

@@ -52,7 +52,8 @@ $(CHECK_CELLS): $(CHECK_CELL_LIBS) tb/cells/ICGx1_ASAP7_75t_R.v
 	@mv $@.new $@
 
 CHECK_MODELS = $(CHECK_CELLS) $(sort $(wildcard tb/cells/*.v)) $(sort $(wildcard tb/macros/*.v))
-CHECK_RTL = rtl/rfu_pkg.sv $(filter-out rtl/rfu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CHECK_RTL_DIR ?= rtl
+CHECK_RTL = $(CHECK_RTL_DIR)/rfu_pkg.sv $(filter-out $(CHECK_RTL_DIR)/rfu_pkg.sv,$(sort $(wildcard $(CHECK_RTL_DIR)/*.sv)))
 
 # SLVT share
 check-vt-share:
@@ -142,7 +143,7 @@ checks-selftest: $(CHECK_CELLS)
 	    -sim '$(CHECK_SIM)' -netlist $(SCAN_CASE)/stuck_enable.v -chains 'scan_pair $(SCAN_CASE)/chains.txt' \
 	    $(foreach model,$(CHECK_MODELS),-model $(model)))
 	$(call check_fails,reset_x,tclsh scripts/reset_x.tcl -out $(CHECKS_DIR)/selftest/reset_x -sim '$(CHECK_SIM)' \
-	    $(foreach file,$(filter-out rtl/rfu_reset_sync.sv,$(CHECK_RTL)) tests/cases/reset_x/rfu_reset_sync.sv \
+	    $(foreach file,$(filter-out %/rfu_reset_sync.sv,$(CHECK_RTL)) tests/cases/reset_x/rfu_reset_sync.sv \
 	    $(sort $(wildcard tb/macros/*.v)) $(sort $(wildcard tb/cells/*.v)),-file $(file)))
 	$(call check_fails,bump_sources,python3 scripts/bump_sources.py tests/cases/bump_sources/grid.def \
 	    --check tests/cases/bump_sources/stale.toml)

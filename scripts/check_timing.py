@@ -107,9 +107,10 @@ def misses(level, build, stage, unread_names):
         found[key] = f"{len(unmatched)} unmatched: " + "; ".join(sorted(unmatched)[:5])
 
     # Router violations, once detailed routing has run
-    # The ECO stage reroutes and writes its own report, which then counts
+    # An ECO stage reroutes and writes its own report, which then counts (a functional ECO writes
+    # the final stage's)
     drc_file = reports / "5_route_drc.rpt"
-    for eco in ("5_2_eco", "5_3_hold"):
+    for eco in ("5_2_eco", "5_3_hold", "6_final"):
         if STAGES.index(stage) <= STAGES.index(eco) and (reports / f"{eco}_drc.rpt").is_file():
             drc_file = reports / f"{eco}_drc.rpt"
     if STAGES.index(stage) <= STAGES.index("5_route"):
