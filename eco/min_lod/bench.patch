@@ -123,7 +123,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
      fork
        random_traffic(0, 40, MISS_BASE + 44'h8000, 4, 1024, 4, 90, 2, 2, 2);
        random_traffic(1, 40, MISS_BASE + 44'h8000, 4, 1024, 4, 90, 2, 2, 2);
-@@ -1351,6 +1358,374 @@
+@@ -1351,6 +1358,430 @@
      set_subordinate_defaults();
    endtask
  
@@ -220,7 +220,8 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
 +                     fb_read(addr), nibble_min(entry_initial(addr), value)));
 +  endtask
 +
-+  // SET_MIN_LOD 0x28 between two lookups of L = 0x13 on mip 1, then back to 0
++  // SET_MIN_LOD 0x28 between two lookups of L = 0x13 on mip 1, then an empty
++  // lookup, which records nothing, and back to 0
 +  task automatic min_lod_order(input int pipe, input int first);
 +    logic [43:0] leading;
 +    logic [43:0] trailing;
@@ -235,6 +236,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
 +    push(pipe, probe(tag + 8'd1, '{place(trailing, 1), place(trailing, 1), place(trailing, 1), place(trailing, 3),
 +                                   place(trailing, 15), place(trailing, 7), place(trailing, 4), place(trailing, 2)},
 +                     '{8'h13, 8'h23, 8'h5a, 8'h23, 8'h13, 8'h28, 8'h27, 8'h27}));
++    push(pipe, spare_tag(lookup_beat(none_words, 0, 255, 0)));
 +    push_min_lod(pipe, 8'h00);
 +    push(pipe, probe(tag + 8'd2, '{place(closing, 1)}, '{8'h13}));
 +    push_plain(pipe, OP_FLUSH, junk48());
@@ -253,6 +255,8 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
 +    logic [15:0] recorded;
 +    word = ladder[pipe][8];
 +    recorded = {12'hfff, value[7:4]};
++
++    // FLUSH
 +    push_min_lod(pipe, value);
 +    push(pipe, probe(8'h40, '{place(word, 1)}, '{8'h13}));
 +    push_plain(pipe, OP_FLUSH, junk48());
@@ -260,6 +264,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
 +    expect_lanes(pipe, 8'h40, '{higher(value, 8'h13)});
 +    expect_entry(pipe, FB_BASE, word, recorded);
 +
++    // FB_ENABLE off
 +    push_plain(pipe, OP_FB_ENABLE, 48'h0);
 +    push(pipe, probe(8'h41, '{place(word, 5)}, '{8'h13}));
 +    push_plain(pipe, OP_FLUSH, junk48());
@@ -268,6 +273,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
 +    expect_entry(pipe, FB_BASE, word, recorded);
 +    push_plain(pipe, OP_FB_ENABLE, 48'h1);
 +
++    // SET_FB_BASE
 +    push_plain(pipe, OP_SET_FB_BASE, FB_BASE_2);
 +    push(pipe, probe(8'h42, '{place(word, 9)}, '{8'h13}));
 +    push_plain(pipe, OP_FLUSH, junk48());
@@ -276,6 +282,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
 +    expect_entry(pipe, FB_BASE_2, word, {4'hf, value[7:4], 8'hff});
 +    expect_entry(pipe, FB_BASE, word, recorded);
 +
++    // INVALIDATE after a map change
 +    map_set(word, LADDER_MOVED);
 +    push_plain(pipe, OP_INVALIDATE, junk48());
 +    push(pipe, probe(8'h43, '{place(word, 1), place(word, 0)}, '{8'h13, 8'h13}));
@@ -327,10 +334,47 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
 +    expect_lanes(pipe, 8'h63, '{third, higher(third, 8'h80)});
 +  endtask
 +
++  // Hitting beats into an idle pipe. Lane j leads its bank when no lower lane is on
++  // that bank, and every later lane on the leader's word must complete in the same pass,
++  // so each beat returns in the hit latency, which take_result checks. Beat j of the
++  // sweep starts at lane j and spreads words (1 + pipe) over the lanes above it.
++  task automatic min_lod_scattered(input int pipe, input int random_beats);
++    logic [43:0] words [$];
++    logic [43:0] chosen [$];
++    beat_t beat;
++    int first;
++    words = quad(MIN_LOD_BASE + 44'h4000 + 44'(64 * pipe), 0);
++    push(pipe, lookup_beat(words, 0, 255, 100));
++    wait_pipe(pipe);
++    for (int j = 0; j < LANES + random_beats; j++) begin
++      beat = spare_tag(lookup_beat(none_words, 0, 255, 0));
++      chosen = words;
++      if (j < LANES) begin
++        first = j;
++        chosen = words[0:pipe];
++      end else begin
++        first = pick(0, LANES - 1);
++        while (chosen.size() > 1 && chance(50))
++          chosen.delete(pick(0, chosen.size() - 1));
++      end
++      for (int lane = first; lane < LANES; lane++) begin
++        if (j < LANES || lane == first || chance(60)) begin
++          beat.mask[lane] = 1'b1;
++          beat.addr[lane] = {(j < LANES) ? chosen[(lane - first) % chosen.size()]
++                                         : chosen[pick(0, chosen.size() - 1)], 4'($urandom)};
++        end
++      end
++      push(pipe, beat);
++      wait_pipe(pipe);
++      wait_cycles(pick(0, 2));
++    end
++  endtask
++
 +  task automatic test_min_lod();
 +    logic [7:0] spread [PIPES];
 +    logic [7:0] high [PIPES];
 +    longint risen;
++    int samples;
 +    for (int p = 0; p < PIPES; p++)
 +      for (int k = 0; k < LADDER_WORDS; k++) begin
 +        ladder[p][k] = clean_word(MIN_LOD_BASE + 44'(64 * p + k));
@@ -412,6 +456,18 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
 +    join
 +    read_latency_min = 2;
 +    read_latency_max = 6;
++
++    // Hit latency with the lanes scattered, under a minimum
++    samples = hit_samples;
++    fork
++      begin push_min_lod(0, 8'h3a); min_lod_scattered(0, 12); end
++      begin push_min_lod(1, 8'h00); min_lod_scattered(1, 12); end
++      begin push_min_lod(2, 8'hc4); min_lod_scattered(2, 12); end
++      begin push_min_lod(3, 8'h71); min_lod_scattered(3, 12); end
++    join
++    if (hit_samples - samples < PIPES * (LANES + 12))
++      fail($sformatf("min_lod: %0d of the %0d scattered hits were timed", hit_samples - samples,
++                     PIPES * (LANES + 12)));
 +
 +    // Beats held for their feedback updates. Above 0xf0 every lane asks for mip 15, no
 +    // bank holds a request and the alternating stream runs at full rate.
@@ -498,7 +554,7 @@ diff -ruN a/tb/rfu_tb.sv b/tb/rfu_tb.sv
    // Run
    initial begin
      string name;
-@@ -1376,6 +1751,7 @@
+@@ -1376,6 +1807,7 @@
        "reset_both": test_reset_both();
        "reset_start": test_reset_start();
        "share": test_share();
