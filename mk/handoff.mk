@@ -10,6 +10,8 @@ HANDOFF_THREADS ?= 2
 # Origin of each layout, from the run records: make handoff HANDOFF_RUN_rfu_top=r16t HANDOFF_COMMIT_rfu_top=63e401e
 HANDOFF_RUN ?= unrecorded
 HANDOFF_COMMIT ?= unrecorded
+# Release of the layouts: make handoff BUILD=build/min_lod HANDOFF_RELEASE=1.1
+HANDOFF_RELEASE ?= unrecorded
 
 # Constraints of each sign-off mode
 # The slice's one file picks its mode at run time and defaults to func, so each copy gets its own default.
@@ -94,7 +96,7 @@ handoff-level:
 	        "constraints of the $(mode) mode (ps, fF), which source /opt/signoff/sdc.tcl" >> $(HANDOFF_LIST) &&) true
 
 	python3 scripts/handoff_manifest.py $(HANDOFF_LIST) $(LEVEL_HANDOFF) --run '$(or $(HANDOFF_RUN_$(LEVEL)),$(HANDOFF_RUN))' \
-	    --commit '$(or $(HANDOFF_COMMIT_$(LEVEL)),$(HANDOFF_COMMIT))'
+	    --commit '$(or $(HANDOFF_COMMIT_$(LEVEL)),$(HANDOFF_COMMIT))' --release '$(HANDOFF_RELEASE)'
 	$(MAKE) --no-print-directory check-handoff-level
 
 # Every listed file present and unchanged, the LEF read by the router and KLayout, and the pins of

@@ -58,7 +58,7 @@ for name, row in listed.items():
             digest.update(block)
     if digest.hexdigest() != row["sha256"]:
         fail(f"{name} differs from its manifest sha256")
-    if not row["contents"] or not row["source"] or not row["run"] or not row["layout_commit"]:
+    if not row["contents"] or not row["source"] or not row["release"] or not row["run"] or not row["layout_commit"]:
         fail(f"{name} has an empty manifest field")
 if failures:
     sys.exit(1)

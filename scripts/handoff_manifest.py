@@ -13,6 +13,7 @@ parser.add_argument("file_list", help="name, source and contents of each file, t
 parser.add_argument("folder")
 parser.add_argument("--run", required=True)
 parser.add_argument("--commit", required=True)
+parser.add_argument("--release", required=True)
 args = parser.parse_args()
 
 head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
@@ -39,7 +40,7 @@ with open(args.file_list) as listing:
         path = os.path.join(args.folder, name)
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             sys.exit(f"handoff_manifest: {path} is missing or empty")
-        rows.append([name, contents, source, args.commit, args.run, made_at, sha256(path)])
+        rows.append([name, contents, source, args.release, args.commit, args.run, made_at, sha256(path)])
 
 present = sorted(name for name in os.listdir(args.folder) if name != "manifest.csv")
 unlisted = sorted(set(present) - {row[0] for row in rows})
@@ -48,6 +49,6 @@ if unlisted:
 
 with open(os.path.join(args.folder, "manifest.csv"), "w", newline="") as target:
     writer = csv.writer(target)
-    writer.writerow(["file", "contents", "source", "layout_commit", "run", "handoff_commit", "sha256"])
+    writer.writerow(["file", "contents", "source", "release", "layout_commit", "run", "handoff_commit", "sha256"])
     writer.writerows(sorted(rows))
 print(f"handoff_manifest: {len(rows)} files in {args.folder}/manifest.csv")
