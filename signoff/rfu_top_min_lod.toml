@@ -29,6 +29,8 @@ name = "rfu_slice"
 lef = "build/min_lod/rfu_slice/views/rfu_slice.lef"
 gds = "build/min_lod/rfu_slice/6_final.gds"
 lib = { slow = "build/min_lod/rfu_slice/views/rfu_slice_slow.lib", typical = "build/min_lod/rfu_slice/views/rfu_slice_typical.lib", fast = "build/min_lod/rfu_slice/views/rfu_slice_fast.lib" }
+# The slice's own run is release 1.1's, whose configuration has another name than the block
+report = "build/signoff/rfu_slice_min_lod/report.json"
 
 # Memories of the top and, for simulation, of the slices
 [[macro]]
