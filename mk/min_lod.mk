@@ -25,7 +25,7 @@ ECO_FLOPS_MAX = 12
 ECO_READ_BUFFER = BUFx4f_ASAP7_75t_R
 export ECO_READ_BUFFER
 
-.PHONY: eco eco-sources eco-start-check eco-top-start-check eco-slice eco-top eco-stage
+.PHONY: eco eco-sources eco-start-check eco-top-start-check check-eco-top-kept eco-slice eco-top eco-stage
 
 # Patched copy of the sources
 ECO_SOURCE_INPUTS = $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.v model/*.sv))
@@ -45,6 +45,12 @@ eco-start-check:
 
 eco-top-start-check:
 	sha256sum --check --strict $(ECO_TOP_SUMS)
+
+# The ECO build's top is release 1.0's database byte for byte. This stands in for the placement, wire,
+# pin and outline kinds of sign-off's frozen check, which refuses a start that equals the final layout.
+check-eco-top-kept:
+	sed 's| build/rfu_top/| $(ECO_TOP)/|' $(ECO_TOP_SUMS) | sha256sum --check --strict
+	! sed 's| build/rfu_top/| $(ECO_TOP)/|' tests/cases/eco_start/wrong_top.sha256 | sha256sum --check --status
 
 # The ECO'd slice: synthesis of the patched RTL, the ECO stage on 1.0's database, then the flow's own
 # corners, GDS, picture and views on the ECO build. -o keeps make from rebuilding the ECO's database
@@ -67,6 +73,7 @@ eco-top: eco-slice
 	$(MAKE) --no-print-directory eco-top-start-check
 	@mkdir -p $(ECO_TOP)/synth $(ECO_TOP)/reports
 	for file in $(TOP_KEPT_FILES); do cmp -s $(BUILD)/rfu_top/$$file $(ECO_TOP)/$$file || cp $(BUILD)/rfu_top/$$file $(ECO_TOP)/$$file; done
+	$(MAKE) --no-print-directory check-eco-top-kept
 	$(ECO_FLOW) corners gds picture LEVEL=rfu_top $(ECO_TOP_FINAL)
 
 eco: eco-top
