@@ -276,8 +276,8 @@ routed slice gave E6 to E9.
    * - E4
      - The planned ECO stage had no timing repair. The new scan hop and the
        128-load ``min_lod`` net get no hold cell, while 1.0's slice meets hold
-       at FF by only +5.2 ps (r18s) on just such a scan hop, and flat timing
-       is 4 to 6 ps worse than the slice alone.
+       at FF by only +5.2 ps (r18s) on just such a scan hop, and hold inside
+       a slice reads a few picoseconds worse flat than alone.
      - serious
      - Setup and hold repair at both corners, with new cells only and 1.0's
        ECO hold margin (5 ps), before detailed routing, in rounds that are
@@ -292,15 +292,19 @@ routed slice gave E6 to E9.
        1,053 flops long against 1,044.
      - minor (blocks sign-off until fixed)
      - The slice keeps its ports, pins, pin order, outline and placement,
-       with the removed cells and fillers excepted with a reason (generated
-       ``signoff/rfu_slice_min_lod.frozen.toml``). The new flops go one to a
-       chain, and the chain list that the scan check reads is rewritten.
+       with the 66 removed cone cells excepted with a reason (generated
+       ``signoff/rfu_slice_min_lod.frozen.toml``). Fillers, which the stage
+       takes out and lays again, are no change to sign-off. The new flops go
+       one to a chain, and the chain list that the scan check reads is
+       rewritten. Sign-off refuses a start equal to the final layout, so the
+       top's check starts from 1.0's routed netlist, and ``make eco-top``
+       compares the top's database with 1.0's byte for byte.
      - Sign-off frozen check; ``make eco-checks`` (scan shift through every
        chain)
    * - E6
      - Neither equivalence nor scan shift ran on the ECO build, and sign-off
-       read 1.0's netlist and unpatched RTL, so the 405 copied cone cells
-       were never proven against the patched RTL. Equivalence holds
+       read 1.0's netlist and unpatched RTL, so the copied cone cells were
+       never proven against the patched RTL. Equivalence holds
        ``scan_en`` at 0, so it cannot cover the nine new chain hops either.
      - serious
      - ``make eco-equiv`` proves the ECO'd slice equal to the patched RTL, in

@@ -23,6 +23,28 @@ those of r15s. The top's sign-off figures are those of
 r18t, the top's run in r18 (r17b, ``signoff run signoff/rfu_top.toml --only
 slack -j 6`` on the same layout, read the same slacks).
 
+Release 1.1
+-----------
+
+Release 1.1 adds one configuration opcode, ``SET_MIN_LOD`` (5), which sets a
+per-pipe minimum LOD for lookups (:doc:`interface`, Minimum LOD). Software
+that never sends opcode 5 sees release 1.0's behaviour, since ``min_lod``
+resets to 0. For integration nothing else changes. The change was made inside
+the slice by a functional ECO on 1.0's routed slice, so the top's own layout,
+its pins, pin order and outline, and the slices' pins, pin order, outline and
+LEF are release 1.0's, as are the bank map and the slice pin order (both
+regenerated from 1.1's layouts, equal but for their source line). The
+slices' Liberty views were written again from the ECO'd layout, and the top
+times the same with them.
+
+Each slice chain now holds 1,045 flops, one more than before on nine of the
+twelve, and a full load of the longest chain, a top chain of 2,912 flops, is
+unchanged. The hand-off of 1.1 is built from the ECO's build, for example
+``make handoff BUILD=build/min_lod HANDOFF_DIR=build/handoff-1.1
+HANDOFF_RELEASE=1.1 HANDOFF_RUN=r19 HANDOFF_COMMIT=COMMIT``. The rest of this
+guide describes release 1.0's layouts, and holds for 1.1 where this section
+does not say otherwise.
+
 Clocks
 ------
 
@@ -320,7 +342,7 @@ not scan flops.
      - Pins
    * - 0 to 47 (12 in each slice, chain ``12k + j`` is slice ``k``'s chain ``j``)
      - ``clk_core``
-     - 1,044 or 1,045
+     - 1,044 or 1,045 (1,045 in release 1.1)
      - West edge, beside slice ``k``'s request pins
    * - 48 to 52 (the top's own)
      - ``clk_core``

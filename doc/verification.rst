@@ -114,3 +114,47 @@ Other checks
     the slice, which is already in reset, and the port register is cleared
     at the next edge. After the release the ready register holds
     ``req_ready`` low until edge 132, long after the gate has opened.
+
+Release 1.1
+-----------
+
+The bench of release 1.1 is 1.0's with a patch (``eco/min_lod/bench.patch``),
+which ``make eco-sources`` applies to a copy. The reference model gains
+``min_lod`` per pipe, cleared with the core reset, and records ``L'[7:4]``.
+Random traffic sends ``SET_MIN_LOD`` too, and its no-op opcodes are 6 to 15,
+since opcode 5 now acts (E1). The scoreboard keeps each pipe's minimum in
+force when a beat is accepted. The patch also holds the ``misses`` run's
+switch of the memory to plain writes until every pipe has flushed: a
+write-back whose exclusive read came before the switch could otherwise
+overwrite another manager's value. The new random stream met this at seed 23
+on 1.0's RTL as well, so it was a fault of the bench.
+
+A twelfth run, ``min_lod``, checks the clamp against fixed values from
+:doc:`interface` as well as the model:
+
+* ``SET_MIN_LOD`` 0x28 between lookups of 0x13 on ``m`` = 1 on every pipe,
+  on cold and on warm words, with the feedback entries read back exactly
+  (mip 1 before the packet, mip 2 after it, E3);
+* configuration beats behind a minimum above their opcode (``FLUSH``,
+  ``FB_ENABLE``, ``SET_FB_BASE``, ``INVALIDATE``), each shown to act;
+* minimums of 0x00, 0xFF, 0x27 to 0x29, 0x01, 0x0F, 0x10, 0x7F, 0x80, 0xF0
+  and 0xFE, with lanes just below, at and above them on ``m`` = 0, 14 and 15;
+* a beat that misses in part with ``SET_MIN_LOD`` right behind it, replayed
+  with its own minimum;
+* feedback holds under a minimum, and the hit latency of 7 with the lanes
+  of a bank scattered over all 16 positions;
+* four pipes with four minimums at once (0x00, 0x37, 0x9C, 0xF8), rotated;
+* ``rst_core_n`` in mid-traffic with high minimums, and a lookup as the
+  first beat after the release, unclamped.
+
+On 1.1's RTL the unpatched bench fails ``conflicts`` and ``reset_both`` in
+Verilator (30 errors each, for example "got lod bc, expected 90"), which is
+E1. With the patch all twelve runs pass in both simulators. Sign-off's
+mutants on 1.1 catch 30 of 30 and 20 of 20 at the slice and leave the top's
+survivors 21 and 94, the same two as in 1.0. A second draw of the slice
+(``--seed 2``) left 13, the same gate on the slice's own ``req_ready``, which
+the top does not show, and 100, a clock gate's enable stuck on, which costs
+power alone. Loading ``min_lod`` one cycle later than the RTL does was tried
+by hand and is not caught: no later beat is looked up until the packet's
+result is ready, so nothing can see it.
+

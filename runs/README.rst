@@ -302,3 +302,25 @@ that holds the RTL that the run measured.
      - -
      - 0
      - 11,028
+   * - r19-eco
+     - slice
+     - f5bec35 (fresh clone)
+     - ``make eco`` (part of ``make signoff``): ECO stage on 1.0's routed slice
+     - ECO stage, routed
+     - +6.0
+     - -
+     - +5.2
+     - -
+     - 0
+     - 9,983
+   * - r19s
+     - slice
+     - f5bec35 (fresh clone)
+     - ``make signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record``
+     - sign-off, PASS
+     - +6.2
+     - 0
+     - +5.2
+     - -
+     - 0
+     - 9,983

@@ -7,7 +7,8 @@ texture's residency map, or zero with a non-resident status, and it records the
 finest mip asked for in each region so that the driver can page in what is
 missing. One unit serves one shader array. It is a top, `rfu_top`, with four
 copies of one hardened slice, `rfu_slice`, one per texture pipe, on ASAP7 with
-the memory release's smaller SRAM shapes, at 1.45 GHz.
+the memory release's smaller SRAM shapes, at 1.45 GHz. Release 1.1 adds a per-pipe minimum LOD
+(`SET_MIN_LOD`), made as a functional ECO on release 1.0's routed slice.
 
 ![rfu_top after routing](runs/rfu_top.png)
 
@@ -18,39 +19,84 @@ review (doc/design_review.rst). Runs and their records are in [runs/](runs/).
 
 ## Status
 
-Both levels are signed off in one clean run, r18: `make signoff
-SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record` in a fresh clone of commit a7859fe,
-which builds both levels from RTL to GDS at 8 threads, runs the sign-off
-command on each, the slice first, and then the project's own checks. It took
-10,220 s (2 h 50 min); runs/r18_clean_signoff.rst gives its verdict lines.
+| Release | Commit | What it is | Signed off by |
+|---|---|---|---|
+| 1.0 | 960cd10 | both levels from RTL to GDS | r18: `make signoff` in a fresh clone of a7859fe, whose layouts 960cd10 holds |
+| 1.1 | not yet declared | 1.0 with `SET_MIN_LOD` (opcode 5), a functional ECO on 1.0's routed slice; the top's own layout is 1.0's | r19: `make signoff` in a fresh clone of f5bec35, running |
 
-* `rfu_slice`: **SIGNOFF PASS** (r18s), 27 checks passed, none open; lock,
-  frozen, antenna, rebuilt, levels and faults not applicable. Its layout is
-  the one that r15s signed off (the DEF compares equal).
-* `rfu_top`: **SIGNOFF PASS** (r18t), 28 checks passed, none open; lock,
-  frozen, antenna, rebuilt and faults not applicable. Setup slack +11.6 ps
-  and hold slack +3.3 ps over every corner and both modes, static drop 1.60%
-  on VDD and 1.49% on VSS (2.15% a rail with the slice's, against 3%), power
-  594.1 mW.
-* The clone stood where the locked limits are not beside it, so both runs
-  give lock as not applicable. `signoff lock` in this repository passes.
-* The project's own checks in that run pass on the same layouts: SLVT 0% at
-  both levels (LVT 25.7% and 22.4%), scan shift through 12 and 54 chains,
-  the four-state reset run on RTL and netlists, and flat timing of register
-  paths (setup +7.1 ps slow, hold +4.1 ps fast). Flat timing of port and
-  register paths came after a7859fe. It was run on r18's layouts at commit
-  a11c1a7 (`make check-flat-timing`) and passes at both corners in both
-  modes (ports: setup +6.9 ps slow, hold +3.4 ps fast). Utilization,
-  channels and floorplan targets pass in CI (`make check-floorplan`), and
-  every own check fails on its bad input (`make checks-selftest`, a11c1a7).
-* `signoff/pending` is empty.
-* **Release 1.0** is this state (below). Both levels pass the sign-off
-  command's `--release` bars.
-* **RTL freeze** is declared at commit 60636cd; `rtl/` has not changed since.
-  A later RTL change needs a reason from a report, a review or a failing
-  test, written in its commit.
+Releases are named by commit; the repository keeps no tags.
 
-Closed since the first sign-off of each level:
+Release 1.1 is being signed off in one clean run, r19: `make signoff
+SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record` in a fresh clone of commit f5bec35,
+standing beside the locked limits. It rebuilds release 1.0's slice and top
+and checks them against 1.0's checksums (both equal), applies the ECO
+(`make eco`), runs the sign-off command on both levels of 1.1, the slice
+first, and then the project's own checks on 1.1's layouts. It started at 07:02 and
+was still running at this commit; runs/r19_min_lod_eco.rst gives its verdict
+lines so far and the ECO's trials.
+
+* `rfu_slice_min_lod`: **SIGNOFF PASS** (r19s), 29 checks passed with lock
+  and frozen, none open. Setup +6.2 ps and hold +5.2 ps over every corner and
+  both modes (1.0: +8.1 and +5.2), drop 0.55% VDD and 0.66% VSS, power
+  124.1 mW (1.0: 123.9). The ECO added 606 cells and removed 66, moved and
+  resized none, and rerouted 1,310 nets, against goals of 975, 1,950 and 0
+  from the estimate in doc/plan.rst.
+* `rfu_top_min_lod`: running. Its frozen, structure, crossings, slack,
+  power, ir and routing checks had passed at this commit.
+* The project's own checks on 1.1's layouts (`make eco-checks`) are r19's
+  last step. On the same layouts in the working build (the ECO'd slice's DEF
+  is equal) they passed: SLVT 0%, scan shift through 12 and 54 chains, the
+  four-state reset run on the patched RTL and the netlists, and flat timing
+  at both corners in both modes (registers setup +7.3 ps slow, hold +4.1 ps
+  fast; ports setup +6.9 ps, hold +3.4 ps; `make eco-checks` on the build of
+  4195b10).
+* 1.0's databases rebuild unchanged: `make eco` refuses any start but 1.0's
+  (`eco/min_lod/*.sha256`), and r19 passed those checks.
+* `signoff lock` passes, and `signoff/pending` is empty.
+
+Release 1.0's figures stay in the section Release 1.0 below and in r18's
+record. Its sign-off configurations stay runnable on the rebuilt databases
+(`make signoff-1.0`), which equal r18's byte for byte, so r18's verdicts
+stand for them; that command was not run again.
+
+Closed in release 1.1:
+
+* The minimum LOD clamp: specification (doc/interface.rst, Minimum LOD),
+  the clamp's place and the ECO's size estimate (doc/plan.rst), review rows
+  E1 to E9 (doc/design_review.rst), the bench patch and the twelfth run
+  `min_lod` (doc/verification.rst).
+* The ECO stage: cones from the patched synthesis on the released nets, the
+  new flops on the ungated clock (traced) and one on each of nine shortest
+  chains, a buffer beside every old driver that the new cones read, repair
+  with new cells only, incremental routing, fill, corners, GDS and views.
+* CI runs the ECO through detailed routing, its equivalence with the patched
+  RTL, the frozen table's generator check and the function checks of both
+  configurations of 1.1.
+
+Open and weaknesses of release 1.1:
+
+* `signoff run --release` was run on neither configuration of 1.1: the clean
+  run ended too late in the session for another whole run of the top.
+* Sign-off's frozen check refuses a start that equals the final layout, and
+  the top of 1.1 is 1.0's database unchanged. Its frozen check therefore
+  starts from 1.0's routed netlist (ports, netlist, clock tree, logic), and
+  the placement, wire, pin and outline kinds rest on the project's byte
+  comparison with 1.0's checksums (`make check-eco-top-kept`, seen to fail on
+  `tests/cases/eco_start/wrong_top.sha256`).
+* A second mutant draw of the slice (`--seed 2`, on the bench patch's final
+  content) left survivors 13, the gate on the slice's own `req_ready` that the
+  top does not show, and 100, a clock gate's enable stuck on, which costs
+  power alone. Loading `min_lod` one cycle later than the RTL does was tried
+  by hand and is not caught; no later beat is looked up before the packet's
+  result is ready, so nothing can see it.
+* A configuration result into a pipe that has just run traffic can take far
+  longer than 8 cycles (54 to 59 for `SET_MIN_LOD`, 11 on 1.0 in `feedback`),
+  because it waits for the earlier beats and their feedback. The interface
+  does not bound it, and the bench checks the 8 cycles only on a quiet pipe.
+* The ECO's size estimate in doc/plan.rst was written after the first trials
+  of the stage, from the patch's synthesized cones and the read-buffer rule.
+
+Release 1.0, closed since the first sign-off of each level:
 
 * The top's port hold: the SDC picks the register that the port budgets refer
   to when it is read, and the flow read it before the parasitics. A second ECO
@@ -67,18 +113,18 @@ Closed since the first sign-off of each level:
 * Mutant 107 of the slice is caught: the interface gives the exact reset
   release edge and the bench holds it.
 
-Release bars:
+Release bars of 1.0:
 
 * Both levels pass the sign-off command's `--release` bars on r18's build
   (`signoff run signoff/NAME.toml --release -j 6`): the slice with 28 checks
   passed, the top with 29 (runs/r18_clean_signoff.rst).
 
-Open:
+Open in both releases:
 
-* The top's survivors 21 and 94 change nothing that a port or register of
+* The top's survivors 21 and 94 (1.1: the same two) change nothing that a port or register of
   the interface shows; doc/verification.rst gives the argument for each.
 
-Known weaknesses, listed rather than fixed:
+Known weaknesses of both releases, listed rather than fixed:
 
 * The top has 49,719 synthesized cells of its own and 70,845 as placed
   (r18) against the requirements' estimate of about 30,000. The request port
@@ -138,7 +184,7 @@ All limits are the specification's, as locked in `signoff/*.limits.toml`.
 
 ## Release 1.0
 
-Release 1.0 is commit 960cd10, tagged `release-1.0`. Its layouts are
+Release 1.0 is commit 960cd10. Its layouts are
 r18's: no layout stage has changed since a7859fe, and later commits added
 only reports, checks and documents. It holds:
 
@@ -168,10 +214,16 @@ checks at both levels, the flow at full size through detailed routing and the
 final stage at each level, the early sign-off on each placed level, the
 floorplan, withdrawn-shape and bump feed-point checks, equivalence of each
 level's last netlist with the RTL, and the timing and router-violation check
-of each level's reports against `signoff/pending`. It ends with a line `N
-passed, M failed`. A trial of `.ci/run` in a fresh clone of 8725458, with an
-empty `HOME`, took 39 minutes 19 seconds (2,359 s) and ended `29 passed, 0
-failed`.
+of each level's reports against `signoff/pending`. For release 1.1 it then
+runs the ECO on the slice that it built (`make eco-slice`), checks the
+generated frozen table, the ECO's timing and router report and its
+equivalence with the patched RTL, and runs lock, design, bench, coverage and
+mutants on both configurations of 1.1. It ends with a line `N passed, M
+failed`. A trial of `.ci/run` in a fresh clone of a2c10c0, with an empty
+`HOME` and beside the clean run r19, took 57 minutes 9 seconds (3,429 s) and
+ended `35 passed, 0 failed`. The commits after a2c10c0 changed no step of CI
+but the top's configuration of 1.1, whose frozen table and goals CI does not
+run (`signoff validate` reads it).
 
 Other targets:
 
@@ -184,7 +236,9 @@ Other targets:
 | `make bump-sources` | the top's feed points under the bump pads, from the routed grid |
 | `make checks` | the project's own checks on the latest layout |
 | `make checks-selftest` | each own check on its bad input in `tests/cases/` |
-| `make signoff` | every level from a clean tree to GDS, then the sign-off command and the own checks (about 3 h 30 min) |
+| `make signoff` | release 1.0's levels from a clean tree to GDS, the ECO, then the sign-off command on both levels of 1.1 and the own checks on 1.1's layouts |
+| `make signoff-1.0` | release 1.0's levels rebuilt and signed off with their own configurations |
+| `make eco`, `make eco-checks`, `make eco-equiv` | release 1.1's ECO on 1.0's databases (under `build/min_lod`), the own checks on its layouts, and its equivalence with the patched RTL |
 | `make corners` | the final timing of a level at each corner, as sign-off reads it (part of `make final`) |
 | `make handoff`, `make check-handoff` | the hand-off views of both levels from the final layouts, and their read-back |
 | `make reports` | clock insertion and skew, known-risk paths and port slack by group, from the final layouts |
