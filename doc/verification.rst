@@ -150,8 +150,10 @@ A twelfth run, ``min_lod``, checks the clamp against fixed values from
 On 1.1's RTL the unpatched bench fails ``conflicts`` and ``reset_both`` in
 Verilator (30 errors each, for example "got lod bc, expected 90"), which is
 E1. With the patch all twelve runs pass in both simulators. Sign-off's
-mutants on 1.1 catch 30 of 30 and 20 of 20 at the slice and leave the top's
-survivors 21 and 94, the same two as in 1.0. A second draw of the slice
+mutants on 1.1 catch 30 of 30 and 20 of 20 at the slice (r19s) and leave
+the top's survivors 21 and 94, the same two as in 1.0 (``signoff run
+signoff/rfu_top_min_lod.toml --only design,bench,coverage,mutants`` on the
+bench patch of b03e7f7). A second draw of the slice
 (``--seed 2``) left 13, the same gate on the slice's own ``req_ready``, which
 the top does not show, and 100, a clock gate's enable stuck on, which costs
 power alone. Loading ``min_lod`` one cycle later than the RTL does was tried
