@@ -182,6 +182,28 @@ All limits are the specification's, as locked in `signoff/*.limits.toml`.
 | Slice die | from 63%, at most 21,367 um2 | 153.36 x 139.32 um (21,366 um2) | r18s |
 | Top die | the L's bounding box, at most 233,890 um2 | 388.8 x 601.56 um (233,887 um2), northeast quarter blocked | r18t |
 
+## Release 1.1
+
+Release 1.1 adds `SET_MIN_LOD` and is made as a functional ECO on release
+1.0's routed slice (`mk/min_lod.mk`, doc/plan.rst, Minimum LOD clamp). Its
+layouts are r19's, built from commit f5bec35. It holds:
+
+* the RTL and bench changes as patches (`eco/min_lod/rtl.patch`,
+  `eco/min_lod/bench.patch`), which `make eco-sources` applies to a copy;
+  `rtl/`, `tb/`, `model/` and `designs/` keep 1.0's content;
+* the ECO stage (`scripts/eco_cones.py`, `flow/scripts/eco_functional.tcl`),
+  which refuses any start database but 1.0's;
+* the sign-off configurations `rfu_slice_min_lod` and `rfu_top_min_lod`, with
+  1.0's locked limits, frozen tables and the ECO's own goals;
+* the hand-off views of both levels, built by `make handoff BUILD=build/min_lod
+  HANDOFF_DIR=build/handoff-1.1 HANDOFF_RELEASE=1.1 HANDOFF_RUN=r19
+  HANDOFF_COMMIT=f5bec35` in r19's clone and read back by `make
+  check-handoff` (both passed; the manifests say "f5bec35 with local changes"
+  because the run had rewritten `runs/signoff.csv`). The LEF of the slice is
+  1.0's, the bank map and the slice pin order are unchanged, and
+  doc/integration.rst (Release 1.1) says what changed for integration:
+  nothing at the pins.
+
 ## Release 1.0
 
 Release 1.0 is commit 960cd10. Its layouts are
