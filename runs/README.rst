@@ -324,3 +324,14 @@ that holds the RTL that the run measured.
      - -
      - 0
      - 9,983
+   * - r19t
+     - top
+     - f5bec35 (fresh clone)
+     - ``make signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record``
+     - sign-off, PASS
+     - +11.6
+     - 0
+     - +3.3
+     - -
+     - 0
+     - 11,028

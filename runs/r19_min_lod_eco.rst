@@ -189,9 +189,56 @@ Slice, r19s
 Top, r19t
 ~~~~~~~~~
 
-Still running at this commit.
+::
+
+    PASS  frozen       4 of 4 items passed
+            ports, netlist, clock_tree, logic: 0 changes against 1.0's netlist
+    PASS  levels       build/signoff/rfu_slice_min_lod/report.json says PASS
+    PASS  mutants      29 of 30 and 19 of 20 caught, survivors 21 and 94 (1.0's)
+    PASS  ir           drop/VDD 1.5991 %, drop/VSS 1.4854 % (at most 2.25)
+    PASS  goals        7 of 7 items passed
+            bench_hit_latency_cycles 7 (at most 7), cells_added 0,
+            cells_removed 0, cells_resized 0
+    SIGNOFF PASS rfu_top_min_lod: 30 passed; not applicable: antenna,
+            rebuilt, faults, record
+
+The top's sign-off run took 5,804 s to its last timing check. Its setup and
+hold slacks (+11.6 ps, +3.3 ps) are r18t's to the tenth of a picosecond: the
+slice's port timing in its new views moved by less. Power is 594.7 mW against
+594.1 mW in 1.0, and the drop is the same.
+
+Own checks
+~~~~~~~~~~
+
+``make eco-checks`` on r19's layouts, run in the clone while the top's
+sign-off ran (``CHECKS_DIR=build/min_lod/checks-early``), and again as the
+last step of ``make signoff``::
+
+    PASS build/min_lod/rfu_slice/6_final.def: 63830 cells, SLVT 0 (0.0%)
+    PASS build/min_lod/rfu_top/6_final.def: 70845 cells, SLVT 0 (0.0%)
+    scan_shift: PASS, 12 chains, 1301 shifts, 256 bits checked at each scan_out
+    scan_shift: PASS, 54 chains, 3168 shifts, 256 bits checked at each scan_out
+    reset_x: PASS (RTL of 1.1 and the layout netlists)
+    PASS slow rfu_top_func: registers setup WNS 7.3, hold WNS 19.1; ports setup WNS 6.9, hold WNS 26.1 (ps)
+    PASS slow rfu_top_shift
+    PASS fast rfu_top_func: registers setup WNS 209.5, hold WNS 4.1; ports setup WNS 159.5, hold WNS 3.4 (ps)
+    PASS fast rfu_top_shift: registers hold WNS 5.5; ports hold WNS 7.4 (ps)
+
+Hand-off
+~~~~~~~~
+
+``make handoff BUILD=build/min_lod HANDOFF_DIR=build/handoff-1.1
+HANDOFF_RELEASE=1.1 HANDOFF_RUN=r19 HANDOFF_COMMIT=f5bec35`` in r19's clone,
+then ``make check-handoff`` with the same build and folder: both levels passed
+(11 files each). The slice's views were current and reused. Its LEF equals
+1.0's, and the regenerated bank map and slice pin order equal 1.0's but for
+their source line.
 
 Not done
 ~~~~~~~~
 
-``signoff run --release`` was run on neither configuration of 1.1.
+* ``signoff run --release`` was run on neither configuration of 1.1.
+* 1.0's configurations were not signed off again; their databases rebuild
+  byte for byte, so r18's verdicts stand for them.
+* The size estimate in doc/plan.rst was written after the first trials of
+  the ECO stage.

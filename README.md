@@ -22,18 +22,18 @@ review (doc/design_review.rst). Runs and their records are in [runs/](runs/).
 | Release | Commit | What it is | Signed off by |
 |---|---|---|---|
 | 1.0 | 960cd10 | both levels from RTL to GDS | r18: `make signoff` in a fresh clone of a7859fe, whose layouts 960cd10 holds |
-| 1.1 | not yet declared | 1.0 with `SET_MIN_LOD` (opcode 5), a functional ECO on 1.0's routed slice; the top's own layout is 1.0's | r19: `make signoff` in a fresh clone of f5bec35, running |
+| 1.1 | to be declared | 1.0 with `SET_MIN_LOD` (opcode 5), a functional ECO on 1.0's routed slice; the top's own layout is 1.0's | r19: `make signoff` in a fresh clone of f5bec35, whose layouts the release commit will hold |
 
 Releases are named by commit; the repository keeps no tags.
 
-Release 1.1 is being signed off in one clean run, r19: `make signoff
+Release 1.1 is signed off in one clean run, r19: `make signoff
 SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record` in a fresh clone of commit f5bec35,
 standing beside the locked limits. It rebuilds release 1.0's slice and top
 and checks them against 1.0's checksums (both equal), applies the ECO
 (`make eco`), runs the sign-off command on both levels of 1.1, the slice
-first, and then the project's own checks on 1.1's layouts. It started at 07:02 and
-was still running at this commit; runs/r19_min_lod_eco.rst gives its verdict
-lines so far and the ECO's trials.
+first, and then the project's own checks on 1.1's layouts. Its two sign-off runs
+passed; the own checks came last (below). runs/r19_min_lod_eco.rst gives its
+verdict lines and the ECO's trials.
 
 * `rfu_slice_min_lod`: **SIGNOFF PASS** (r19s), 29 checks passed with lock
   and frozen, none open. Setup +6.2 ps and hold +5.2 ps over every corner and
@@ -41,8 +41,11 @@ lines so far and the ECO's trials.
   124.1 mW (1.0: 123.9). The ECO added 606 cells and removed 66, moved and
   resized none, and rerouted 1,310 nets, against goals of 975, 1,950 and 0
   from the estimate in doc/plan.rst.
-* `rfu_top_min_lod`: running. Its frozen, structure, crossings, slack,
-  power, ir and routing checks had passed at this commit.
+* `rfu_top_min_lod`: **SIGNOFF PASS** (r19t), 30 checks passed with lock,
+  frozen and levels (the slice's run of r19), none open. Setup +11.6 ps and
+  hold +3.3 ps, as in 1.0, drop 1.60% VDD and 1.49% VSS, power 594.7 mW
+  (1.0: 594.1), hit latency 7, and no cell of the top added, removed or
+  resized against 1.0's netlist.
 * The project's own checks on 1.1's layouts (`make eco-checks`) are r19's
   last step. On the same layouts in the working build (the ECO'd slice's DEF
   is equal) they passed: SLVT 0%, scan shift through 12 and 54 chains, the
@@ -158,29 +161,30 @@ same layouts. runs/ gives every run with its command.
 
 ## Targets and results
 
-All limits are the specification's, as locked in `signoff/*.limits.toml`.
+All limits are the specification's, as locked in `signoff/*.limits.toml`. Release 1.0's
+figures are r18's, release 1.1's r19's unless the cell names another run.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.45 GHz (689.6 ps), 3% setup and 8 ps hold uncertainty | slice: setup +8.1 ps, hold +5.2 ps; top: setup +11.6 ps, hold +3.3 ps (FF) | r18s; r18t |
-| Fabric clock (top) | 1.1 GHz (909 ps), asynchronous | slack check passed | r18t |
-| Flat timing, top with four slices | setup and hold at both corners in both modes | registers: setup +7.6 ps (slow), hold +4.1 ps (fast); ports: setup +6.9 ps (slow), hold +3.4 ps (fast) | `make check-flat-timing` (a11c1a7) on the layouts of r18 |
-| Scan shift | 100 MHz, 12 chains a slice, 6 at the top | 12 and 54 chains shifted on the routed netlists | `make checks`, r18 |
-| Hit latency | at most 8 cycles | 7 | `FIGURE hit_latency_cycles`, r18s |
-| Beat rate, full-rate workload | 100% | 100% | `FIGURE beat_rate_pct`, r18s |
-| Port budgets | request 280 ps, result 310 ps, fabric 455 ps | sdc passed at both levels | r18s; r18t |
-| Static IR drop | 3% a rail: 0.75% slice, 2.25% top | slice 0.55% VDD, 0.66% VSS; top 1.60% VDD, 1.49% VSS (with the slice's, 2.15% a rail against 3%) | r18s; r18t |
-| SLVT share | at most 25% at each level | 0% (LVT 25.7% slice, 22.4% top) | `make checks`, r18 |
-| Slice utilization | 63% at the floorplan | 62.9% (cells and macros over core) | `make check-floorplan` |
-| Channels between slices | at most 12 um | 11.88, 9.72 and 11.88 um | `make check-floorplan` |
-| Routing layers | slice M1 to M6, top M7, M8 and M9 power | routing passed at both levels | r18s; r18t |
-| Macros | 14 a slice, 8 at the top, 64 in all; no 256x64 | 64; withdrawn-shape check passed | `make check-withdrawn` |
-| Instances as placed | about 310,000 (70,000 a slice, 30,000 top) | 324,005: slice 63,290 (4 copies), top 70,845 of its own | `make checks` (Vt share), r18 |
-| Coverage | 90% of lines and branches | passed at both levels | r18s; r18t |
-| Mutants | 26 of 30, and 14 of 20 in control logic | slice: 30 of 30 caught; top: 2 survivors (21, 94) | r18s; r18t |
-| DRC, LVS | no class beyond a stock block's | passed at both levels | r18s; r18t |
-| Slice die | from 63%, at most 21,367 um2 | 153.36 x 139.32 um (21,366 um2) | r18s |
-| Top die | the L's bounding box, at most 233,890 um2 | 388.8 x 601.56 um (233,887 um2), northeast quarter blocked | r18t |
+| Target | Specification | Release 1.0 | Run | Release 1.1 |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C | 1.45 GHz (689.6 ps), 3% setup and 8 ps hold uncertainty | slice: setup +8.1 ps, hold +5.2 ps; top: setup +11.6 ps, hold +3.3 ps (FF) | r18s; r18t | slice: setup +6.2 ps, hold +5.2 ps (r19s); top: setup +11.6 ps, hold +3.3 ps (FF) (r19t) |
+| Fabric clock (top) | 1.1 GHz (909 ps), asynchronous | slack check passed | r18t | slack check passed (r19t) |
+| Flat timing, top with four slices | setup and hold at both corners in both modes | registers: setup +7.6 ps (slow), hold +4.1 ps (fast); ports: setup +6.9 ps (slow), hold +3.4 ps (fast) | `make check-flat-timing` (a11c1a7) on the layouts of r18 | registers: setup +7.3 ps (slow), hold +4.1 ps (fast); ports: setup +6.9 ps, hold +3.4 ps (`make eco-checks`, build of 4195b10) |
+| Scan shift | 100 MHz, 12 chains a slice, 6 at the top | 12 and 54 chains shifted on the routed netlists | `make checks`, r18 | 12 chains of 1,045 and 54 chains shifted (`make eco-checks`, build of 4195b10) |
+| Hit latency | at most 8 cycles | 7 | `FIGURE hit_latency_cycles`, r18s | 7 (r19s) |
+| Beat rate, full-rate workload | 100% | 100% | `FIGURE beat_rate_pct`, r18s | 100% (r19s) |
+| Port budgets | request 280 ps, result 310 ps, fabric 455 ps | sdc passed at both levels | r18s; r18t | sdc passed: slice r19s; top r19t |
+| Static IR drop | 3% a rail: 0.75% slice, 2.25% top | slice 0.55% VDD, 0.66% VSS; top 1.60% VDD, 1.49% VSS (with the slice's, 2.15% a rail against 3%) | r18s; r18t | slice 0.55% VDD, 0.66% VSS (r19s); top 1.60% VDD, 1.49% VSS (r19t) |
+| SLVT share | at most 25% at each level | 0% (LVT 25.7% slice, 22.4% top) | `make checks`, r18 | 0% (LVT 25.6% slice, 22.4% top; `make eco-checks`, build of 4195b10) |
+| Slice utilization | 63% at the floorplan | 62.9% (cells and macros over core) | `make check-floorplan` | 1.0's placement kept; cell area 9,911 to 9,983 um2 (r18s, r19s) |
+| Channels between slices | at most 12 um | 11.88, 9.72 and 11.88 um | `make check-floorplan` | unchanged (top's layout is 1.0's) |
+| Routing layers | slice M1 to M6, top M7, M8 and M9 power | routing passed at both levels | r18s; r18t | routing passed: slice r19s; top r19t |
+| Macros | 14 a slice, 8 at the top, 64 in all; no 256x64 | 64; withdrawn-shape check passed | `make check-withdrawn` | unchanged |
+| Instances as placed | about 310,000 (70,000 a slice, 30,000 top) | 324,005: slice 63,290 (4 copies), top 70,845 of its own | `make checks` (Vt share), r18 | slice 63,830 (4 copies), top 70,845 of its own (r19s, `make eco-checks`) |
+| Coverage | 90% of lines and branches | passed at both levels | r18s; r18t | passed: slice r19s; top r19t |
+| Mutants | 26 of 30, and 14 of 20 in control logic | slice: 30 of 30 caught; top: 2 survivors (21, 94) | r18s; r18t | slice: 30 of 30 and 20 of 20 (r19s); top: 29 of 30 and 19 of 20, survivors 21 and 94 (r19t) |
+| DRC, LVS | no class beyond a stock block's | passed at both levels | r18s; r18t | passed: slice r19s; top r19t |
+| Slice die | from 63%, at most 21,367 um2 | 153.36 x 139.32 um (21,366 um2) | r18s | unchanged, 21,366 um2 (r19s) |
+| Top die | the L's bounding box, at most 233,890 um2 | 388.8 x 601.56 um (233,887 um2), northeast quarter blocked | r18t | unchanged |
 
 ## Release 1.1
 
