@@ -107,7 +107,8 @@ checks both against 1.0's checksums (``build/rfu_slice/6_final.odb: OK`` and
 the same for the DEF, the top's database, DEF and netlist), applies the ECO,
 runs the sign-off command on ``rfu_slice_min_lod`` (r19s) and on
 ``rfu_top_min_lod`` (r19t), and then the project's own checks on 1.1's
-layouts. It started at 07:02:44. The ECO'd slice's DEF equals the one of the
+layouts. It started at 07:02:44 and ended with exit 0 after 9,811 s
+(2 h 44 min). The ECO'd slice's DEF equals the one of the
 working build on which the trials above ended (``md5sum``).
 
 An earlier start of the same command at a2c10c0 passed the slice and then

@@ -22,7 +22,7 @@ review (doc/design_review.rst). Runs and their records are in [runs/](runs/).
 | Release | Commit | What it is | Signed off by |
 |---|---|---|---|
 | 1.0 | 960cd10 | both levels from RTL to GDS | r18: `make signoff` in a fresh clone of a7859fe, whose layouts 960cd10 holds |
-| 1.1 | to be declared | 1.0 with `SET_MIN_LOD` (opcode 5), a functional ECO on 1.0's routed slice; the top's own layout is 1.0's | r19: `make signoff` in a fresh clone of f5bec35, whose layouts the release commit will hold |
+| 1.1 | 29c5227 | 1.0 with `SET_MIN_LOD` (opcode 5), a functional ECO on 1.0's routed slice; the top's own layout is 1.0's | r19: `make signoff` in a fresh clone of f5bec35, whose layouts 29c5227 holds |
 
 Releases are named by commit; the repository keeps no tags.
 
@@ -31,8 +31,8 @@ SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record` in a fresh clone of commit f5bec35,
 standing beside the locked limits. It rebuilds release 1.0's slice and top
 and checks them against 1.0's checksums (both equal), applies the ECO
 (`make eco`), runs the sign-off command on both levels of 1.1, the slice
-first, and then the project's own checks on 1.1's layouts. Its two sign-off runs
-passed; the own checks came last (below). runs/r19_min_lod_eco.rst gives its
+first, and then the project's own checks on 1.1's layouts. It took 9,811 s
+(2 h 44 min) and ended with exit 0. runs/r19_min_lod_eco.rst gives its
 verdict lines and the ECO's trials.
 
 * `rfu_slice_min_lod`: **SIGNOFF PASS** (r19s), 29 checks passed with lock
@@ -46,13 +46,11 @@ verdict lines and the ECO's trials.
   hold +3.3 ps, as in 1.0, drop 1.60% VDD and 1.49% VSS, power 594.7 mW
   (1.0: 594.1), hit latency 7, and no cell of the top added, removed or
   resized against 1.0's netlist.
-* The project's own checks on 1.1's layouts (`make eco-checks`) are r19's
-  last step. On the same layouts in the working build (the ECO'd slice's DEF
-  is equal) they passed: SLVT 0%, scan shift through 12 and 54 chains, the
+* The project's own checks on 1.1's layouts (`make eco-checks`, r19's last
+  step) pass: SLVT 0%, scan shift through 12 and 54 chains, the
   four-state reset run on the patched RTL and the netlists, and flat timing
   at both corners in both modes (registers setup +7.3 ps slow, hold +4.1 ps
-  fast; ports setup +6.9 ps, hold +3.4 ps; `make eco-checks` on the build of
-  4195b10).
+  fast; ports setup +6.9 ps, hold +3.4 ps).
 * 1.0's databases rebuild unchanged: `make eco` refuses any start but 1.0's
   (`eco/min_lod/*.sha256`), and r19 passed those checks.
 * `signoff lock` passes, and `signoff/pending` is empty.
@@ -168,13 +166,13 @@ figures are r18's, release 1.1's r19's unless the cell names another run.
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 1.45 GHz (689.6 ps), 3% setup and 8 ps hold uncertainty | slice: setup +8.1 ps, hold +5.2 ps; top: setup +11.6 ps, hold +3.3 ps (FF) | r18s; r18t | slice: setup +6.2 ps, hold +5.2 ps (r19s); top: setup +11.6 ps, hold +3.3 ps (FF) (r19t) |
 | Fabric clock (top) | 1.1 GHz (909 ps), asynchronous | slack check passed | r18t | slack check passed (r19t) |
-| Flat timing, top with four slices | setup and hold at both corners in both modes | registers: setup +7.6 ps (slow), hold +4.1 ps (fast); ports: setup +6.9 ps (slow), hold +3.4 ps (fast) | `make check-flat-timing` (a11c1a7) on the layouts of r18 | registers: setup +7.3 ps (slow), hold +4.1 ps (fast); ports: setup +6.9 ps, hold +3.4 ps (`make eco-checks`, build of 4195b10) |
-| Scan shift | 100 MHz, 12 chains a slice, 6 at the top | 12 and 54 chains shifted on the routed netlists | `make checks`, r18 | 12 chains of 1,045 and 54 chains shifted (`make eco-checks`, build of 4195b10) |
+| Flat timing, top with four slices | setup and hold at both corners in both modes | registers: setup +7.6 ps (slow), hold +4.1 ps (fast); ports: setup +6.9 ps (slow), hold +3.4 ps (fast) | `make check-flat-timing` (a11c1a7) on the layouts of r18 | registers: setup +7.3 ps (slow), hold +4.1 ps (fast); ports: setup +6.9 ps, hold +3.4 ps (`make eco-checks`, r19) |
+| Scan shift | 100 MHz, 12 chains a slice, 6 at the top | 12 and 54 chains shifted on the routed netlists | `make checks`, r18 | 12 chains of 1,045 and 54 chains shifted (`make eco-checks`, r19) |
 | Hit latency | at most 8 cycles | 7 | `FIGURE hit_latency_cycles`, r18s | 7 (r19s) |
 | Beat rate, full-rate workload | 100% | 100% | `FIGURE beat_rate_pct`, r18s | 100% (r19s) |
 | Port budgets | request 280 ps, result 310 ps, fabric 455 ps | sdc passed at both levels | r18s; r18t | sdc passed: slice r19s; top r19t |
 | Static IR drop | 3% a rail: 0.75% slice, 2.25% top | slice 0.55% VDD, 0.66% VSS; top 1.60% VDD, 1.49% VSS (with the slice's, 2.15% a rail against 3%) | r18s; r18t | slice 0.55% VDD, 0.66% VSS (r19s); top 1.60% VDD, 1.49% VSS (r19t) |
-| SLVT share | at most 25% at each level | 0% (LVT 25.7% slice, 22.4% top) | `make checks`, r18 | 0% (LVT 25.6% slice, 22.4% top; `make eco-checks`, build of 4195b10) |
+| SLVT share | at most 25% at each level | 0% (LVT 25.7% slice, 22.4% top) | `make checks`, r18 | 0% (LVT 25.6% slice, 22.4% top; `make eco-checks`, r19) |
 | Slice utilization | 63% at the floorplan | 62.9% (cells and macros over core) | `make check-floorplan` | 1.0's placement kept; cell area 9,911 to 9,983 um2 (r18s, r19s) |
 | Channels between slices | at most 12 um | 11.88, 9.72 and 11.88 um | `make check-floorplan` | unchanged (top's layout is 1.0's) |
 | Routing layers | slice M1 to M6, top M7, M8 and M9 power | routing passed at both levels | r18s; r18t | routing passed: slice r19s; top r19t |
@@ -190,7 +188,8 @@ figures are r18's, release 1.1's r19's unless the cell names another run.
 
 Release 1.1 adds `SET_MIN_LOD` and is made as a functional ECO on release
 1.0's routed slice (`mk/min_lod.mk`, doc/plan.rst, Minimum LOD clamp). Its
-layouts are r19's, built from commit f5bec35. It holds:
+layouts are r19's, built from commit f5bec35, and release 1.1 is commit
+29c5227, which records r19; no layout input changed between them. It holds:
 
 * the RTL and bench changes as patches (`eco/min_lod/rtl.patch`,
   `eco/min_lod/bench.patch`), which `make eco-sources` applies to a copy;
