@@ -320,8 +320,9 @@ routed slice gave E6 to E9.
      - minor
      - Every net of the released logic that a new cone reads gets a buffer
        beside its old driver for the new loads (``ECO_READ_BUFFER``), so no
-       old register or gate drives them. This also took setup at SS from
-       -56 ps, on the pass register's LOD bits, to +4.8 ps.
+       old register or gate drives them. This also took setup at SS on the
+       pass register's LOD bits from -56 ps to a pass (runs/r19, trials 4
+       and 5); in r19 the stage ends at +6.0 ps on a 1.0 path.
      - The ECO stage's change report; sign-off slack
    * - E8
      - Chains 3, 7 and 11 hold 1,045 flops and the other nine 1,044. Chosen

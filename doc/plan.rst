@@ -194,7 +194,7 @@ behind an issued packet and would use the old ``min_lod``, and a clamp there
 would also rewrite a packet's opcode. It cannot sit later, where the lane's LOD
 meets the bank word in the result register (s4): that path is the slice's
 worst, at +6.3 ps at the slow corner in 1.0's routed database (the ECO stage's
-start figure). A packet's own lanes are clamped too, but no result or
+start figure in r19). A packet's own lanes are clamped too, but no result or
 feedback reads them, and its opcode is taken from s1.
 
 ``min_lod`` loads on the edge after ``set_min_lod``, which is set a cycle
