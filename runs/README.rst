@@ -335,3 +335,14 @@ that holds the RTL that the run measured.
      - -
      - 0
      - 11,028
+   * - r19s-release
+     - slice
+     - 34868d0 (r19's clone)
+     - ``signoff run signoff/rfu_slice_min_lod.toml --release -j 6``
+     - release bars, PASS
+     - +6.2
+     - 0
+     - +5.2
+     - -
+     - 0
+     - 9,983

@@ -235,10 +235,24 @@ then ``make check-handoff`` with the same build and folder: both levels passed
 1.0's, and the regenerated bank map and slice pin order equal 1.0's but for
 their source line.
 
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/rfu_slice_min_lod.toml --release -j 6 --out
+build/signoff-release/rfu_slice_min_lod`` on r19's build, in its clone at
+34868d0::
+
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS rfu_slice_min_lod: 30 passed; not applicable: antenna,
+            rebuilt, levels, faults
+
+It took 1,755 s. The record check compares the run's figures with
+``runs/signoff.csv`` as r19 wrote it.
+
 Not done
 ~~~~~~~~
 
-* ``signoff run --release`` was run on neither configuration of 1.1.
+* ``signoff run --release`` was not run on the top of 1.1.
 * 1.0's configurations were not signed off again; their databases rebuild
   byte for byte, so r18's verdicts stand for them.
 * The size estimate in doc/plan.rst was written after the first trials of

@@ -76,8 +76,11 @@ Closed in release 1.1:
 
 Open and weaknesses of release 1.1:
 
-* `signoff run --release` was run on neither configuration of 1.1: the clean
-  run ended too late in the session for another whole run of the top.
+* `signoff run --release`: the slice of 1.1 passes the release bars on r19's
+  build (`signoff run signoff/rfu_slice_min_lod.toml --release -j 6`, SIGNOFF
+  PASS, 30 passed with record, 1,755 s). The top's release run was not made:
+  a whole run of the top takes over an hour and a half, and the session had
+  no room for it after r19.
 * Sign-off's frozen check refuses a start that equals the final layout, and
   the top of 1.1 is 1.0's database unchanged. Its frozen check therefore
   starts from 1.0's routed netlist (ports, netlist, clock tree, logic), and
