@@ -10,6 +10,7 @@ package rfu_model;
   localparam logic [3:0] OP_SET_FB_BASE = 4'h2;
   localparam logic [3:0] OP_FB_ENABLE = 4'h3;
   localparam logic [3:0] OP_FLUSH = 4'h4;
+  localparam logic [3:0] OP_SET_MIN_LOD = 4'h5;
 
   typedef struct {
     bit kind;
@@ -52,6 +53,7 @@ package rfu_model;
   bit fb_enable [PIPES];
   logic [47:0] fb_base [PIPES];
   logic [1:0] epoch [PIPES];
+  logic [7:0] min_lod [PIPES];
   banks_t banks [PIPES];
 
   // Write-backs predicted but not yet known to be in memory
@@ -79,6 +81,12 @@ package rfu_model;
       lod_out = (lod > floor_lod) ? lod : floor_lod;
       resident = 1'b1;
     end
+  endfunction
+
+  // Requested LOD raised to the slice's minimum
+  function automatic logic [7:0] floor_lod(input logic [7:0] lod, input logic [7:0] minimum);
+    /* verilator no_inline_task */
+    return (lod < minimum) ? minimum : lod;
   endfunction
 
   function automatic logic [15:0] nibble_min(input logic [15:0] a, input logic [15:0] b);
@@ -126,16 +134,19 @@ package rfu_model;
   endfunction
 
   // Requested mips of one word's lanes, per region
-  function automatic logic [15:0] word_requests(input beat_t beat, input int lanes, input logic [43:0] word);
+  function automatic logic [15:0] word_requests(input beat_t beat, input int lanes, input logic [43:0] word,
+                                                input logic [7:0] minimum);
     /* verilator no_inline_task */
     logic [15:0] requests;
     logic [1:0] region;
+    logic [7:0] lod;
     requests = 16'hffff;
     for (int lane = 0; lane < lanes; lane++) begin
       if (beat.mask[lane] && beat.addr[lane][47:4] == word) begin
         region = beat.addr[lane][3:2];
-        if (beat.lod[lane][7:4] < requests[4*region +: 4])
-          requests[4*region +: 4] = beat.lod[lane][7:4];
+        lod = floor_lod(beat.lod[lane], minimum);
+        if (lod[7:4] < requests[4*region +: 4])
+          requests[4*region +: 4] = lod[7:4];
       end
     end
     return requests;
@@ -236,6 +247,7 @@ package rfu_model;
       fb_enable[p] = 1'b0;
       fb_base[p] = '0;
       epoch[p] = '0;
+      min_lod[p] = '0;
       banks[p].index = '0;
       banks[p].holds = '0;
       pending[p].delete();
@@ -298,6 +310,7 @@ package rfu_model;
           flush_marks[pipe].push_back(pending[pipe].size());
           pending[pipe].delete();
         end
+        OP_SET_MIN_LOD: min_lod[pipe] = beat.addr[0][7:0];
         default: ;
       endcase
       return cost;
@@ -319,7 +332,7 @@ package rfu_model;
         line_valid[pipe][line] = 1'b1;
       end
       if (fb_enable[pipe]) begin
-        requests = word_requests(beat, lanes, word);
+        requests = word_requests(beat, lanes, word, min_lod[pipe]);
         entry[pipe][line] = nibble_min(entry[pipe][line], requests);
       end
     end

@@ -67,6 +67,7 @@ module rfu_tb_pipe #(
     expect_t entry;
     cost_t cost;
     entry.beat = current.beat;
+    entry.min_lod = rfu_model::min_lod[PIPE];
     entry.cycle = core_cycle;
     entry.idle = (expect_q[PIPE].size() == 0);
     entry.t_low = window_low[PIPE];
@@ -107,8 +108,8 @@ module rfu_tb_pipe #(
         for (int lane = 0; lane < LANES; lane++) begin
           if (!entry.beat.mask[lane] || entry.beat.addr[lane][47:4] != words.word[k])
             continue;
-          lane_result(value[4*entry.beat.addr[lane][3:0] +: 4], entry.beat.lod[lane], 1'b1,
-                      lod_expected, resident_expected);
+          lane_result(value[4*entry.beat.addr[lane][3:0] +: 4], floor_lod(entry.beat.lod[lane], entry.min_lod),
+                      1'b1, lod_expected, resident_expected);
           if (rsp_lod[8*lane +: 8] !== lod_expected || rsp_resident[lane] !== resident_expected)
             match = 1'b0;
         end
@@ -120,12 +121,12 @@ module rfu_tb_pipe #(
         for (int lane = 0; lane < LANES; lane++) begin
           if (!entry.beat.mask[lane] || entry.beat.addr[lane][47:4] != words.word[k])
             continue;
-          lane_result(value[4*entry.beat.addr[lane][3:0] +: 4], entry.beat.lod[lane], 1'b1,
-                      lod_expected, resident_expected);
+          lane_result(value[4*entry.beat.addr[lane][3:0] +: 4], floor_lod(entry.beat.lod[lane], entry.min_lod),
+                      1'b1, lod_expected, resident_expected);
           if (rsp_lod[8*lane +: 8] !== lod_expected || rsp_resident[lane] !== resident_expected)
-            fail($sformatf("pipe %0d tag %02h lane %0d word %h tile %0d lod %02h: got lod %02h resident %0d, expected %02h %0d (map %h, %0d candidates; accepted at cycle %0d)",
+            fail($sformatf("pipe %0d tag %02h lane %0d word %h tile %0d lod %02h min_lod %02h: got lod %02h resident %0d, expected %02h %0d (map %h, %0d candidates; accepted at cycle %0d)",
                            PIPE, entry.beat.tag, lane, words.word[k], entry.beat.addr[lane][3:0],
-                           entry.beat.lod[lane], rsp_lod[8*lane +: 8], rsp_resident[lane],
+                           entry.beat.lod[lane], entry.min_lod, rsp_lod[8*lane +: 8], rsp_resident[lane],
                            lod_expected, resident_expected, value, candidates.size(), entry.cycle));
         end
       end
@@ -165,6 +166,15 @@ module rfu_tb_pipe #(
     entry = expect_q[PIPE].pop_front();
     returned[PIPE]++;
     last_return_cycle[PIPE] = core_cycle;
+    if (keep_results[PIPE] && !entry.beat.kind) begin
+      kept[PIPE][rsp_tag] = 1'b1;
+      kept_lod[PIPE][rsp_tag] = '0;
+      kept_resident[PIPE][rsp_tag] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        kept_lod[PIPE][rsp_tag][lane] = rsp_lod[8*lane +: 8];
+        kept_resident[PIPE][rsp_tag][lane] = rsp_resident[lane];
+      end
+    end
     if (rsp_kind !== entry.beat.kind || rsp_tag !== entry.beat.tag)
       fail($sformatf("pipe %0d: result kind %0d tag %02h, expected kind %0d tag %02h (%s)",
                      PIPE, rsp_kind, rsp_tag, entry.beat.kind, entry.beat.tag, beat_text(entry.beat)));

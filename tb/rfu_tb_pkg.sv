@@ -26,6 +26,7 @@ package rfu_tb_pkg;
 
   typedef struct {
     beat_t beat;
+    logic [7:0] min_lod;
     realtime t_low;
     longint cycle;
     bit idle;
@@ -58,6 +59,12 @@ package rfu_tb_pkg;
   longint accept_log [PIPES][$];
   int rsp_ready_pct [PIPES];
   int lanes_used;
+
+  // Lookup results kept by tag, for checks against fixed values
+  bit keep_results [PIPES];
+  bit kept [PIPES][256];
+  logic [MAX_LANES-1:0][7:0] kept_lod [PIPES][256];
+  logic [MAX_LANES-1:0] kept_resident [PIPES][256];
 
   // Figures
   int worst_hit_latency;
@@ -297,6 +304,27 @@ package rfu_tb_pkg;
     return beat;
   endfunction
 
+  // Operand of SET_MIN_LOD: the value in bits 7 to 0, junk above
+  function automatic logic [47:0] lod_operand(input logic [7:0] value);
+    /* verilator no_inline_task */
+    logic [47:0] operand;
+    operand = junk48();
+    operand[7:0] = value;
+    return operand;
+  endfunction
+
+  // Mostly 0 or low, so that random traffic keeps a spread of results
+  function automatic logic [7:0] random_min_lod();
+    /* verilator no_inline_task */
+    int roll;
+    roll = pick(0, 99);
+    if (roll < 40)
+      return 8'h00;
+    if (roll < 85)
+      return 8'(pick(1, 8'h5f));
+    return 8'(pick(8'h60, 8'hff));
+  endfunction
+
   function automatic beat_t config_beat(input logic [3:0] opcode, input logic [47:0] operand);
     /* verilator no_inline_task */
     beat_t beat;
@@ -407,6 +435,9 @@ package rfu_tb_pkg;
       accept_log[p].delete();
       rsp_ready_pct[p] = 100;
       rule_required[p] = 1'b0;
+      keep_results[p] = 1'b0;
+      for (int t = 0; t < 256; t++)
+        kept[p][t] = 1'b0;
     end
     set_subordinate_defaults();
     rfu_model::start();
