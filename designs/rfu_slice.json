@@ -69,7 +69,8 @@
       "+test=reset_fabric",
       "+test=reset_both",
       "+test=reset_start",
-      "+test=share"
+      "+test=share",
+      "+test=min_lod"
     ]
   },
   "spec": "doc/interface.rst",

@@ -86,12 +86,6 @@ ci:
 	$(call ci_step,timing_bad_case,! python3 scripts/check_timing.py $(CI_BAD_TIMING))
 	$(call ci_step,timing_unread_case,python3 scripts/check_timing.py $(CI_UNREAD_TIMING) | grep -x -F "$(CI_UNREAD_MISS)")
 
-	$(call ci_step,eco_rfu_slice_min_lod,$(MAKE) --no-print-directory eco-slice FLOW_THREADS=$(CI_THREADS))
-	$(call ci_step,eco_frozen,$(MAKE) --no-print-directory check-eco-frozen)
-	$(call ci_step,timing_rfu_slice_min_lod,python3 scripts/check_timing.py $(BUILD)/min_lod/rfu_slice --level rfu_slice)
-	$(call ci_listed_step,equiv_rfu_slice_min_lod,flow_equiv/rfu_slice_min_lod,$(MAKE) --no-print-directory eco-equiv FLOW_THREADS=$(CI_THREADS))
-	$(call ci_step,signoff_rfu_slice_min_lod,$(call ci_signoff,rfu_slice_min_lod))
-	$(call ci_step,signoff_rfu_top_min_lod,$(call ci_signoff,rfu_top_min_lod))
 
 	@echo "ci: $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) s in all, logs in $(CI_DIR)/logs"
 	@passed=$$(grep -c -E "^(pass|open) " $(CI_DIR)/steps.txt); \

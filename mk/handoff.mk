@@ -10,7 +10,7 @@ HANDOFF_THREADS ?= 2
 # Origin of each layout, from the run records: make handoff HANDOFF_RUN_rfu_top=r16t HANDOFF_COMMIT_rfu_top=63e401e
 HANDOFF_RUN ?= unrecorded
 HANDOFF_COMMIT ?= unrecorded
-# Release of the layouts: make handoff BUILD=build/min_lod HANDOFF_RELEASE=1.1
+# Release of the layouts: make handoff HANDOFF_RELEASE=1.2
 HANDOFF_RELEASE ?= unrecorded
 
 # Constraints of each sign-off mode

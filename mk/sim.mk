@@ -15,7 +15,7 @@ SIM_FILES = rtl/rfu_pkg.sv \
 
 # A run is TEST.SEED; the runs named in SIM_RANDOM_START start every flop at random
 SIM_RUNS = workload.1 conflicts.2 misses.3 invalidate.4 feedback.5 flush.6 \
-	reset_core.7 reset_fabric.8 reset_both.9 reset_start.10 share.11
+	reset_core.7 reset_fabric.8 reset_both.9 reset_start.10 share.11 min_lod.12
 SIM_QUICK_RUNS = workload.1 reset_both.9
 SIM_RANDOM_START = reset_start.10
 

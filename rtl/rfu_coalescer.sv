@@ -25,6 +25,7 @@ module rfu_coalescer #(
   input  logic                   side_busy,
   input  logic                   retire,
   input  logic                   config_retire,
+  input  logic [7:0]             min_lod,
 
   output logic [3:0]             bank_valid,
   output logic [3:0][7:0]        bank_index,
@@ -337,6 +338,19 @@ module rfu_coalescer #(
   assign config_opcode = s1_beat.lod[0][3:0];
   assign config_operand = s1_beat.addr[0];
 
+  // Minimum LOD clamp
+  // The clamp sits at issue, where min_lod is settled: nothing issues while a
+  // packet is in flight, and every pass of a beat issues behind the packet
+  // that set it. A packet's own lanes are clamped too, but no result or
+  // feedback reads them, and its opcode is taken from s1 above.
+  logic [LANES-1:0][7:0] clamped_lod;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      clamped_lod[i] = (s1_beat.lod[i] < min_lod) ? min_lod : s1_beat.lod[i];
+    end
+  end
+
   // s2 pass register
   logic pass_clk;
 
@@ -365,7 +379,7 @@ module rfu_coalescer #(
     for (int i = 0; i < LANES; i++) begin
       pass_lane_bank[i] <= s1_beat.addr[i][5:4];
       pass_lane_nibble[i] <= s1_beat.addr[i][3:0];
-      pass_lane_lod[i] <= s1_beat.lod[i];
+      pass_lane_lod[i] <= clamped_lod[i];
     end
   end
 

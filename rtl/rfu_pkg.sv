@@ -26,6 +26,7 @@ package rfu_pkg;
   localparam logic [3:0] OP_SET_FB_BASE = 4'h2;
   localparam logic [3:0] OP_FB_ENABLE = 4'h3;
   localparam logic [3:0] OP_FLUSH = 4'h4;
+  localparam logic [3:0] OP_SET_MIN_LOD = 4'h5;
 
   // Residency entry meaning nothing is resident
   localparam logic [3:0] MIP_NONE = 4'hf;

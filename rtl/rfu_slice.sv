@@ -85,6 +85,7 @@ module rfu_slice #(
   logic [LANES-1:0][1:0] pass_lane_bank;
   logic [LANES-1:0][3:0] pass_lane_nibble;
   logic [LANES-1:0][7:0] pass_lane_lod;
+  logic [7:0] min_lod;
 
   rfu_coalescer #(
     .LANES (LANES)
@@ -103,6 +104,7 @@ module rfu_slice #(
     .side_busy        (side_busy),
     .retire           (retire),
     .config_retire    (config_retire),
+    .min_lod          (min_lod),
     .bank_valid       (bank_valid),
     .bank_index       (bank_index),
     .bank_tag         (bank_tag),
@@ -321,6 +323,7 @@ module rfu_slice #(
     .done           (config_done),
     .fb_enable      (fb_enable),
     .fb_base        (fb_base),
+    .min_lod        (min_lod),
     .epoch          (epoch),
     .invalidate     (invalidate),
     .ctl_inv_valid  (inv_valid_q),

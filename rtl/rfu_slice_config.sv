@@ -19,6 +19,7 @@ module rfu_slice_config (
 
   output logic             fb_enable,
   output logic [47:0]      fb_base,
+  output logic [7:0]       min_lod,
   output logic [1:0]       epoch,
   output logic             invalidate,
   output logic             ctl_inv_valid,
@@ -38,6 +39,7 @@ module rfu_slice_config (
   import rfu_pkg::OP_SET_FB_BASE;
   import rfu_pkg::OP_FB_ENABLE;
   import rfu_pkg::OP_FLUSH;
+  import rfu_pkg::OP_SET_MIN_LOD;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -53,6 +55,7 @@ module rfu_slice_config (
   logic ack_in;
   logic start;
   logic set_base;
+  logic set_min_lod;
 
   always_ff @(posedge clk) begin
     if (config_issue) begin
@@ -92,6 +95,8 @@ module rfu_slice_config (
       fb_enable <= 1'b0;
       fb_base <= '0;
       set_base <= 1'b0;
+      min_lod <= '0;
+      set_min_lod <= 1'b0;
       epoch <= '0;
       invalidate <= 1'b0;
       ctl_inv_valid <= 1'b0;
@@ -110,6 +115,12 @@ module rfu_slice_config (
       set_base <= start & (opcode == OP_SET_FB_BASE);
       if (set_base) begin
         fb_base <= operand;
+      end
+
+      // min_lod loads a cycle after the start too, for the same reason
+      set_min_lod <= start & (opcode == OP_SET_MIN_LOD);
+      if (set_min_lod) begin
+        min_lod <= operand[7:0];
       end
 
       if (flush_read) begin

@@ -1,173 +1,0 @@
-# rfu_top_min_lod: release 1.1 of the top, 1.0's routed top unchanged with the slices of release 1.1
-# (mk/min_lod.mk). The limits are 1.0's.
-
-include = ["signoff/rfu_top.limits.toml", "signoff/rfu_top.bumps.toml"]
-design = "designs/rfu_top_min_lod.json"
-
-# The timing audit traces the top's 4,800 port bits one at a time, before and after the
-# exceptions, at about a second each, and ran out of its 60 minutes at patience 3.
-patience = 10
-
-[files]
-synth = "build/min_lod/rfu_top/synth/rfu_top.v"
-def = "build/min_lod/rfu_top/6_final.def"
-gds = "build/min_lod/rfu_top/6_final.gds"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/rfu_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rfu_top_shift.sdc"]
-
-# Slice
-# Views of the ECO'd slice, written by the flow's abstract step on the ECO build.
-[[macro]]
-name = "rfu_slice"
-lef = "build/min_lod/rfu_slice/views/rfu_slice.lef"
-gds = "build/min_lod/rfu_slice/6_final.gds"
-lib = { slow = "build/min_lod/rfu_slice/views/rfu_slice_slow.lib", typical = "build/min_lod/rfu_slice/views/rfu_slice_typical.lib", fast = "build/min_lod/rfu_slice/views/rfu_slice_fast.lib" }
-# The slice's own run is release 1.1's, whose configuration has another name than the block
-report = "build/signoff/rfu_slice_min_lod/report.json"
-
-# Memories of the top and, for simulation, of the slices
-[[macro]]
-name = "fakeram_256x128"
-model = ["build/min_lod/src/tb/macros/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram7_256x34"
-model = ["build/min_lod/src/tb/macros/fakeram7_256x34.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["build/min_lod/src/tb/macros/fakeram7_256x32.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["build/min_lod/src/tb/macros/fakeregfile_128x64.v"]
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flow swaps in scan flops after the floorplan and stitches the top's own chains after global placement"
-
-# Crossings
-# Each slice takes rst_core_n into a reset synchronizer of its own, which the
-# slice's own sign-off verifies.
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-to = ["u_slice*.rst_core_n"]
-reason = "the slices synchronize the reset pin inside, behind their own pins"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_fabric_n"]
-reason = "each reset pin is asserted at any time and reaches only its own domain's reset synchronizer and the slices' pins"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_fabric_reset.request_n", "u_fabric_reset.u_peer_sync.q*"]
-to = ["u_core_reset.u_peer_sync.stage1*"]
-reason = "the fabric domain's reset request and its echo of the core's request are levels that hold until the core side has answered"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset.request_n", "u_core_reset.u_peer_sync.q*"]
-to = ["u_fabric_reset.u_peer_sync.stage1*"]
-reason = "the core domain's reset request and its echo of the fabric's request are levels that hold until the fabric side has answered"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_*_fifo.u_write_pointer.gray*", "u_*_fifo.u_read_pointer.gray*"]
-reason = "Gray-coded FIFO pointers, which change one bit a push or pop and are cleared only after the other side has seen the reset"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_*_fifo.entry*"]
-reason = "a FIFO word is written before the write pointer moves and is read only once the synchronized pointer shows it"
-
-# Port budgets beside the specification's
-# The scan ports keep the budgets of their clock's interfaces in functional
-# mode, and every port has 2 ns of the 10 ns shift period.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.280]
-output_ns = [0.0, 0.280]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 2
-
-# Power
-# The bumps stand on a 43.2 um array with VDD and VSS alternating along each row and
-# column, and each 20 um pad feeds every M9 strap of its net that runs under it.
-# Neither figure is given by the specification. The feed points are generated from
-# the routed DEF by scripts/bump_sources.py (make bump-sources). The northeast
-# quarter is the filter block's and has no strap.
-[power]
-mode = "func"
-workload = "test=workload"
-macro_mw.fakeram_256x128 = 6.0
-macro_mw.fakeram7_256x34 = 3.0
-
-[routing]
-top_supply_layer = "M9"
-
-# Fixed AXI fields
-[[allow]]
-what = "constant_output"
-names = ["axi_arburst*", "axi_arcache*", "axi_arprot*", "axi_arlen*", "axi_awburst*", "axi_awcache*", "axi_awprot*", "axi_awlen*", "axi_awsize*", "axi_awlock", "axi_wlast"]
-reason = "every transaction is one INCR beat with fixed cache and protection attributes, every write is the exclusive 2-byte write of a write-back, as the interface specification gives"
-
-[[allow]]
-what = "unread_input"
-names = ["axi_rlast", "axi_rresp[0]"]
-reason = "every read is one beat, so rlast carries nothing, and only rresp[1] separates the error responses from OKAY and EXOKAY, which are treated alike on a fill"
-
-# Scan inputs in functional mode
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-to = ["u_slice*.scan_in"]
-modes = ["func"]
-reason = "scan data moves only in shift, where it is timed; in func scan_en holds every scan multiplexer on its functional input"
-
-# Release 1.0's top, kept whole
-# The top's database is 1.0's, copied unchanged: make eco-top checks its checksum against release 1.0's,
-# which covers placement, wires, pins and outline. The frozen check refuses a start that equals the final
-# layout, so it compares 1.0's routed netlist, for the kinds that a netlist shows.
-[frozen]
-start = "build/rfu_top/6_final.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "the ECO changes the slice alone; the top's database is 1.0's, copied unchanged"
-
-# The top keeps 1.0's hit latency, and none of its own cells changes
-[[goal]]
-figure = "bench_hit_latency_cycles"
-max = 7
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
