@@ -26,10 +26,3 @@ export ROUTE_HOLD_MARGIN
 ECO_TOOL_ARGS = -few_cells -skip_cell_moves -skip_placing_again -hold_missed_only
 export ECO_TOOL_ARGS
 
-# Functional ECO (mk/min_lod.mk): setup repair of the new cells may place them again, since every old
-# cell is locked, and it spends area freely, because the change adds a few hundred cells to a full slice.
-# At the default price the repair stopped at -64 ps with a third of the core free, and at -56 ps with this one
-# (before the stage buffered the old nets that the new cones read).
-ECO_SETUP_TOOL_ARGS = -skip_placing_again
-ECO_REPAIR_SETTINGS = set_opt_config -area_per_period 30
-export ECO_SETUP_TOOL_ARGS ECO_REPAIR_SETTINGS
