@@ -72,3 +72,39 @@ macro_mw.fakeregfile_128x64 = 3.0
 
 [routing]
 top_supply_layer = "M6"
+
+# Goals of release 1.2 (area and power recovery), besides the specification's limits.
+# Release 1.1 (clean run r19): 53,231 synthesized cells, 124.05 mW, cell area 9,982.8 um2 and die
+# area 21,366.1 um2. Power is at 98% of 1.1's, with the same workload and corner; area and
+# die area may not grow.
+[[goal]]
+figure = "synth_cells"
+max = 50000
+
+[[goal]]
+figure = "power_mw"
+max = 121.6
+
+[[goal]]
+figure = "cell_area_um2"
+max = 9982.81
+
+[[goal]]
+figure = "die_area_um2"
+max = 21366.12
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.003
+
+[[goal]]
+figure = "bench_hit_latency_cycles"
+max = 7
+
+[[goal]]
+figure = "bench_beat_rate_pct"
+min = 100

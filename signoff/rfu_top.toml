@@ -142,3 +142,39 @@ from = ["scan_in"]
 to = ["u_slice*.scan_in"]
 modes = ["func"]
 reason = "scan data moves only in shift, where it is timed; in func scan_en holds every scan multiplexer on its functional input"
+
+# Goals of release 1.2 (area and power recovery), besides the specification's limits.
+# Release 1.1 (clean run r19): 49,719 synthesized cells, 594.65 mW, cell area 11,027.6 um2 and die
+# area 233,886.5 um2. Power is at 98% of 1.1's, with the same workload and corner; area and
+# die area may not grow.
+[[goal]]
+figure = "synth_cells"
+max = 42000
+
+[[goal]]
+figure = "power_mw"
+max = 582.8
+
+[[goal]]
+figure = "cell_area_um2"
+max = 11027.62
+
+[[goal]]
+figure = "die_area_um2"
+max = 233886.53
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.003
+
+[[goal]]
+figure = "bench_hit_latency_cycles"
+max = 7
+
+[[goal]]
+figure = "bench_beat_rate_pct"
+min = 100
