@@ -699,3 +699,168 @@ taps as it does in the metal. In a trial of that change the top dropped 1.60%
 on VDD and 1.49% on VSS, with the worst point at the L2 tag macros, and the
 slice 0.66% of its own (``runs/r14_slice_tap_pins.rst``), so the two add to
 less than 2.3% on either rail.
+
+Cell kinds at release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below splits each level's synthesized cells into five kinds, and
+each cell is counted once, as the first kind that fits it. Flops and clock
+gates (ICG) go by cell type. An inverter at a flop output is an inverter whose
+input is a flop's QN. A hold select lies on a path of at most two cells from a
+flop's QN, or from the output of its inverter, to the D pin of the same flop.
+The path passes through no adder and no XOR or XNOR cell, so a counter's
+increment is not taken for a hold. The rest is other logic. Macros, slices,
+fill and taps are not counted. A flop is behind a clock gate when its clock
+net leads back to a gate's GCLK through buffers and inverters only. In the
+final netlist a scan hop is direct when the QN net of one chain flop is the SI
+net of the next.
+
+.. list-table:: Cell kinds of release 1.1 (r19)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Slice, 1.1 (before)
+     - Top, 1.1 (before)
+   * - Flops
+     - 12,546
+     - 16,917
+   * - Clock gates
+     - 33
+     - 87
+   * - Inverters at flop outputs
+     - 5,979
+     - 12,832
+   * - Hold selects
+     - 6,983
+     - 10,003
+   * - Other logic
+     - 27,690
+     - 9,880
+   * - Synthesized cells
+     - 53,231
+     - 49,719
+   * - Flops with a hold select
+     - 6,437 (51.3%)
+     - 6,607 (39.1%)
+   * - Flops behind a clock gate
+     - 9,237 (73.6%)
+     - 9,702 (57.4%)
+   * - Scan flops in the final netlist
+     - 12,540
+     - 16,889
+   * - Scan flops whose QN is the next SI (direct hop)
+     - 10,491 (83.7%)
+     - 15,503 (91.8%)
+   * - Scan flops whose QN drives an inverter that is the next SI
+     - 0
+     - 0
+   * - Hops through other buffers, delay cells or inverters
+     - 2,037
+     - 1,380
+   * - Chain heads
+     - 12
+     - 6
+
+Both columns come from r19, the clean run of commit 29c5227 that signed off
+release 1.1. The slice's column was made by ``python3
+scripts/cell_breakdown.py build/min_lod/rfu_slice --no-stages``, which reads
+``synth/rfu_slice.v`` for the synthesized cells and ``6_final.v`` with
+``scan_chains.txt`` for the gated flops and scan hops. The slice's layout is
+1.0's with the ECO's cells, so its synthesized netlist is the patched RTL's
+synthesis that the ECO matched its cones against, not a netlist that was
+placed. The top's column was made by ``python3 scripts/cell_breakdown.py
+build/min_lod/rfu_top --no-stages`` from the same files of the top, which are
+byte-equal to those in ``build/rfu_top``. ``build/min_lod`` keeps only the
+final stage of each level, so both commands skip the table of cells added by
+each stage. The top's flops, gates and logic equal the 63e401e table above
+module by module, and the 32,715 logic cells there are 12,832 inverters at
+flop outputs, 10,003 hold selects and 9,880 other cells here.
+
+The gated share is the same in the final netlists, where clock tree buffers
+stand between gate and flop. Every hop traced back from an SI pin agrees with
+the chain order in ``scan_chains.txt``. No SI pin is driven by an inverter on
+a flop's QN. The hops that are not direct run through the hold delay cells and
+buffers that the layout added, and a few in the slice through two inverters.
+
+.. list-table:: Synthesized cells of the slice (release 1.1, r19)
+   :header-rows: 1
+   :widths: 28 12 12 14 12 12 12
+
+   * - Module (instances)
+     - Flops
+     - Clock gates
+     - Inverters at flop outputs
+     - Hold selects
+     - Other logic
+     - Total
+   * - coalescer (``u_coalescer``)
+     - 3,556
+     - 5
+     - 475
+     - 307
+     - 9,386
+     - 13,729
+   * - skid queue (``u_queue``)
+     - 3,371
+     - 4
+     - 2,293
+     - 3,388
+     - 3,674
+     - 12,730
+   * - feedback merger (``u_merger``)
+     - 2,981
+     - 17
+     - 1,005
+     - 1,059
+     - 7,130
+     - 12,192
+   * - residency banks (``u_bank0`` to ``u_bank3``)
+     - 1,324
+     - 4
+     - 1,122
+     - 1,024
+     - 2,673
+     - 6,147
+   * - lane results (``u_result``)
+     - 341
+     - 2
+     - 494
+     - 355
+     - 4,129
+     - 5,321
+   * - miss queue (``u_miss``)
+     - 687
+     - 1
+     - 412
+     - 570
+     - 600
+     - 2,270
+   * - configuration (``u_config``)
+     - 276
+     - 0
+     - 175
+     - 280
+     - 82
+     - 813
+   * - slice level
+     - 4
+     - 0
+     - 0
+     - 0
+     - 16
+     - 20
+   * - resets (``u_reset_sync``, ``u_west_reset_sync``, ``u_east_reset_sync``)
+     - 6
+     - 0
+     - 3
+     - 0
+     - 0
+     - 9
+   * - all
+     - 12,546
+     - 33
+     - 5,979
+     - 6,983
+     - 27,690
+     - 53,231

@@ -10,7 +10,7 @@ SLVT_LIMIT ?= 25
 .PHONY: checks checks-selftest check-vt-share check-scan-shift check-scan-shift-rfu_slice check-scan-shift-rfu_top \
     check-reset-x check-reset-x-rtl check-reset-x-netlist check-flat-timing
 
-checks: check-vt-share check-scan-shift check-reset-x check-flat-timing
+checks: check-vt-share check-scan-shift check-reset-x check-flat-timing cell-kinds
 
 # Layout of each level
 # The final layout once it exists, else the placed one. The flow writes a netlist of the final layout
@@ -147,6 +147,10 @@ checks-selftest: $(CHECK_CELLS)
 	    $(sort $(wildcard tb/macros/*.v)) $(sort $(wildcard tb/cells/*.v)),-file $(file)))
 	$(call check_fails,bump_sources,python3 scripts/bump_sources.py tests/cases/bump_sources/grid.def \
 	    --check tests/cases/bump_sources/stale.toml)
+	$(call check_fails,cell_breakdown,python3 scripts/cell_breakdown.py tests/cases/cell_breakdown --level rfu_slice \
+	    --no-stages --expect tests/cases/cell_breakdown/miscounted.json)
+	python3 scripts/cell_breakdown.py tests/cases/cell_breakdown --level rfu_slice --no-stages \
+	    --expect tests/cases/cell_breakdown/expected.json > /dev/null
 	$(call check_fails,flat_timing,env CORNER=slow SDC_FILE=tests/cases/flat_timing/tiny.sdc \
 	    PLATFORM_DIR=$(CHECK_PLATFORM) TOP=tiny_top TOP_NETLIST=tests/cases/flat_timing/tiny_top.v \
 	    BLOCK_NETLISTS=tests/cases/flat_timing/tiny_block.v BLOCK_SPEFS="u_block tests/cases/flat_timing/tiny_block.spef" \
@@ -155,3 +159,10 @@ checks-selftest: $(CHECK_CELLS)
 	    PLATFORM_DIR=$(CHECK_PLATFORM) TOP=tiny_top TOP_NETLIST=tests/cases/flat_timing/tiny_top.v \
 	    BLOCK_NETLISTS=tests/cases/flat_timing/tiny_block.v BLOCK_SPEFS="u_block tests/cases/flat_timing/tiny_block.spef" \
 	    REPORT=$(CHECKS_DIR)/selftest/flat_timing_ports.txt $(FLAT_STA_RUN) scripts/flat_timing.tcl)
+
+# Cells by module and kind, gated share and scan hops of each level (doc/plan.rst, Cell kinds)
+.PHONY: cell-kinds
+cell-kinds:
+	@mkdir -p $(CHECKS_DIR)/cells
+	python3 scripts/cell_breakdown.py $(BUILD)/rfu_slice --no-stages --json $(CHECKS_DIR)/cells/rfu_slice.json > $(CHECKS_DIR)/cells/rfu_slice.rst
+	python3 scripts/cell_breakdown.py $(BUILD)/rfu_top --no-stages --json $(CHECKS_DIR)/cells/rfu_top.json > $(CHECKS_DIR)/cells/rfu_top.rst
