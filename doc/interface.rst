@@ -230,15 +230,125 @@ The mask, ``req_lod[7:4]`` and every other lane are ignored.
 
 The result of a configuration beat has ``rsp_kind`` = 1, the request's tag,
 and ``rsp_mask``, ``rsp_lod`` and ``rsp_resident`` all 0. "At once" means
-with no wait beyond the pipeline. Into an idle pipe such a result is accepted
-8 cycles after its request at the top's ports, one more than a hit, and no
-bound tighter than the hit-latency limit is given.
+that the packet adds no wait of its own. Its result still waits for the beats
+ahead of it (see Configuration result delay).
 
 A configuration beat takes effect after every earlier beat of its pipe has
 completed, feedback included, and before any later beat of that pipe is looked
 up. A later beat may therefore be held until the configuration beat's result
 is ready. Each slice has its own configuration, so software configures the
 four pipes separately and must invalidate each pipe whose map it has changed.
+
+Configuration result delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A configuration beat takes the same path as a lookup, as one pass with no
+lanes. The path is a single line in beat order through the stages that
+:doc:`plan` describes: the top's request register, the coalescer's two input
+slots, s1 and s2, the bank stage (s3) with its skid buffer of three, the
+slice's output register (s4) and its spare slot, and the top's result
+register. Nothing on it overtakes, so the result leaves after the result of
+every earlier beat of the pipe.
+
+The bank stage holds one pass at a time. A lookup pass stays there until every
+word that it reads has hit, and the miss queue requests lines only for that
+pass, so the misses of successive passes are served one after another. A
+packet starts only at the bank stage and only once the feedback merger is idle
+(``start`` in ``rfu_slice_config``). The merger is idle when the feedback of
+every earlier lookup is in the store, every eviction has been handled and
+every write-back of the slice has been acknowledged (``idle`` in
+``rfu_fb_merger``). A configuration beat therefore waits behind misses, and
+also behind the write-backs that their fills cause.
+
+We count the delay ``D`` from the edge that transfers the configuration beat at
+``reqK`` to the edge that transfers its result at ``rspK``, with
+``rspK_ready`` held high. Into a quiet pipe, with no earlier result
+outstanding and no feedback work left in the slice, ``D`` = 8, one more than a
+hit. In general::
+
+   D <= 8 + (sum of a over the beats ahead) + m
+
+Here ``a`` is the extra time for which a beat ahead holds the bank stage, and
+``m`` is the configuration beat's own wait for the merger once it reaches the
+bank stage. Two round trips, taken at the ports of ``rfu_slice``, enter them:
+
+* ``F``, from ``miss_valid`` to the ``fill_valid`` that answers it. An L2 hit
+  with no other traffic gives ``F`` = 5 (7 on pipes 2 and 3, through the
+  repeaters), and an L2 miss adds the fabric read and both clock crossings.
+* ``B``, from ``wb_valid`` to its ``wb_ack``, which takes an exclusive read
+  and usually an exclusive write at memory.
+
+Both include any wait behind the other three pipes at the L2, the fabric port
+and the top's write-back table.
+
+.. list-table:: Extra cycles ``a`` of a beat ahead
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Beat ahead
+     - ``a``
+   * - Lookup, with every pass taken as a hit
+     - ``max(c, u0, u1)`` - 1, with the counts of the full-rate rule (at most
+       4\ ``c`` - 1)
+   * - and for each of its passes that misses ``n`` words (``n`` <= 4)
+     - ``F`` + 6\ ``n`` + 1, or ``F`` + 7\ ``n`` + 1 when the fills write back
+       feedback, with ``F`` the longest of the pass's round trips
+   * - ``SET_FB_BASE``, ``FB_ENABLE``, ``SET_MIN_LOD`` or an unused code
+     - 4, plus its own ``m``
+   * - ``INVALIDATE``
+     - 8 (10 on pipes 2 and 3), plus its own ``m``
+   * - ``FLUSH``
+     - 4, 6 for each of the 256 L1 indexes and one for each write-back, plus
+       its own ``m``
+
+.. list-table:: Wait ``m`` for the merger
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Slice when the packet reaches the bank stage
+     - ``m``
+   * - No fill, update or write-back in progress
+     - 0
+   * - Just behind a fill, or behind a lookup with ``fb_enable`` = 1
+     - 2
+   * - Feedback updates still queued (``fb_enable`` = 1)
+     - up to 11
+   * - A write-back of the slice not yet acknowledged
+     - up to ``B`` + 6
+
+At most 8 beats can be ahead of a configuration beat and short of the bank
+stage when it is accepted: one in the top's request register, two in the
+input slots, one in s1 and four passes beyond it, one for each of the
+coalescer's bank-stage credits. Beats past the bank stage add nothing while
+``rspK_ready`` is high. An eviction can also wait up to ``B`` for a
+write-back credit when the top's table of eight write-backs, which the four
+pipes share, is full.
+
+For example, a ``SET_MIN_LOD`` right behind a lookup that misses one word
+returns in ``F`` + 17 cycles with ``fb_enable`` = 0 (8, then ``F`` + 7, then
+2), and in at most ``F`` + ``B`` + 22 with ``fb_enable`` = 1 when the fill
+writes back feedback. Behind eight such lookups with ``fb_enable`` = 0 it
+takes at most 8\ ``F`` + 66. With a subordinate that answers in 10 fabric
+cycles, ``F`` is about 32 and ``B`` about 50, which gives 49, 104 and 322
+cycles.
+
+The unit puts no bound on ``F`` or ``B``. It waits as long as memory takes,
+and the top repeats an exclusive write that comes back ``OKAY`` with no limit
+on attempts. A configuration beat behind a miss or a write-back therefore has
+a bound only where memory has one. An idle pipe, as defined for the hit
+latency, is not always quiet, because a write-back of an earlier beat can
+still await its acknowledgement.
+
+Each cycle in which ``rspK_ready`` is low can delay the result by a cycle,
+and the results that collect meanwhile in the four result buffers (the
+slice's output register and spare slot, and both entries of the top's result
+register) can add up to 4 more as they leave one a cycle. While
+``rspK_ready`` stays low the result never leaves, so the delay has no bound.
+
+The testbench checks the 8 cycles only on a quiet pipe, for ``SET_MIN_LOD``
+sent after start-up with nothing ahead of it. It reports the delay of other
+configuration beats into an idle pipe without checking it, and it checks no
+delay behind other beats.
 
 Minimum LOD (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
