@@ -268,27 +268,47 @@ module rfu_coalescer #(
     end
   end
 
-  // The index select has its own copy of the grants, apart from the tag
-  // select and the lane cover, because the valid-flop pick waits on it.
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
-      s1_pending <= '0;
-      s1_grant <= '0;
-      s1_index_grant <= '0;
       s1_first <= 1'b0;
     end else if (s1_load) begin
       s1_valid <= 1'b1;
-      s1_pending <= s0_active;
-      s1_grant <= lowest_lanes(s0_active, s0_lane_bank);
-      s1_index_grant <= lowest_lanes(s0_active, s0_lane_bank);
       s1_first <= 1'b1;
     end else if (issue) begin
       s1_valid <= ~last_pass;
+      s1_first <= 1'b0;
+    end
+  end
+
+  // Pending lanes and grants
+  // These change only at a load or an issue. A load of a busy s1 needs an
+  // issue, so the gate opens on issue or on a beat waiting for an empty s1,
+  // both from flops, and s1_load with its lane cover picks the data alone.
+  // The index select has its own copy of the grants, apart from the tag
+  // select and the lane cover, because the valid-flop pick waits on it.
+  logic grant_clk;
+
+  rfu_clock_gate u_grant_gate (
+    .clk         (clk),
+    .enable      (rst | issue | (s0_valid & ~s1_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk) begin
+    if (rst) begin
+      s1_pending <= '0;
+      s1_grant <= '0;
+      s1_index_grant <= '0;
+    end else if (s1_load) begin
+      s1_pending <= s0_active;
+      s1_grant <= lowest_lanes(s0_active, s0_lane_bank);
+      s1_index_grant <= lowest_lanes(s0_active, s0_lane_bank);
+    end else begin
       s1_pending <= remaining;
       s1_grant <= lowest_lanes(remaining, s1_lane_bank);
       s1_index_grant <= lowest_lanes(remaining, s1_lane_bank);
-      s1_first <= 1'b0;
     end
   end
 

@@ -246,19 +246,36 @@ module rfu_fb_merger #(
       fold_served <= '0;
       fold_push <= '0;
       fold_count <= '0;
-      acc_index <= '0;
       same_line <= '1;
     end else begin
       fold_served <= served;
       fold_push <= change_push;
       fold_count <= change_count;
-      acc_index <= acc_index_next;
       for (int b = 0; b < 4; b++) begin
         for (int c = 0; c < 4; c++) begin
           same_line[b][c] <= acc_index_next[b] == acc_index_next[c];
         end
       end
     end
+  end
+
+  // Accumulator indexes, one clock gate per bank
+  for (genvar b = 0; b < 4; b++) begin : g_acc_index
+    logic index_clk;
+    logic [7:0] index_q;
+
+    rfu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | served[b]),
+      .test_enable (scan_en),
+      .gated_clk   (index_clk)
+    );
+
+    always_ff @(posedge index_clk) begin
+      index_q <= rst ? '0 : line_index[b];
+    end
+
+    assign acc_index[b] = index_q;
   end
 
   always_ff @(posedge clk) begin
@@ -309,14 +326,32 @@ module rfu_fb_merger #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      acc_value <= {4{FIELD_NONE}};
       acc_used <= '0;
     end else begin
-      for (int b = 0; b < 4; b++) begin
-        acc_value[b] <= evict_hit[b] ? FIELD_NONE : acc_folded[b];
-        acc_used[b] <= acc_used_next[b];
-      end
+      acc_used <= acc_used_next;
     end
+  end
+
+  // Accumulator values, one clock gate per bank
+  // The gate opens for every eviction that asks for the bank, and leaves the
+  // line compare to the data: a bank on another line reloads its own value
+  // through acc_folded, which the eviction read needs anyway.
+  for (genvar b = 0; b < 4; b++) begin : g_acc_value
+    logic value_clk;
+    logic [15:0] value_q;
+
+    rfu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | fold_served[b] | (evict_stage_b & evict_fields[b])),
+      .test_enable (scan_en),
+      .gated_clk   (value_clk)
+    );
+
+    always_ff @(posedge value_clk) begin
+      value_q <= (rst | evict_hit[b]) ? FIELD_NONE : acc_folded[b];
+    end
+
+    assign acc_value[b] = value_q;
   end
 
   // Queue entries: updates of the old lines in bank order, then the eviction.
@@ -409,6 +444,7 @@ module rfu_fb_merger #(
   rfu_fb_rmw u_rmw0 (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .sweep        (sweeping),
     .sweep_word   (sweep_word),
     .pop          (queue_pop[0]),
@@ -431,6 +467,7 @@ module rfu_fb_merger #(
   rfu_fb_rmw u_rmw1 (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .sweep        (sweeping),
     .sweep_word   (sweep_word),
     .pop          (queue_pop[1]),
@@ -534,17 +571,36 @@ module rfu_fb_merger #(
     end
   end
 
+  logic evict_clk;
+  logic evict_value_clk;
+
+  rfu_clock_gate u_evict_gate (
+    .clk         (clk),
+    .enable      (evict_take),
+    .test_enable (scan_en),
+    .gated_clk   (evict_clk)
+  );
+
+  rfu_clock_gate u_value_gate (
+    .clk         (clk),
+    .enable      (|evict_done),
+    .test_enable (scan_en),
+    .gated_clk   (evict_value_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (evict_take) begin
-      evict_line <= evict_index;
       evict_fields <= evict_valid;
-      evict_tag_q <= evict_tag;
     end
-    if (evict_done[0]) begin
-      evict_value <= evict_field[0];
-    end else if (evict_done[1]) begin
-      evict_value <= evict_field[1];
-    end
+  end
+
+  always_ff @(posedge evict_clk) begin
+    evict_line <= evict_index;
+    evict_tag_q <= evict_tag;
+  end
+
+  always_ff @(posedge evict_value_clk) begin
+    evict_value <= evict_done[0] ? evict_field[0] : evict_field[1];
   end
 
   assign evict_ready = evict_ready_q;
@@ -592,7 +648,6 @@ module rfu_fb_merger #(
       sum_valid <= 1'b0;
       wb_valid_q <= 1'b0;
       credit_count <= CREDIT_W'(WB_CREDITS);
-      outstanding <= '0;
     end else begin
       if (evict_finish) begin
         evict_sent <= '0;
@@ -604,7 +659,24 @@ module rfu_fb_merger #(
       sum_valid <= part_valid;
       wb_valid_q <= sum_valid;
       credit_count <= credit_count + CREDIT_W'(wb_credit) - CREDIT_W'(send);
-      outstanding <= outstanding + 8'(pick_valid) - 8'(wb_ack);
+    end
+  end
+
+  // Write-backs in flight
+  logic outstanding_clk;
+
+  rfu_clock_gate u_outstanding_gate (
+    .clk         (clk),
+    .enable      (rst | (pick_valid ^ wb_ack)),
+    .test_enable (scan_en),
+    .gated_clk   (outstanding_clk)
+  );
+
+  always_ff @(posedge outstanding_clk) begin
+    if (rst) begin
+      outstanding <= '0;
+    end else begin
+      outstanding <= pick_valid ? outstanding + 8'd1 : outstanding - 8'd1;
     end
   end
 
@@ -619,11 +691,29 @@ module rfu_fb_merger #(
     carry_in[3] = part_carry[2] | (part_carry[1] & part_ones[2]) | (part_carry[0] & part_ones[1] & part_ones[2]);
   end
 
+  logic pick_clk;
+  logic port_clk;
+
+  rfu_clock_gate u_pick_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (pick_clk)
+  );
+
+  rfu_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (sum_valid),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    pick_word <= {evict_tag_q[send_bank], evict_line, send_bank};
+    pick_data <= evict_value[send_bank];
+  end
+
   always_ff @(posedge clk) begin
-    if (send) begin
-      pick_word <= {evict_tag_q[send_bank], evict_line, send_bank};
-      pick_data <= evict_value[send_bank];
-    end
     // The adder stages load every cycle, because a hold select on pick_valid
     // would reach every bit over the whole stretch from fb_base to the port.
     for (int k = 0; k < 3; k++) begin
@@ -637,10 +727,11 @@ module rfu_fb_merger #(
     end
     sum[46:36] <= part_sum[3][10:0] + 11'(carry_in[3]);
     sum_data <= part_data;
-    if (sum_valid) begin
-      wb_addr_q <= {sum, 1'b0};
-      wb_data_q <= sum_data;
-    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    wb_addr_q <= {sum, 1'b0};
+    wb_data_q <= sum_data;
   end
 
   assign wb_valid = wb_valid_q;

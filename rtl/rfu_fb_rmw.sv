@@ -9,6 +9,7 @@
 module rfu_fb_rmw (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        sweep,
   input  logic [6:0]  sweep_word,
   input  logic        pop,
@@ -41,6 +42,8 @@ module rfu_fb_rmw (
   logic [6:0] last_word;
   logic [3:0] last_fields;
   logic [63:0] last_data;
+  logic merge_clk;
+  logic write_clk;
 
   function automatic logic [15:0] field_min(input logic [15:0] a, input logic [15:0] b);
     for (int r = 0; r < 4; r++) begin
@@ -60,13 +63,23 @@ module rfu_fb_rmw (
     end
   end
 
+  rfu_clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (pop) begin
       merge_evict <= head_evict;
       merge_mask <= head_mask;
       merge_word <= head_word;
-      merge_data <= head_data;
     end
+  end
+
+  always_ff @(posedge merge_clk) begin
+    merge_data <= head_data;
   end
 
   // Merge with forwarding, newest write first
@@ -94,15 +107,24 @@ module rfu_fb_rmw (
     end
   end
 
+  rfu_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (sweep | merge_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_data <= (sweep | merge_evict) ? '1 : merged;
+  end
+
   always_ff @(posedge clk) begin
     if (sweep) begin
       write_word <= sweep_word;
       write_fields <= 4'hf;
-      write_data <= '1;
     end else if (merge_valid) begin
       write_word <= merge_word;
       write_fields <= merge_mask;
-      write_data <= merge_evict ? '1 : merged;
     end
     last_word <= write_word;
     last_fields <= write_fields;

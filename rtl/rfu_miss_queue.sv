@@ -130,6 +130,7 @@ module rfu_miss_queue (
   logic arm;
   logic [1:0] evict_bank;
   logic [1:0] next_bank;
+  logic evict_start;
 
   always_comb begin
     next_bank = 2'd0;
@@ -139,6 +140,8 @@ module rfu_miss_queue (
       end
     end
   end
+
+  assign evict_start = ~evicting & (|slot_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -172,7 +175,7 @@ module rfu_miss_queue (
 
       arm <= 1'b0;
       write_valid <= arm;
-      if (!evicting && (|slot_valid)) begin
+      if (evict_start) begin
         evicting <= 1'b1;
         evict_valid <= 4'(1) << next_bank;
       end else if ((|evict_valid) && evict_ready) begin
@@ -184,29 +187,80 @@ module rfu_miss_queue (
     end
   end
 
+  logic miss_clk;
+  logic evict_clk;
+  logic write_clk;
+
+  rfu_clock_gate u_miss_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (miss_clk)
+  );
+
+  rfu_clock_gate u_evict_gate (
+    .clk         (clk),
+    .enable      (evict_start),
+    .test_enable (scan_en),
+    .gated_clk   (evict_clk)
+  );
+
+  rfu_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (arm),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (send) begin
-      miss_addr <= send_line;
       miss_epoch <= epoch;
     end
-    // The word goes into any free slot of its bank, even a fill that is
-    // dropped, to keep the address compare off the 64 enables. The slot is
-    // only read once fill_take has marked it valid.
-    if (fill_in && !slot_valid[fill_bank]) begin
-      slot_word[fill_bank] <= fill_in_data;
-    end
-    if (!evicting && (|slot_valid)) begin
+    if (evict_start) begin
       evict_bank <= next_bank;
-      evict_index <= head_index[next_bank];
-      evict_tag <= '0;
-      evict_tag[next_bank] <= head_stored_tag[next_bank];
     end
     if (arm) begin
       write_bank <= evict_bank;
-      write_index <= head_index[evict_bank];
-      write_tag <= head_line_tag[evict_bank];
-      write_word <= slot_word[evict_bank];
     end
+  end
+
+  always_ff @(posedge miss_clk) begin
+    miss_addr <= send_line;
+  end
+
+  always_ff @(posedge evict_clk) begin
+    evict_index <= head_index[next_bank];
+    for (int b = 0; b < 4; b++) begin
+      evict_tag[b] <= (next_bank == 2'(b)) ? head_stored_tag[b] : '0;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    write_index <= head_index[evict_bank];
+    write_tag <= head_line_tag[evict_bank];
+    write_word <= slot_word[evict_bank];
+  end
+
+  // Fill words, one clock gate per bank
+  // The word goes into any free slot of its bank, even a fill that is
+  // dropped, to keep the address compare off the gate. The slot is only read
+  // once fill_take has marked it valid.
+  for (genvar b = 0; b < 4; b++) begin : g_slot
+    logic slot_clk;
+    logic [63:0] word;
+
+    rfu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fill_in & ~slot_valid[b] & (fill_bank == 2'(b))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      word <= fill_in_data;
+    end
+
+    assign slot_word[b] = word;
   end
 
   assign side_busy = arm | write_valid;

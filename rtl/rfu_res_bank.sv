@@ -30,6 +30,7 @@ module rfu_res_bank (
   logic [15:0] read_valid_group;
   logic [15:0] read_valid_select;
   logic read_clk;
+  logic valid_clk;
 
   // Macro port
   // A side access (fill write or flush tag read) never meets a lookup, because
@@ -66,7 +67,17 @@ module rfu_res_bank (
   );
 
   // Line valid flops
-  always_ff @(posedge clk) begin
+  // The gate opens on every fill write, to any bank, which keeps the bank
+  // decode off its enable. A write sets one flop of the 256, so each flop
+  // keeps its own set term behind the gate.
+  rfu_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (rst | invalidate | side_we),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (rst || invalidate) begin
       line_valid <= '0;
     end else if (we) begin

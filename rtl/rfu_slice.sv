@@ -314,6 +314,7 @@ module rfu_slice #(
   rfu_slice_config u_config (
     .clk            (clk_core),
     .rst            (rst),
+    .scan_en        (scan_en),
     .config_issue   (config_issue),
     .config_opcode  (config_opcode),
     .config_operand (config_operand),

@@ -8,6 +8,7 @@
 module rfu_slice_config (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   input  logic             config_issue,
   input  logic [3:0]       config_opcode,
@@ -56,12 +57,23 @@ module rfu_slice_config (
   logic start;
   logic set_base;
   logic set_min_lod;
+  logic operand_clk;
+
+  rfu_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (config_issue),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (config_issue) begin
       opcode <= config_opcode;
-      operand <= config_operand;
     end
+  end
+
+  always_ff @(posedge operand_clk) begin
+    operand <= config_operand;
   end
 
   always_ff @(posedge clk) begin
@@ -93,38 +105,26 @@ module rfu_slice_config (
     if (rst) begin
       state <= IDLE;
       fb_enable <= 1'b0;
-      fb_base <= '0;
       set_base <= 1'b0;
-      min_lod <= '0;
       set_min_lod <= 1'b0;
       epoch <= '0;
       invalidate <= 1'b0;
       ctl_inv_valid <= 1'b0;
       read_pending <= 1'b0;
       reads_left <= 1'b0;
-      flush_index <= '0;
       evict_valid <= '0;
     end else begin
       invalidate <= 1'b0;
       ctl_inv_valid <= 1'b0;
       read_pending <= flush_read;
 
-      // fb_base loads a cycle after the start, while the packet waits in DONE
-      // and before any later beat is looked up, to keep the merger's idle flag
-      // off the fb_base flops.
+      // fb_base and min_lod load a cycle after the start, while the packet
+      // waits in DONE and before any later beat is looked up, to keep the
+      // merger's idle flag off their flops and clock gates.
       set_base <= start & (opcode == OP_SET_FB_BASE);
-      if (set_base) begin
-        fb_base <= operand;
-      end
-
-      // min_lod loads a cycle after the start too, for the same reason
       set_min_lod <= start & (opcode == OP_SET_MIN_LOD);
-      if (set_min_lod) begin
-        min_lod <= operand[7:0];
-      end
 
       if (flush_read) begin
-        flush_index <= flush_index + 8'd1;
         reads_left <= flush_index != 8'd255;
       end
 
@@ -152,7 +152,6 @@ module rfu_slice_config (
                 state <= DONE;
               end
               OP_FLUSH: begin
-                flush_index <= '0;
                 reads_left <= 1'b1;
                 state <= FLUSHING;
               end
@@ -189,11 +188,62 @@ module rfu_slice_config (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      evict_index <= flush_index - 8'd1;
-      evict_tag <= stored_tag;
-    end
+  // Settings
+  logic base_clk;
+  logic min_lod_clk;
+
+  rfu_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (rst | set_base),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk)
+  );
+
+  rfu_clock_gate u_min_lod_gate (
+    .clk         (clk),
+    .enable      (rst | set_min_lod),
+    .test_enable (scan_en),
+    .gated_clk   (min_lod_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    fb_base <= rst ? '0 : operand;
+  end
+
+  always_ff @(posedge min_lod_clk) begin
+    min_lod <= rst ? '0 : operand[7:0];
+  end
+
+  // Flush index
+  // The walk ends by wrapping from 255 to 0, so the index is 0 whenever no
+  // flush is running and a new flush needs no clear. Its gate then opens on
+  // reads alone and never waits for the start, which waits for the merger.
+  logic index_clk;
+
+  rfu_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (rst | flush_read),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    flush_index <= rst ? '0 : flush_index + 8'd1;
+  end
+
+  // Flush eviction
+  logic evict_clk;
+
+  rfu_clock_gate u_evict_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (evict_clk)
+  );
+
+  always_ff @(posedge evict_clk) begin
+    evict_index <= flush_index - 8'd1;
+    evict_tag <= stored_tag;
   end
 
   assign done = state == DONE;
