@@ -326,6 +326,7 @@ module rfu_fabric (
   assign b_slot_valid = b_valid && b_id[3] && !discard;
   assign b_slot = b_id[2:0];
 
+  // Each slot's three state flops keep their select, since a gate would cost more than it saves
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
       if (rst || peer_reset) begin
@@ -374,26 +375,59 @@ module rfu_fabric (
   end
 
   // Slot contents; EXOKAY and the error responses all end the write-back
+  // The merge into a waiting slot rests on the address compare with the crossing's head, which is
+  // too deep for a gate enable, so the data and mask keep their selects.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
       if (wb_pop && merge && (merge_index == 3'(s))) begin
         slot_data[s] <= nibble_min(slot_data[s], wb_data);
         slot_mask[s] <= slot_mask[s] | (8'd1 << wb_entry);
       end else if (wb_pop && !merge && (free_index == 3'(s))) begin
-        slot_addr[s] <= wb_addr;
         slot_data[s] <= wb_data;
         slot_mask[s] <= 8'd1 << wb_entry;
       end else if (slot_state[s] == SLOT_MIN) begin
         slot_data[s] <= slot_min[s];
       end
-      if (r_slot_valid && (r_slot == 3'(s))) begin
-        slot_old[s] <= r_entry;
-      end
+    end
+  end
+
+  // Slot address and read word, clock gated per slot
+  // The lowest free slot takes the address of every write-back at the head, also of one that merges
+  // elsewhere, which keeps the address compare out of the enable. A free slot's address is never used.
+  logic [7:0] first_free;
+
+  assign first_free = slot_free & (~slot_free + 8'd1);
+
+  for (genvar s = 0; s < 8; s++) begin : g_slot
+    logic addr_clk;
+    logic old_clk;
+
+    rfu_clock_gate u_addr_gate (
+      .clk         (clk),
+      .enable      (active && !wb_empty && first_free[s]),
+      .test_enable (scan_en),
+      .gated_clk   (addr_clk)
+    );
+
+    rfu_clock_gate u_old_gate (
+      .clk         (clk),
+      .enable      (r_slot_valid && (r_slot == 3'(s))),
+      .test_enable (scan_en),
+      .gated_clk   (old_clk)
+    );
+
+    always_ff @(posedge addr_clk) begin
+      slot_addr[s] <= wb_addr;
+    end
+
+    always_ff @(posedge old_clk) begin
+      slot_old[s] <= r_entry;
     end
   end
 
   // A new slot follows every active slot of its address; a freed slot is
-  // dropped from every follow list so that it can be reused
+  // dropped from every follow list so that it can be reused. The flags keep
+  // their selects, since each is cleared on its own.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
       for (int t = 0; t < 8; t++) begin

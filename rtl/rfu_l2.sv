@@ -241,6 +241,7 @@ module rfu_l2 (
     rfu_l2_bank u_bank (
       .clk         (clk),
       .rst         (rst),
+      .scan_en     (scan_en),
       .clear_valid (inv_now),
       .read        (s1_valid && (s1_word[2:1] == 2'(b))),
       .write       (fill_write && held_bank[b]),
@@ -429,14 +430,21 @@ module rfu_l2 (
 
   // The held register's line and write decision, a cycle before the write. Its line cannot change
   // while it is busy, and only an invalidate in the write cycle itself is still to be seen.
-  always_ff @(posedge clk) begin
-    if (write_hold) begin
-      held_line <= line[fill_held];
-      held_parity <= ^line[fill_held][42:10];
-      held_writable <= !stale[fill_held] && !inv_now && !fill_held_error;
-      for (int b = 0; b < 4; b++) begin
-        held_bank[b] <= (line[fill_held][1:0] == 2'(b));
-      end
+  logic held_line_clk;
+
+  rfu_clock_gate u_held_line_gate (
+    .clk         (clk),
+    .enable      (write_hold),
+    .test_enable (scan_en),
+    .gated_clk   (held_line_clk)
+  );
+
+  always_ff @(posedge held_line_clk) begin
+    held_line <= line[fill_held];
+    held_parity <= ^line[fill_held][42:10];
+    held_writable <= !stale[fill_held] && !inv_now && !fill_held_error;
+    for (int b = 0; b < 4; b++) begin
+      held_bank[b] <= (line[fill_held][1:0] == 2'(b));
     end
   end
 
@@ -455,6 +463,7 @@ module rfu_l2 (
   assign read_register = read_select;
   assign read_line = line[read_select];
 
+  // These flags keep their selects: each bit is set and cleared on its own, so a gate saves no logic
   always_ff @(posedge clk) begin
     for (int r = 0; r < 8; r++) begin
       if (rst) begin
@@ -512,6 +521,7 @@ module rfu_l2 (
   end
 
   // Waiter table
+  // The valid flags keep their selects, since each is set and cleared on its own
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       for (int j = 0; j < 4; j++) begin
@@ -526,12 +536,27 @@ module rfu_l2 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 4; j++) begin
-      if (record && record_slot[j]) begin
-        waiter_register[s3_slice][j] <= record_index;
-        waiter_half[s3_slice][j] <= s3_word[0];
-        waiter_epoch[s3_slice][j] <= s3_epoch;
+  // Waiter payload, clock gated per slot. Each slice finds its free slot in its own valid flops,
+  // which is record_slot whenever the decision is for that slice.
+  for (genvar k = 0; k < 4; k++) begin : g_waiter
+    logic [3:0] free_slot;
+
+    assign free_slot = lowest_onehot4(~waiter_valid[k]);
+
+    for (genvar j = 0; j < 4; j++) begin : g_slot
+      logic slot_clk;
+
+      rfu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (record && (s3_slice == 2'(k)) && free_slot[j]),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        waiter_register[k][j] <= record_index;
+        waiter_half[k][j] <= s3_word[0];
+        waiter_epoch[k][j] <= s3_epoch;
       end
     end
   end

@@ -2,6 +2,7 @@
 module rfu_l2_bank (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         clear_valid,
   input  logic         read,
   input  logic         write,
@@ -37,12 +38,22 @@ module rfu_l2_bank (
     .rdata (read_data)
   );
 
+  // Valid bits, clock gated per bank
   // An invalidate in the cycle of a fill write wins over the write
-  always_ff @(posedge clk) begin
+  logic valid_clk;
+
+  rfu_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (rst || clear_valid || write),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (rst || clear_valid) begin
       valid <= '0;
-    end else if (write) begin
-      valid[index] <= 1'b1;
+    end else begin
+      valid <= valid | (256'd1 << index);
     end
   end
 

@@ -128,12 +128,19 @@ module rfu_top_writeback (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_load) begin
-      send_entry <= stage_entry;
-      send_addr <= entry_payload[stage_entry][47:0];
-      send_data <= entry_payload[stage_entry][63:48];
-    end
+  logic stage_clk;
+
+  rfu_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_load),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    send_entry <= stage_entry;
+    send_addr <= entry_payload[stage_entry][47:0];
+    send_data <= entry_payload[stage_entry][63:48];
   end
 
   // Acknowledge one completed write-back per slice a cycle
@@ -165,6 +172,7 @@ module rfu_top_writeback (
   end
 
   // Entry state; a fabric reset sends again whatever was not complete
+  // The flags keep their selects, since each is set and cleared on its own
   always_ff @(posedge clk) begin
     for (int e = 0; e < 8; e++) begin
       if (rst) begin
