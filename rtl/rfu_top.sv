@@ -294,7 +294,8 @@ module rfu_top #(
     end
 
     rfu_top_port_reg #(
-      .WIDTH (REQ_W)
+      .WIDTH          (REQ_W),
+      .LOAD_WHEN_FREE (1'b1)
     ) u_req_port (
       .clk       (clk_core),
       .rst       (req_rst[k]),

@@ -1,10 +1,15 @@
 // Port register with one skid entry, so that the ready it returns comes from a flop.
 // No port reaches a clock-gate enable, because a gate is clocked well ahead of its
-// registers. The skid entry loads the input every cycle while it is empty, and the
-// main register is held by a select, not a gate.
+// registers. The skid entry loads the input every cycle while it is empty.
+// With LOAD_WHEN_FREE the main register loads whenever it is free, from the skid
+// entry when that is full and from the input otherwise, behind a gate whose enable
+// is the occupancy flop and the far side's ready, which is a flop beyond the wire.
+// Without it the main register loads only a valid beat and holds by a select, as an
+// output port must: its ready is a pin, and its payload is cleared in reset.
 module rfu_top_port_reg #(
   parameter int WIDTH = 8,
-  parameter bit RESET_PAYLOAD = 1'b0
+  parameter bit RESET_PAYLOAD = 1'b0,
+  parameter bit LOAD_WHEN_FREE = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -67,13 +72,33 @@ module rfu_top_port_reg #(
     .gated_clk   (skid_clk)
   );
 
-  // An output port's payload is cleared in reset, so that no control field
-  // such as rsp_kind is unknown before the first result.
-  always_ff @(posedge clk) begin
-    if (RESET_PAYLOAD && rst) begin
-      main_data <= '0;
-    end else if (main_load) begin
-      main_data <= skid_valid ? skid_data : in_data;
+  if (LOAD_WHEN_FREE) begin : g_main_gated
+    logic main_clk;
+
+    rfu_clock_gate u_main_gate (
+      .clk         (clk),
+      .enable      (main_free),
+      .test_enable (scan_en),
+      .gated_clk   (main_clk)
+    );
+
+    // Stored inverted: the flop's only output then drives the port without an inverter.
+    logic [WIDTH-1:0] main_data_n;
+
+    always_ff @(posedge main_clk) begin
+      main_data_n <= ~(skid_valid ? skid_data : in_data);
+    end
+
+    assign main_data = ~main_data_n;
+  end else begin : g_main_held
+    // An output port's payload is cleared in reset, so that no control field
+    // such as rsp_kind is unknown before the first result.
+    always_ff @(posedge clk) begin
+      if (RESET_PAYLOAD && rst) begin
+        main_data <= '0;
+      end else if (main_load) begin
+        main_data <= skid_valid ? skid_data : in_data;
+      end
     end
   end
 
