@@ -35,6 +35,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Modules built apart (SYNTH_KEEP, from the level's config.mk): each is synthesized alone, under the
+# size up to which the tool still folds an inverter into the gates of a select, and written flat.
+if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
+    set_keep_hierarchy -ports {*}$::env(SYNTH_KEEP)
+}
+
 # Design: package first, macros and hardened blocks as black boxes
 # A block's RTL is read for its ports alone, so that its instances keep their pin order and names.
 set boxes {}
@@ -50,4 +56,4 @@ report_results > $reports/results.txt
 report_estimate > $reports/estimate.txt
 report_cell_usage > $reports/cells.txt
 report_design_area > $reports/area.txt
-write_netlist $netlist
+write_netlist -flat $netlist
