@@ -5,8 +5,15 @@ DESIGN_TOP = rfu_slice
 MACROS = fakeram7_256x34 fakeram7_256x32 fakeregfile_128x64
 SYNTH_SOURCES ?= rtl/rfu_pkg.sv $(filter-out rtl/rfu_pkg.sv rtl/rfu_top%.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILE = constraints/rfu_slice.sdc
+# The residency bank is synthesized apart: its valid and tag selects then map to one gate a bit.
+SYNTH_KEEP = rfu_res_bank
 
 # Floorplan
+# The outline of releases 1.0 and 1.1 stays. At 63% from release 1.2's cell area the core keeps its
+# height of 137.16 um, where CORE_MIN_HEIGHT binds, and would only grow narrower; the top's channels,
+# the slice's x origin of 17.28 um and its supply taps rest on this outline (doc/plan.rst).
+DIE_AREA = 0 0 153.36 139.32
+CORE_AREA = 1.08 1.08 152.28 138.24
 CORE_UTILIZATION = 63
 CORE_ASPECT_RATIO = 0.86
 CORE_MARGIN = 1.08
