@@ -389,18 +389,32 @@ module rfu_coalescer #(
     .gated_clk   (pass_clk)
   );
 
+  // The fields copied straight from s1 are stored inverted: the s1 flops'
+  // only output then drives them without an inverter.
+  logic pass_kind_n;
+  logic [7:0] pass_tag_n;
+  logic pass_first_n;
+  logic [LANES-1:0][1:0] pass_lane_bank_n;
+  logic [LANES-1:0][3:0] pass_lane_nibble_n;
+
   always_ff @(posedge pass_clk) begin
-    pass_kind <= s1_beat.kind;
-    pass_tag <= s1_beat.tag;
+    pass_kind_n <= ~s1_beat.kind;
+    pass_tag_n <= ~s1_beat.tag;
     pass_mask <= s1_beat.kind ? '0 : s1_beat.mask;
-    pass_first <= s1_first;
+    pass_first_n <= ~s1_first;
     pass_last <= last_pass;
     pass_served <= served;
     for (int i = 0; i < LANES; i++) begin
-      pass_lane_bank[i] <= s1_beat.addr[i][5:4];
-      pass_lane_nibble[i] <= s1_beat.addr[i][3:0];
+      pass_lane_bank_n[i] <= ~s1_beat.addr[i][5:4];
+      pass_lane_nibble_n[i] <= ~s1_beat.addr[i][3:0];
       pass_lane_lod[i] <= clamped_lod[i];
     end
   end
+
+  assign pass_kind = ~pass_kind_n;
+  assign pass_tag = ~pass_tag_n;
+  assign pass_first = ~pass_first_n;
+  assign pass_lane_bank = ~pass_lane_bank_n;
+  assign pass_lane_nibble = ~pass_lane_nibble_n;
 
 endmodule

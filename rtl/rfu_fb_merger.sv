@@ -278,9 +278,15 @@ module rfu_fb_merger #(
     assign acc_index[b] = index_q;
   end
 
+  // Stored inverted: the queue's mask select then takes the true group
+  // from the flop's only output.
+  logic [3:0][3:0] fold_group_n;
+
+  assign fold_group = ~fold_group_n;
+
   always_ff @(posedge clk) begin
     fold_change <= line_change;
-    fold_group <= change_group;
+    fold_group_n <= ~change_group;
     fold_line <= acc_index;
     fold_value <= beat_field;
     for (int b = 0; b < 4; b++) begin
@@ -621,13 +627,13 @@ module rfu_fb_merger #(
   logic [2:0] part_carry;
   logic [2:1] part_ones;
   logic [3:1] carry_in;
-  logic [15:0] part_data;
+  logic [15:0] part_data_n;
   logic sum_valid;
   logic [46:0] sum;
   logic [15:0] sum_data;
   logic wb_valid_q;
-  logic [47:0] wb_addr_q;
-  logic [15:0] wb_data_q;
+  logic [47:0] wb_addr_q_n;
+  logic [15:0] wb_data_q_n;
 
   always_comb begin
     send_bank = 2'd0;
@@ -720,23 +726,26 @@ module rfu_fb_merger #(
       {part_carry[k], part_sum[k]} <= 13'(fb_base[12*k+1 +: 12]) + 13'(pick_word[12*k +: 12]);
     end
     part_sum[3] <= 12'(fb_base[47:37]) + 12'(pick_word[43:36]);
-    part_data <= pick_data;
+    part_data_n <= ~pick_data;
     sum[11:0] <= part_sum[0];
     for (int k = 1; k < 3; k++) begin
       sum[12*k +: 12] <= part_sum[k] + 12'(carry_in[k]);
     end
     sum[46:36] <= part_sum[3][10:0] + 11'(carry_in[3]);
-    sum_data <= part_data;
+    sum_data <= ~part_data_n;
   end
 
+  // The data stages alternate in polarity and the port flops are stored
+  // inverted, so that each flop's only output feeds the next stage or the
+  // pin without an inverter.
   always_ff @(posedge port_clk) begin
-    wb_addr_q <= {sum, 1'b0};
-    wb_data_q <= sum_data;
+    wb_addr_q_n <= ~{sum, 1'b0};
+    wb_data_q_n <= ~sum_data;
   end
 
   assign wb_valid = wb_valid_q;
-  assign wb_addr = wb_addr_q;
-  assign wb_data = wb_data_q;
+  assign wb_addr = ~wb_addr_q_n;
+  assign wb_data = ~wb_data_q_n;
 
   // Idle
   assign idle = ~(|served) & ~(|fold_served) & ~evict_busy & (&queue_empty) & ~(|rmw_busy) & ~pick_valid & ~part_valid & ~sum_valid & ~wb_valid_q & (outstanding == '0);

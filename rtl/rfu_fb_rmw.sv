@@ -42,6 +42,9 @@ module rfu_fb_rmw (
   logic [6:0] last_word;
   logic [3:0] last_fields;
   logic [63:0] last_data;
+  logic [6:0] last_word_n;
+  logic [3:0] last_fields_n;
+  logic [63:0] last_data_n;
   logic merge_clk;
   logic write_clk;
 
@@ -126,10 +129,20 @@ module rfu_fb_rmw (
       write_word <= merge_word;
       write_fields <= merge_mask;
     end
-    last_word <= write_word;
-    last_fields <= write_fields;
-    last_data <= write_data;
   end
+
+  // The last write is stored inverted: the flops then take the write
+  // register's only output without an inverter, and the forwarding select
+  // reads their true value from the flop as well.
+  always_ff @(posedge clk) begin
+    last_word_n <= ~write_word;
+    last_fields_n <= ~write_fields;
+    last_data_n <= ~write_data;
+  end
+
+  assign last_word = ~last_word_n;
+  assign last_fields = ~last_fields_n;
+  assign last_data = ~last_data_n;
 
   assign write_enable = write_valid;
 

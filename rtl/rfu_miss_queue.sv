@@ -212,9 +212,14 @@ module rfu_miss_queue (
     .gated_clk   (write_clk)
   );
 
+  // The request port flops are stored inverted, so that their only output
+  // drives the pins without an inverter.
+  logic [43:0] miss_addr_n;
+  logic [1:0] miss_epoch_n;
+
   always_ff @(posedge clk) begin
     if (send) begin
-      miss_epoch <= epoch;
+      miss_epoch_n <= ~epoch;
     end
     if (evict_start) begin
       evict_bank <= next_bank;
@@ -225,8 +230,11 @@ module rfu_miss_queue (
   end
 
   always_ff @(posedge miss_clk) begin
-    miss_addr <= send_line;
+    miss_addr_n <= ~send_line;
   end
+
+  assign miss_addr = ~miss_addr_n;
+  assign miss_epoch = ~miss_epoch_n;
 
   always_ff @(posedge evict_clk) begin
     evict_index <= head_index[next_bank];
@@ -244,10 +252,12 @@ module rfu_miss_queue (
   // Fill words, one clock gate per bank
   // The word goes into any free slot of its bank, even a fill that is
   // dropped, to keep the address compare off the gate. The slot is only read
-  // once fill_take has marked it valid.
+  // once fill_take has marked it valid. The word is stored inverted: the
+  // input register's only output then feeds the four slots without an
+  // inverter.
   for (genvar b = 0; b < 4; b++) begin : g_slot
     logic slot_clk;
-    logic [63:0] word;
+    logic [63:0] word_n;
 
     rfu_clock_gate u_gate (
       .clk         (clk),
@@ -257,10 +267,10 @@ module rfu_miss_queue (
     );
 
     always_ff @(posedge slot_clk) begin
-      word <= fill_in_data;
+      word_n <= ~fill_in_data;
     end
 
-    assign slot_word[b] = word;
+    assign slot_word[b] = ~word_n;
   end
 
   assign side_busy = arm | write_valid;

@@ -77,11 +77,8 @@ module rfu_skid_queue #(
 
   entry_t incoming;
   entry_t head_q;
-  entry_t head_filled;
-  entry_t head_d;
+  entry_t head_next;
   entry_t skid_q [SKID];
-  entry_t skid_filled [SKID];
-  entry_t skid_d [SKID];
   logic head_valid_q;
   logic [1:0] skid_count;
   logic [1:0] read_ptr;
@@ -91,7 +88,7 @@ module rfu_skid_queue #(
   logic from_skid;
   logic to_skid;
   logic head_load;
-  logic [SKID-1:0] skid_load;
+  logic [SKID-1:0] skid_write;
 
   assign incoming = '{
     kind:        in_kind,
@@ -171,46 +168,16 @@ module rfu_skid_queue #(
     same_word <= same_word_next;
   end
 
-  // Next values
-  // A fill is written only while the bank stage waits for it, so it never
-  // lands on the edge of a pop. Pop therefore steers no data select. It only
-  // opens the bank stage's clock gate, and the stage then takes the oldest
-  // skid entry, or the incoming pass when the buffer is empty.
-  // An incoming pass is written at write_ptr even when it goes to the bank
-  // stage instead. That slot is free then, or is the one being read out.
-  always_comb begin
-    // The fill is the bank stage's own missing word, so it needs no compare.
-    head_filled = head_q;
-    head_filled.stored_tag[fill_bank] = fill_tag;
-    head_filled.hit[fill_bank] = 1'b1;
-    head_filled.word[fill_bank] = fill_word;
-    if (fill_valid) begin
-      head_d = head_filled;
-    end else if (skid_empty) begin
-      head_d = incoming;
-    end else begin
-      head_d = skid_q[read_ptr];
-    end
-    head_load = pop | fill_valid | (~head_valid_q & in_valid);
-
-    for (int k = 0; k < SKID; k++) begin
-      skid_filled[k] = skid_q[k];
-      for (int b = 0; b < 4; b++) begin
-        if (fill_valid && fill_bank == 2'(b) && same_line[k][b]) begin
-          skid_filled[k].stored_tag[b] = fill_tag;
-          skid_filled[k].hit[b] = same_word[k][b];
-          if (same_word[k][b]) begin
-            skid_filled[k].word[b] = fill_word;
-          end
-        end
-      end
-      skid_load[k] = fill_valid | (in_valid & write_ptr == 2'(k));
-      skid_d[k] = (in_valid & write_ptr == 2'(k)) ? incoming : skid_filled[k];
-    end
-  end
-
   // Bank stage register
+  // A fill is written only while the bank stage waits for it, so it never
+  // lands on the edge of a pop or on an empty stage. The pass fields load
+  // only when the stage takes a new pass, and each bank's tag, hit and word
+  // also load with a fill of that bank. A new pass is the oldest skid entry,
+  // or the incoming pass when the buffer is empty.
   logic head_clk;
+
+  assign head_next = skid_empty ? incoming : skid_q[read_ptr];
+  assign head_load = pop | (~head_valid_q & in_valid);
 
   rfu_clock_gate u_head_gate (
     .clk         (clk),
@@ -220,23 +187,102 @@ module rfu_skid_queue #(
   );
 
   always_ff @(posedge head_clk) begin
-    head_q <= head_d;
+    head_q.kind <= head_next.kind;
+    head_q.tag <= head_next.tag;
+    head_q.mask <= head_next.mask;
+    head_q.first <= head_next.first;
+    head_q.last <= head_next.last;
+    head_q.served <= head_next.served;
+    head_q.lane_bank <= head_next.lane_bank;
+    head_q.lane_nibble <= head_next.lane_nibble;
+    head_q.lane_lod <= head_next.lane_lod;
+    head_q.used <= head_next.used;
+    head_q.index <= head_next.index;
+    head_q.line_tag <= head_next.line_tag;
+  end
+
+  // The fill is the bank stage's own missing word, so it needs no compare.
+  for (genvar b = 0; b < 4; b++) begin : g_head_bank
+    logic bank_clk;
+
+    rfu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (head_load | (fill_valid & (fill_bank == 2'(b)))),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      head_q.hit[b] <= fill_valid | head_next.hit[b];
+      head_q.stored_tag[b] <= fill_valid ? fill_tag : head_next.stored_tag[b];
+      head_q.word[b] <= fill_valid ? fill_word : head_next.word[b];
+    end
   end
 
   // Skid entries
+  // An incoming pass is written at write_ptr even when it goes to the bank
+  // stage instead. That slot is free then, or is the one being read out. A
+  // fill rewrites a bank's tag and hit in the entries on its line, and the
+  // word only where the line tag matches too.
   for (genvar k = 0; k < SKID; k++) begin : g_skid
     logic skid_clk;
     entry_t entry;
 
+    assign skid_write[k] = in_valid & (write_ptr == 2'(k));
+
     rfu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (skid_load[k]),
+      .enable      (skid_write[k]),
       .test_enable (scan_en),
       .gated_clk   (skid_clk)
     );
 
     always_ff @(posedge skid_clk) begin
-      entry <= skid_d[k];
+      entry.kind <= incoming.kind;
+      entry.tag <= incoming.tag;
+      entry.mask <= incoming.mask;
+      entry.first <= incoming.first;
+      entry.last <= incoming.last;
+      entry.served <= incoming.served;
+      entry.lane_bank <= incoming.lane_bank;
+      entry.lane_nibble <= incoming.lane_nibble;
+      entry.lane_lod <= incoming.lane_lod;
+      entry.used <= incoming.used;
+      entry.index <= incoming.index;
+      entry.line_tag <= incoming.line_tag;
+    end
+
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      logic fill_line;
+      logic fill_word_match;
+      logic line_clk;
+      logic word_clk;
+
+      assign fill_line = fill_valid & (fill_bank == 2'(b)) & same_line[k][b];
+      assign fill_word_match = fill_line & same_word[k][b];
+
+      rfu_clock_gate u_line_gate (
+        .clk         (clk),
+        .enable      (skid_write[k] | fill_line),
+        .test_enable (scan_en),
+        .gated_clk   (line_clk)
+      );
+
+      rfu_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (skid_write[k] | fill_word_match),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge line_clk) begin
+        entry.hit[b] <= skid_write[k] ? incoming.hit[b] : same_word[k][b];
+        entry.stored_tag[b] <= skid_write[k] ? incoming.stored_tag[b] : fill_tag;
+      end
+
+      always_ff @(posedge word_clk) begin
+        entry.word[b] <= skid_write[k] ? incoming.word[b] : fill_word;
+      end
     end
 
     assign skid_q[k] = entry;

@@ -100,6 +100,7 @@ module rfu_slice_result #(
   // Output register and spare slot
   result_t out_q;
   result_t spare_q;
+  result_t spare_q_n;
   logic out_done;
   logic spare_busy;
   logic spare_done;
@@ -172,9 +173,34 @@ module rfu_slice_result #(
     out_q <= rsp_ready ? out_next : out_stay;
   end
 
+  // Spare slot
+  // A lane's result loads when the pass serves the lane or on a first pass,
+  // which clears the lanes that it does not serve. The slot is stored
+  // inverted, so that the s4 selects read it from the flops' only output
+  // without inverters.
   always_ff @(posedge spare_clk) begin
-    spare_q <= take_lanes(start_fold(spare_q), head_served);
+    spare_q_n.kind <= ~head_kind;
+    spare_q_n.tag <= ~head_tag;
+    spare_q_n.mask <= ~head_mask;
   end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_spare_lane
+    logic lane_clk;
+
+    rfu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (spare_load & (head_first | head_served[i])),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      spare_q_n.lod[i] <= ~(head_served[i] ? lane_lod[i] : '0);
+      spare_q_n.resident[i] <= ~(head_served[i] & lane_resident[i]);
+    end
+  end
+
+  assign spare_q = ~spare_q_n;
 
   assign room = ~spare_done;
   assign rsp_valid = out_done;
