@@ -113,21 +113,6 @@ module rfu_fabric (
     end
   end
 
-  logic r_clk;
-
-  rfu_clock_gate u_r_gate (
-    .clk         (clk),
-    .enable      (rvalid),
-    .test_enable (scan_en),
-    .gated_clk   (r_clk)
-  );
-
-  always_ff @(posedge r_clk) begin
-    r_id <= rid;
-    r_data <= rdata;
-    r_error <= rresp[1];
-  end
-
   always_ff @(posedge clk) begin
     if (bvalid) begin
       b_id <= bid;
@@ -164,6 +149,24 @@ module rfu_fabric (
   assign discard = drain || peer_reset;
   assign active = run && !drain;
 
+  // Read response payload
+  // The gate opens while any transaction is outstanding rather than on rvalid, which is a port. A read
+  // response comes only while its read is counted, and every use of the payload waits for r_valid.
+  logic r_clk;
+
+  rfu_clock_gate u_r_gate (
+    .clk         (clk),
+    .enable      (outstanding != 5'd0),
+    .test_enable (scan_en),
+    .gated_clk   (r_clk)
+  );
+
+  always_ff @(posedge r_clk) begin
+    r_id <= rid;
+    r_data <= rdata;
+    r_error <= rresp[1];
+  end
+
   // Fill responses
   assign fill_push = r_valid && !r_id[3] && !discard && run && !fill_full;
   assign fill_register = r_id[2:0];
@@ -173,6 +176,7 @@ module rfu_fabric (
   // Write-back slots
   slot_state_t [7:0] slot_state;
   logic [7:0][47:0]  slot_addr;
+  logic [7:0][47:0]  slot_addr_n;
   logic [7:0][15:0]  slot_data;
   logic [7:0][15:0]  slot_old;
   logic [7:0][7:0]   slot_mask;
@@ -251,24 +255,35 @@ module rfu_fabric (
     .gated_clk   (ar_clk)
   );
 
+  // Stored inverted: the flops' only outputs then drive the pins without inverters
+  logic [3:0]  arid_n;
+  logic [47:0] araddr_n;
+  logic [2:0]  arsize_n;
+  logic        arlock_n;
+
   always_ff @(posedge ar_clk) begin
     if (rst) begin
-      arid <= '0;
-      araddr <= '0;
-      arsize <= '0;
-      arlock <= 1'b0;
+      arid_n <= '1;
+      araddr_n <= '1;
+      arsize_n <= '1;
+      arlock_n <= 1'b1;
     end else if (choose_fill) begin
-      arid <= {1'b0, read_register};
-      araddr <= {1'b0, read_line, 4'b0000};
-      arsize <= 3'd4;
-      arlock <= 1'b0;
+      arid_n <= ~{1'b0, read_register};
+      araddr_n <= ~{1'b0, read_line, 4'b0000};
+      arsize_n <= ~3'd4;
+      arlock_n <= 1'b1;
     end else begin
-      arid <= {1'b1, read_slot};
-      araddr <= {slot_addr[read_slot][47:1], 1'b0};
-      arsize <= 3'd1;
-      arlock <= 1'b1;
+      arid_n <= ~{1'b1, read_slot};
+      araddr_n <= ~{slot_addr[read_slot][47:1], 1'b0};
+      arsize_n <= ~3'd1;
+      arlock_n <= 1'b0;
     end
   end
+
+  assign arid = ~arid_n;
+  assign araddr = ~araddr_n;
+  assign arsize = ~arsize_n;
+  assign arlock = ~arlock_n;
 
   // Write address and data channels rise together
   logic [2:0]  write_lane;
@@ -304,12 +319,23 @@ module rfu_fabric (
     .gated_clk   (aw_clk)
   );
 
+  // Stored inverted: the flops' only outputs then drive the pins without inverters
+  logic [3:0]   awid_n;
+  logic [47:0]  awaddr_n;
+  logic [127:0] wdata_n;
+  logic [15:0]  wstrb_n;
+
   always_ff @(posedge aw_clk) begin
-    awid <= {1'b1, write_slot};
-    awaddr <= {slot_addr[write_slot][47:1], 1'b0};
-    wdata <= 128'(write_value) << (16 * write_lane);
-    wstrb <= 16'b11 << (2 * write_lane);
+    awid_n <= ~{1'b1, write_slot};
+    awaddr_n <= ~{slot_addr[write_slot][47:1], 1'b0};
+    wdata_n <= ~(128'(write_value) << (16 * write_lane));
+    wstrb_n <= ~(16'b11 << (2 * write_lane));
   end
+
+  assign awid = ~awid_n;
+  assign awaddr = ~awaddr_n;
+  assign wdata = ~wdata_n;
+  assign wstrb = ~wstrb_n;
 
   // Slot state
   logic       r_slot_valid;
@@ -396,6 +422,9 @@ module rfu_fabric (
   // elsewhere, which keeps the address compare out of the enable. A free slot's address is never used.
   logic [7:0] first_free;
 
+  // Stored inverted: the crossing's read select then feeds the flops without inverters
+  assign slot_addr = ~slot_addr_n;
+
   assign first_free = slot_free & (~slot_free + 8'd1);
 
   for (genvar s = 0; s < 8; s++) begin : g_slot
@@ -417,7 +446,7 @@ module rfu_fabric (
     );
 
     always_ff @(posedge addr_clk) begin
-      slot_addr[s] <= wb_addr;
+      slot_addr_n[s] <= ~wb_addr;
     end
 
     always_ff @(posedge old_clk) begin

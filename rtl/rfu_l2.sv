@@ -5,7 +5,10 @@
 // and then handed to every request waiting on it, one per slice a cycle. An
 // invalidate clears all valid flops and marks the outstanding registers stale:
 // their lines reach only the requests already waiting and never the array.
-module rfu_l2 (
+module rfu_l2 #(
+  // Slices whose hand-offs pass a repeater stage
+  parameter logic [3:0] REPEATER = 4'b0000
+) (
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 scan_en,
@@ -72,7 +75,8 @@ module rfu_l2 (
 
   for (genvar k = 0; k < 4; k++) begin : g_queue
     rfu_top_queue #(
-      .WIDTH (46)
+      .WIDTH    (46),
+      .INVERTED (REPEATER[k])
     ) u_queue (
       .clk        (clk),
       .rst        (rst),
@@ -130,6 +134,7 @@ module rfu_l2 (
   logic         write_hold;
   logic         write_phase;
   logic [42:0]  held_line;
+  logic [42:0]  held_line_n;
   logic         held_parity;
   logic         held_writable;
   logic [3:0]   held_bank;
@@ -439,14 +444,17 @@ module rfu_l2 (
     .gated_clk   (held_line_clk)
   );
 
+  // The line is stored inverted: the flops' only outputs then drive the tag macros without inverters
   always_ff @(posedge held_line_clk) begin
-    held_line <= line[fill_held];
+    held_line_n <= ~line[fill_held];
     held_parity <= ^line[fill_held][42:10];
     held_writable <= !stale[fill_held] && !inv_now && !fill_held_error;
     for (int b = 0; b < 4; b++) begin
       held_bank[b] <= (line[fill_held][1:0] == 2'(b));
     end
   end
+
+  assign held_line = ~held_line_n;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -587,7 +595,8 @@ module rfu_l2 (
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_fill
-    logic fill_clk;
+    logic         fill_clk;
+    logic [109:0] fill_next;
 
     rfu_clock_gate u_gate (
       .clk         (clk),
@@ -596,16 +605,34 @@ module rfu_l2 (
       .gated_clk   (fill_clk)
     );
 
-    always_ff @(posedge fill_clk) begin
+    always_comb begin
       if (hit_send[k]) begin
-        fill_addr[k] <= s3_word;
-        fill_epoch[k] <= s3_epoch;
-        fill_data[k] <= s3_data;
+        fill_next = {s3_word, s3_epoch, s3_data};
       end else begin
-        fill_addr[k] <= {held_line, deliver_half[k]};
-        fill_epoch[k] <= deliver_epoch[k];
-        fill_data[k] <= deliver_half[k] ? fill_held_line[127:64] : fill_held_line[63:0];
+        fill_next = {held_line, deliver_half[k], deliver_epoch[k],
+                     deliver_half[k] ? fill_held_line[127:64] : fill_held_line[63:0]};
       end
+    end
+
+    // A fill that goes straight to the slice's pins is stored inverted, so that the flops' only
+    // outputs drive the pins. One that passes a repeater is stored true, and the repeater stores it
+    // inverted.
+    if (REPEATER[k]) begin : g_true
+      logic [109:0] fill_word;
+
+      always_ff @(posedge fill_clk) begin
+        fill_word <= fill_next;
+      end
+
+      assign {fill_addr[k], fill_epoch[k], fill_data[k]} = fill_word;
+    end else begin : g_inverted
+      logic [109:0] fill_word_n;
+
+      always_ff @(posedge fill_clk) begin
+        fill_word_n <= ~fill_next;
+      end
+
+      assign {fill_addr[k], fill_epoch[k], fill_data[k]} = ~fill_word_n;
     end
   end
 

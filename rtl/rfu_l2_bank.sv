@@ -15,7 +15,7 @@ module rfu_l2_bank (
   output logic         read_valid
 );
 
-  logic [255:0] valid;
+  logic [255:0] valid_n;
   logic         enable;
 
   assign enable = read || write;
@@ -49,11 +49,12 @@ module rfu_l2_bank (
     .gated_clk   (valid_clk)
   );
 
+  // Stored inverted: the flop's only output then feeds the set and read selects without an inverter
   always_ff @(posedge valid_clk) begin
     if (rst || clear_valid) begin
-      valid <= '0;
+      valid_n <= '1;
     end else begin
-      valid <= valid | (256'd1 << index);
+      valid_n <= valid_n & ~(256'd1 << index);
     end
   end
 
@@ -61,7 +62,7 @@ module rfu_l2_bank (
     if (rst) begin
       read_valid <= 1'b0;
     end else if (read) begin
-      read_valid <= valid[read_index];
+      read_valid <= !valid_n[read_index];
     end
   end
 

@@ -337,9 +337,10 @@ module rfu_top #(
     );
 
     rfu_top_repeater #(
-      .VALID_W (5),
-      .DATA_W  (110),
-      .STAGES  (REPEATER[k] ? 1 : 0)
+      .VALID_W  (5),
+      .DATA_W   (110),
+      .STAGES   (REPEATER[k] ? 1 : 0),
+      .INVERTED (1'b1)
     ) u_down (
       .clk       (clk_core),
       .rst       (link_rst[k]),
@@ -518,7 +519,9 @@ module rfu_top #(
   logic [7:0]   done_mask;
   logic         done_pop;
 
-  rfu_l2 u_l2 (
+  rfu_l2 #(
+    .REPEATER (REPEATER)
+  ) u_l2 (
     .clk           (clk_core),
     .rst           (l2_rst),
     .scan_en       (scan_en),
@@ -545,7 +548,9 @@ module rfu_top #(
     .fill_pop      (fill_pop)
   );
 
-  rfu_top_writeback u_writeback (
+  rfu_top_writeback #(
+    .REPEATER (REPEATER)
+  ) u_writeback (
     .clk        (clk_core),
     .rst        (writeback_rst),
     .scan_en    (scan_en),
@@ -618,8 +623,12 @@ module rfu_top #(
     .read_empty  (fabric_wb_empty)
   );
 
-  // Eight entries, one per miss register, so a fill response never waits
-  logic fill_fifo_full;
+  // The fill and done crossings hold their words inverted, so that their entries take the outputs
+  // of the fabric's response register and slot masks without inverters.
+  // The fill crossing has eight entries, one per miss register, so a fill response never waits.
+  logic         fill_fifo_full;
+  logic [131:0] fill_word_n;
+  logic [7:0]   done_mask_n;
 
   rfu_cdc_fifo #(
     .WIDTH      (132),
@@ -629,14 +638,16 @@ module rfu_top #(
     .write_clk   (clk_fabric),
     .write_clear (fabric_fifo_clear),
     .write_push  (fabric_fill_push),
-    .write_data  ({fabric_fill_register, fabric_fill_error, fabric_fill_data}),
+    .write_data  (~{fabric_fill_register, fabric_fill_error, fabric_fill_data}),
     .write_full  (fill_fifo_full),
     .read_clk    (clk_core),
     .read_clear  (core_fifo_clear),
     .read_pop    (fill_pop),
-    .read_data   ({fill_register, fill_error, fill_line}),
+    .read_data   (fill_word_n),
     .read_empty  (fill_empty)
   );
+
+  assign {fill_register, fill_error, fill_line} = ~fill_word_n;
 
   rfu_cdc_fifo #(
     .WIDTH      (8),
@@ -646,14 +657,16 @@ module rfu_top #(
     .write_clk   (clk_fabric),
     .write_clear (fabric_fifo_clear),
     .write_push  (fabric_done_push),
-    .write_data  (fabric_done_mask),
+    .write_data  (~fabric_done_mask),
     .write_full  (fabric_done_full),
     .read_clk    (clk_core),
     .read_clear  (core_fifo_clear),
     .read_pop    (done_pop),
-    .read_data   (done_mask),
+    .read_data   (done_mask_n),
     .read_empty  (done_empty)
   );
+
+  assign done_mask = ~done_mask_n;
 
   // Fabric engine
   logic arvalid;

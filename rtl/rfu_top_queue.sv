@@ -1,6 +1,7 @@
 // Four-entry queue in flops; the sender's credits keep it from overflowing
 module rfu_top_queue #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit INVERTED = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -51,8 +52,19 @@ module rfu_top_queue #(
       .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      entry[e] <= push_data;
+    if (INVERTED) begin : g_inverted
+      // Stored inverted: the flops take a repeater's flop outputs without inverters
+      logic [WIDTH-1:0] entry_n;
+
+      always_ff @(posedge entry_clk) begin
+        entry_n <= ~push_data;
+      end
+
+      assign entry[e] = ~entry_n;
+    end else begin : g_true
+      always_ff @(posedge entry_clk) begin
+        entry[e] <= push_data;
+      end
     end
   end
 

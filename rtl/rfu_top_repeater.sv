@@ -2,7 +2,8 @@
 module rfu_top_repeater #(
   parameter int VALID_W = 1,
   parameter int DATA_W = 8,
-  parameter int STAGES = 0
+  parameter int STAGES = 0,
+  parameter bit INVERTED = 1'b0
 ) (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic               clk,
@@ -19,7 +20,6 @@ module rfu_top_repeater #(
     assign out_data = in_data;
   end else begin : g_stage
     logic [VALID_W-1:0] valid_q;
-    logic [DATA_W-1:0]  data_q;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -29,12 +29,26 @@ module rfu_top_repeater #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      data_q <= in_data;
-    end
-
     assign out_valid = valid_q;
-    assign out_data = data_q;
+
+    if (INVERTED) begin : g_inverted
+      // Stored inverted: the flops take the sending flops' outputs and drive the receiver without inverters
+      logic [DATA_W-1:0] data_q_n;
+
+      always_ff @(posedge clk) begin
+        data_q_n <= ~in_data;
+      end
+
+      assign out_data = ~data_q_n;
+    end else begin : g_true
+      logic [DATA_W-1:0] data_q;
+
+      always_ff @(posedge clk) begin
+        data_q <= in_data;
+      end
+
+      assign out_data = data_q;
+    end
   end
 
 endmodule

@@ -2,7 +2,10 @@
 // queue of four; one at a time moves into a table of eight, which returns the
 // slice's credit, and the table keeps every write-back until the fabric
 // reports it complete, so that a fabric reset can send it again.
-module rfu_top_writeback (
+module rfu_top_writeback #(
+  // Slices whose hand-offs pass a repeater stage
+  parameter logic [3:0] REPEATER = 4'b0000
+) (
   input  logic             clk,
   input  logic             rst,
   input  logic             scan_en,
@@ -46,7 +49,8 @@ module rfu_top_writeback (
 
   for (genvar k = 0; k < 4; k++) begin : g_queue
     rfu_top_queue #(
-      .WIDTH (64)
+      .WIDTH    (64),
+      .INVERTED (REPEATER[k])
     ) u_queue (
       .clk        (clk),
       .rst        (rst),
@@ -137,11 +141,20 @@ module rfu_top_writeback (
     .gated_clk   (stage_clk)
   );
 
+  // Stored inverted: the flops' only outputs then feed the crossing's entries without inverters
+  logic [2:0]  send_entry_n;
+  logic [47:0] send_addr_n;
+  logic [15:0] send_data_n;
+
   always_ff @(posedge stage_clk) begin
-    send_entry <= stage_entry;
-    send_addr <= entry_payload[stage_entry][47:0];
-    send_data <= entry_payload[stage_entry][63:48];
+    send_entry_n <= ~stage_entry;
+    send_addr_n <= ~entry_payload[stage_entry][47:0];
+    send_data_n <= ~entry_payload[stage_entry][63:48];
   end
+
+  assign send_entry = ~send_entry_n;
+  assign send_addr = ~send_addr_n;
+  assign send_data = ~send_data_n;
 
   // Acknowledge one completed write-back per slice a cycle
   logic [3:0][7:0] ack_candidate;
