@@ -8,6 +8,9 @@ MACROS = fakeram_256x128 fakeram7_256x34
 BLOCKS = rfu_slice
 SYNTH_SOURCES = rtl/rfu_pkg.sv $(filter-out rtl/rfu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILE = constraints/rfu_top_func.sdc
+# The port registers are synthesized apart: the request port's select with inverted data then maps
+# to one gate a bit and its main register drives the slice's pins from the flop itself.
+SYNTH_KEEP = rfu_top_port_reg
 
 # Floorplan
 # The die is the bounding box of the L. Its west arm, 194.4 um wide and 601.56 um tall, holds the
