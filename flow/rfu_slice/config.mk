@@ -32,7 +32,10 @@ SCAN_FIRST_CHAIN = 0
 SCAN_EXCLUDE = *reset_sync* *u_sync* *_sync.*
 
 # Placement
-PLACE_DENSITY = 0.70
+# Release 1.2 has 7,448 um2 of synthesized cells against 1.1's 8,178 in the same outline. At 0.70 the
+# placer still packed the logic at the request and result pin edges as tightly as before, and global
+# routing left 20 tiles one track over there; at 0.64 it left one.
+PLACE_DENSITY = 0.64
 CELL_PAD = 0
 
 # Clock tree
