@@ -43,6 +43,7 @@
       "rtl/rfu_cdc_reset.sv",
       "rtl/rfu_top_queue.sv",
       "rtl/rfu_top_port_reg.sv",
+      "rtl/rfu_top_req_port.sv",
       "rtl/rfu_top_repeater.sv",
       "rtl/rfu_l2_bank.sv",
       "rtl/rfu_l2.sv",

@@ -293,9 +293,8 @@ module rfu_top #(
       end
     end
 
-    rfu_top_port_reg #(
-      .WIDTH          (REQ_W),
-      .LOAD_WHEN_FREE (1'b1)
+    rfu_top_req_port #(
+      .WIDTH (REQ_W)
     ) u_req_port (
       .clk       (clk_core),
       .rst       (req_rst[k]),

@@ -8,9 +8,11 @@ MACROS = fakeram_256x128 fakeram7_256x34
 BLOCKS = rfu_slice
 SYNTH_SOURCES = rtl/rfu_pkg.sv $(filter-out rtl/rfu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILE = constraints/rfu_top_func.sdc
-# The port registers are synthesized apart: the request port's select with inverted data then maps
-# to one gate a bit and its main register drives the slice's pins from the flop itself.
-SYNTH_KEEP = rfu_top_port_reg
+# The request ports are synthesized apart: their select with inverted data then maps to gates that
+# take the inverter in, and the main register drives the slice's pins from the flop itself. Built apart,
+# the result ports lost 670 cells but their registers drifted west, away from the pins, and pipe 3's
+# outputs missed by 70 ps at global route; they stay in the flat build.
+SYNTH_KEEP = rfu_top_req_port
 
 # Floorplan
 # The die is the bounding box of the L. Its west arm, 194.4 um wide and 601.56 um tall, holds the
