@@ -615,8 +615,7 @@ module rfu_l2 #(
     end
 
     // A fill that goes straight to the slice's pins is stored inverted, so that the flops' only
-    // outputs drive the pins. One that passes a repeater is stored true, and the repeater stores it
-    // inverted.
+    // outputs drive the pins. One that passes a repeater is stored true, as is the repeater (rfu_top).
     if (REPEATER[k]) begin : g_true
       logic [109:0] fill_word;
 

@@ -335,11 +335,13 @@ module rfu_top #(
       .out_data  ({top_miss_addr[k], top_miss_epoch[k], top_wb_addr[k], top_wb_data[k]})
     );
 
+    // The far slices' fill crosses two long wires, each driven from the inverter behind a flop.
+    // Stored inverted, the repeater and the L2's fill register drove them from the flops themselves,
+    // and the fill missed by 98 ps at global route.
     rfu_top_repeater #(
-      .VALID_W  (5),
-      .DATA_W   (110),
-      .STAGES   (REPEATER[k] ? 1 : 0),
-      .INVERTED (1'b1)
+      .VALID_W (5),
+      .DATA_W  (110),
+      .STAGES  (REPEATER[k] ? 1 : 0)
     ) u_down (
       .clk       (clk_core),
       .rst       (link_rst[k]),

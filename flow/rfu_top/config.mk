@@ -50,10 +50,11 @@ MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 ROUTE_LAYER_ADJUSTMENTS = M2 0.45 M3 0.30 M4 0.20 M5 0.20 M6 0.20 M7 0.20
 
-# Detailed routing starts from a global route up to 60 ps short at the top. With the clock tree built
+# Detailed routing starts from a global route up to 75 ps short at the top. With the clock tree built
 # without cloned gates, the global route's estimate of the wires into the slices read -48 ps on a top
-# that met setup at +9.5 ps once routed in detail, with no repair in between.
-DETAIL_ROUTE_MIN_SETUP = -60
+# that met setup at +9.5 ps once routed in detail, with no repair in between. In release 1.2 a result
+# port's output read -61.8 ps at global route and +27.7 ps at the slow corner once routed and repaired.
+DETAIL_ROUTE_MIN_SETUP = -75
 
 # ECO
 # The request and result ports' hold is short (an input delay cell and a flop), so the top times it once
