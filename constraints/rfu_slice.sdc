@@ -58,6 +58,9 @@ set line_inputs [get_ports {miss_credit fill_valid fill_addr* fill_epoch* fill_d
 set writeback_inputs [get_ports {wb_credit wb_ack ctl_inv_ack}]
 set test_inputs [get_ports {scan_en scan_in*}]
 
+# From release 1.2 req_ready also opens the clock gate of the top's request register, which is
+# clocked about 140 ps ahead of that register. The budget here stays the register's; the gate's own
+# check is timed at the top, flat and in its sign-off.
 set request_outputs [get_ports {req_ready}]
 set result_outputs [get_ports {rsp_valid rsp_kind rsp_tag* rsp_mask* rsp_lod* rsp_resident*}]
 set line_outputs [get_ports {miss_valid miss_addr* miss_epoch*}]

@@ -354,3 +354,129 @@ configuration beats, a core reset with the packet in flight, ``FLUSH`` and
 the feedback path, the clocking of the new flops, the cells removed from and
 kept in the old cones, and the names of the new cells were checked by reading
 the code, the patched synthesis and the ECO's edits, and held as well.
+
+Release 1.2, area and power recovery
+------------------------------------
+
+The respin's plan (register polarity, the request port's select, clock gates
+on wide holding registers) was reviewed against the requirements, the plan
+and release 1.1 before its RTL was written, by working cases through it (P1
+to P4). A separate reading of the RTL changes gave the rows after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - Without the top's request register, the slice's input slots face the
+       pin: a hit into an idle pipe takes 6 cycles and the bench fails each
+       such beat ("took 6 cycles, the specification gives 7"). Dropping the
+       one-edge ``slice_started`` delay with it raises ``reqK_ready`` at edge
+       132 instead of 133.
+     - serious
+     - The request register and ``slice_started`` stay. The port's cost is
+       cut in its select and its polarity instead.
+     - Bench (hit latency exactly 7, first ready at edge 133); sign-off goal
+       ``bench_hit_latency_cycles``
+   * - P2
+     - A credit scheme in place of the skid entry: beat A taken at edge 0, B
+       at 1, A leaves the slice's slot at 2 and the credit flop is set, the
+       top's ready flop rises at 3 and C is taken at 4, so two beats in four
+       cycles (``beat_rate_pct`` 50). Full rate needs four slice entries,
+       7,368 more flops in the unit to save 3,684 at the top, and the slice
+       would outgrow its die area.
+     - serious
+     - The skid entry stays. The top's cell goal (42,000) is set from what
+       the select and the polarity can give.
+     - Bench (``beat_rate_pct`` 100); sign-off goal ``bench_beat_rate_pct``
+   * - P3
+     - The polarity trial named only the sign-off command's checks, but CI's
+       eqcheck also proves every netlist against the RTL, and a register that
+       holds its complement is said to fail the equivalence checks unless the
+       stored polarity is kept. The slice's goal rested on polarity alone.
+     - serious
+     - The trial on the request port runs synthesis, eqcheck, the sign-off
+       command's ``equiv,rtl,gatesim`` and the scan-shift check; a
+       complemented register is declared in the RTL (``_n``) where the tool's
+       own choice is not taken. The slice's goal is 50,000, and clock gates
+       carry most of it.
+     - The polarity trial (doc/plan.rst, Release 1.2); CI's eqcheck of both
+       levels
+   * - P4
+     - The top places each slice origin on its 2.16 um grid around a 10.8 um
+       nominal channel, so a channel is 10.8 - r or 12.96 - r, with r the
+       slice height modulo 2.16 um. A slice one row shorter (139.05 um, r =
+       0.81) gives 12.15 um, over the 12 um limit, and the slice's supply
+       tap pins sit at the top's strap positions less its x origin of 17.28
+       um.
+     - serious
+     - The outline stays unless a whole number of 2.16 um steps is gained. At
+       63% from 1.2's cell area the height stays at 137.16 um (the minimum
+       height binds), so the slice keeps 1.1's outline, now set in its
+       config.mk, and the x origin stays.
+     - ``make check-floorplan`` (channels at most 12 um); sign-off goal
+       ``die_area_um2``
+
+A separate reading of the respin's RTL (``git diff 8ceec37 -- rtl/`` and the
+top's changes up to 7fd66ba), with simulations in copies of three versions,
+gave V1 and V2. No change alters what the top's ports show: the twelve bench
+runs give logs equal to 8ceec37's in both simulators, END signatures, hit
+latency 7 and beat rate 100 included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - The request port's main register now loads the pins on every free
+       cycle, and the slice's free input slot follows it. A sender that
+       changes the payload while ``reqK_valid`` is low, which the interface
+       allows, makes both toggle where 1.1 held them: in ``workload.1`` with
+       the payload changed on each idle cycle, pipe 0's port register toggled
+       3,318,679 bits against 395,478 with the payload held (8ceec37: 395,012
+       either way). The sign-off power run's driver holds the payload, so the
+       power goal cannot see it.
+     - minor
+     - No RTL fix: an exact enable would need the pin's valid. The plan
+       states that the power figures assume a held idle payload. No power run
+       with a changing idle payload was made.
+     - A toggle probe beside the bench (not kept); doc/plan.rst, Request port
+   * - V2
+     - The slice's ``req_ready`` now drives the enable of the request
+       register's clock gate at the top, clocked about 140 ps ahead of the
+       register, where 1.1 took it into a hold select. The slice's SDC still
+       leaves the top 448 ps on ``req_ready``, a register's budget, so only
+       the top's own gating check covers the path.
+     - minor
+     - The SDC and the plan say that ``req_ready`` meets a gate; the path is
+       timed at the top.
+     - The top's sign-off setup and ``make check-flat-timing``
+
+These cases held. The request port, by reading and with a probe that kept
+1.1's register beside the new one and compared them whenever ``main_valid``
+was 1: no mismatch in 12 runs with a random idle payload and 12 with an
+unknown one, over 695,233 cycles with the skid entry full, 17,519 beats
+arriving on the cycle the register frees and 38 resets with the port busy.
+Every gate's enable against 1.1's load term, by reading: exact for most, the
+skid queue's per-bank gates narrower but open on every cycle on which 1.1
+changed a value (a fill never meets a pop or an empty bank stage, checked by
+the probe in every run), and three wider (the merger's ``acc_value`` reloads
+its held value, the fabric's ``slot_addr`` loads only free slots, whose
+address is never read, and the fabric's read payload opens while reads are
+outstanding and is read only with ``r_valid``), with no harm seen by the
+probe. Every gated register with a reset has the reset in its enable, every
+gate takes ``scan_en`` as its test enable, every complemented register resets
+to the complement and is read through one. ``flush_index`` was 0 at each of
+217 FLUSH starts, and a slice bench that cut a FLUSH at index 100 with
+``rst_core_n`` read it as 0 after the reset. Not checked in that reading:
+netlists, timing, power, layouts and ``LANES`` other than 16.

@@ -181,9 +181,10 @@ Minimum LOD clamp (release 1.1)
 -------------------------------
 
 Release 1.1 adds ``SET_MIN_LOD`` (opcode 5), which sets the slice's 8-bit
-``min_lod``, and clamps every lane's LOD to it. It was made as a functional
-ECO on release 1.0's routed slice (``mk/min_lod.mk``), so the RTL change is a
-patch (``eco/min_lod/rtl.patch``) and the top is not changed.
+``min_lod``, and clamps every lane's LOD to it. Release 1.1 made it as a
+functional ECO on release 1.0's routed slice, with the RTL change as a patch
+and the top unchanged; release 1.2 has it in the RTL and lays both levels out
+again. The placement figures below are 1.1's.
 
 The clamp sits at issue, between ``s1_beat.lod`` and the s2 pass register
 ``pass_lane_lod``, which loads only when a pass issues. Nothing issues while a
@@ -421,6 +422,23 @@ rather than a gate. They gate the wide payload registers: the request
 registers, the lane payload of s0 to s2, the skid buffer and the accumulators
 in the slice, and the port registers, queue entries, L2 stages, crossing FIFO
 entries and AXI payload registers at the top.
+
+From release 1.2 every register of 8 bits or more that holds its value on
+some cycles is behind a gate, whose enable is built from flops of its own
+level, and the gate replaces the hold select in front of each bit. The one
+exception is the request port's main register at the top, whose enable takes
+the slice's ready, a flop of the slice across one wire; the slice's budget
+on ``req_ready`` is a register's, and the gate's check is timed at the top. A register
+with several loads takes one gate, opened by any of them, and a select
+between its sources. Where a gate opens on more cycles than the old load,
+every value loaded on the extra cycles is overwritten before it is read. The
+registers that keep a select are these, each with a comment at the register:
+the result ports' main registers and the slice's output register, whose
+ready is a pin; the fabric's slot data and mask, whose exact enable missed
+the crossing path by 0.4 ps in synthesis; and flag arrays that are set and
+cleared a bit at a time, where a gate saves no logic. The request port's main
+register loads whenever it is free, behind a gate opened by its occupancy
+flop and the slice's ready flop.
 
 Floorplan
 ---------
@@ -864,3 +882,86 @@ buffers that the layout added, and a few in the slice through two inverters.
      - 6,983
      - 27,690
      - 53,231
+
+Release 1.2: area and power recovery
+------------------------------------
+
+Release 1.2 is a respin from the RTL. It takes 1.1's minimum LOD clamp into
+the RTL and recovers cells and power in three ways, with the top's ports, the
+bench's latencies and the storage of the request ports unchanged (design
+review P1 to P4): registers stored at their complement where that drops the
+inverter behind the flop, one level of select in the request port's main
+register, and clock gates on the wide registers that hold.
+
+Register polarity
+~~~~~~~~~~~~~~~~~
+
+The kit's flops have only an inverted output, so a register whose readers
+need its value gets an inverter behind the flop. The synthesis tool may store
+a register's complement itself, but only under its free register policy, and
+it was tried on the top with the request port changed (commit 8ceec37 with
+the request port of 210e555; trial folders, not kept):
+
+.. list-table:: Polarity trial on the top
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Synthesis
+     - Cells
+     - Checks
+   * - Stored polarity kept, request port's main register declared
+       inverted in the RTL
+     - 45,897
+     - eqcheck equivalent; sign-off ``equiv``, ``rtl`` and ``gatesim`` pass
+       (6, 6 and 24 items); scan shift passes; routes with setup met and hold
+       +4.75 ps
+   * - The tool's choice, registers free
+     - 42,713
+     - eqcheck equivalent and scan shift pass, but the tool joined equal
+       registers: ``rsp0_valid`` came from the reset synchronizer through a
+       gate, no longer from a flop of its own, and the global route missed
+       by 110 ps there, so no layout was finished for the other checks
+   * - The tool's choice, registers kept
+     - 47,247
+     - eqcheck equivalent, scan shift, sign-off ``equiv`` and ``rtl`` pass;
+       1,284 cells more than the first row's select alone (45,963)
+
+So the tool's choice is not used, and complemented registers are declared in
+the RTL, named ``_n`` with a comment. In the flat build of the whole top the
+tool did not fold the inverted select of the request port into its gates (66
+cells saved of about 3,700); synthesized apart, where the tool still rewrites
+such selects, the four request ports take 14,880 cells instead of 18,352. The
+request port is therefore a module of its own (``rfu_top_req_port``) that
+synthesis builds apart (``SYNTH_KEEP``), and so is the slice's residency bank
+(-1,447 cells). Built apart, the result ports saved 670 cells, but their
+registers drifted away from the output pins and pipe 3's outputs missed by 70
+ps at global route, so they stay in the flat build. Stored inverted, the far
+slices' fill repeaters and the L2's fill registers drove their long wires from
+the flops themselves and missed by 98 ps, so those stay true as well.
+
+Registers are stored inverted where it saved cells in a synthesis of the
+whole level: the request ports' main registers, the merger's write-back
+pipeline, the RMW stages' copies of the last write, the miss request and fill
+slots, the coalescer's pass fields copied from s1, the result spare lanes and
+the fold group in the slice; the L2 fill registers of the near slices, the
+AXI write payload and read request fields, the L2 banks' valid bits, the far
+slices' queue entries, the fabric's slot addresses, the fill and done
+crossing words, the write-back staging register and the L2's held line at
+the top. Registers that feed a comparison keep an inverter in either
+polarity, because the tool feeds the compare from the stored value.
+
+Request port
+~~~~~~~~~~~~
+
+The main register loads whenever it is free (``!main_valid || out_ready``),
+from the skid entry when that is full and from the pin otherwise. Its select
+has one level, and its hold comes from a clock gate whose enable is the
+occupancy flop and the slice's ready, itself a flop in the slice across one
+wire. What the slice sees on its data pins while valid is low may change from
+cycle to cycle; the slice loads them only with valid. The power figures
+assume a sender that holds the payload while valid is low, as the bench's
+driver does. A sender that changes it on idle cycles makes this register and
+the slice's free input slot toggle with it, where 1.1 held them (review V1);
+no power run with such a sender was made. The result ports keep a
+held main register, because their ready is a pin and their payload is
+cleared in reset.
