@@ -108,5 +108,13 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 # Assertion is bounded to one period of the pin's own clock, and release is synchronized, so hold does not apply.
 set_max_delay 689.6 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
+# In the layout, the pin's spread to the slices' pins is bounded more tightly, since each slice takes
+# the rest of the cycle to its own synchronizers (309 ps at SS to the far one in release 1.2's slice).
+# With the one bound alone the top took 407 ps, and flat timing missed the cycle by 40 ps. The bound is
+# a split of the cycle between the levels, not a requirement: sign-off times the cycle at this level, and
+# flat timing (make check-flat-timing) times it from the pin to the slices' synchronizers.
+if {![info exists ::env(SIGNOFF_MODE)] && [info exists ::env(RFU_SDC_MODE)] && $::env(RFU_SDC_MODE) eq "layout"} {
+  set_max_delay 340 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins {u_slice*/rst_core_n}]
+}
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_fabric_n]
 set_false_path -hold -from [get_ports rst_fabric_n]

@@ -36,6 +36,10 @@ SCAN_EXCLUDE = *reset_sync* *u_sync* *_sync.*
 
 # Placement
 PLACE_DENSITY = 0.60
+# The far slices' repeater stages are moved to the middle of their wires after global placement
+# (flow/scripts/repeater_place.tcl). Left where global placement put them, pipe 3's fill repeater stood
+# beside the L2, and its leg to the slice missed by 71 to 151 ps at global route in five layouts.
+REPEATER_FLOPS = ^g_pipe\[[0-9]+\]\.u_(up|down)\.g_stage\.
 CELL_PAD = 0
 
 # Clock tree

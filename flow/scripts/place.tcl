@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] open.tcl]
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
+source [file join [file dirname [info script]] repeater_place.tcl]
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
