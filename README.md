@@ -7,8 +7,10 @@ texture's residency map, or zero with a non-resident status, and it records the
 finest mip asked for in each region so that the driver can page in what is
 missing. One unit serves one shader array. It is a top, `rfu_top`, with four
 copies of one hardened slice, `rfu_slice`, one per texture pipe, on ASAP7 with
-the memory release's smaller SRAM shapes, at 1.45 GHz. Release 1.1 adds a per-pipe minimum LOD
-(`SET_MIN_LOD`), made as a functional ECO on release 1.0's routed slice.
+the memory release's smaller SRAM shapes, at 1.45 GHz. Release 1.1 added a per-pipe minimum LOD
+(`SET_MIN_LOD`) as a functional ECO on release 1.0's routed slice. Release 1.2
+is a respin from the RTL that takes the clamp into the RTL and recovers cells
+and power, with nothing changed at the top's ports.
 
 ![rfu_top after routing](runs/rfu_top.png)
 
@@ -21,10 +23,122 @@ review (doc/design_review.rst). Runs and their records are in [runs/](runs/).
 
 | Release | Commit | What it is | Signed off by |
 |---|---|---|---|
-| 1.0 | 960cd10 | both levels from RTL to GDS | r18: `make signoff` in a fresh clone of a7859fe, whose layouts 960cd10 holds |
-| 1.1 | 29c5227 | 1.0 with `SET_MIN_LOD` (opcode 5), a functional ECO on 1.0's routed slice; the top's own layout is 1.0's | r19: `make signoff` in a fresh clone of f5bec35, whose layouts 29c5227 holds |
+| 1.0 | 960cd10 | both levels from RTL to GDS | r18: `make signoff` in a fresh clone of a7859fe, whose layouts 960cd10 holds; `--release` on both levels |
+| 1.1 | 29c5227 | 1.0 with `SET_MIN_LOD` (opcode 5), a functional ECO on 1.0's routed slice; the top's own layout is 1.0's | r19: `make signoff` in a fresh clone of f5bec35, whose layouts 29c5227 holds; `--release`: slice on r19's build, top r20 (see below) |
+| 1.2 | not yet released | respin from the RTL: the clamp in the RTL, registers stored inverted, one level of select in the request port, clock gates on wide holding registers, both levels laid out again | not yet signed off |
 
 Releases are named by commit; the repository keeps no tags.
+
+### Rebuilding releases 1.0 and 1.1
+
+Each release rebuilds from its own commit in a clone of this repository,
+with the installed tools:
+
+* 1.0: `git checkout 960cd10`, then `make signoff SIGNOFF_THREADS=6` (both
+  levels from a clean build to GDS, the sign-off command on each level, the
+  own checks), and `make handoff` for its views.
+* 1.1: `git checkout e37a980` (29c5227 with the release runs' records), then
+  `make eco FLOW_THREADS=8` (1.0 rebuilt and checked against its checksums,
+  the ECO applied), `signoff run signoff/rfu_slice_min_lod.toml -j 6` and
+  `signoff run signoff/rfu_top_min_lod.toml -j 6`; `make signoff` at that
+  commit does all of these and the own checks.
+
+Release 1.1's top release bar (r20): in a clone of e37a980 under
+`/var/cache`, with no `../shared` beside it (so `signoff lock` reported
+"LOCK N/A: there is no ../shared, so nothing was compared"; r19 compared the
+lock and passed), `make eco FLOW_THREADS=8` took 1,317 s and rebuilt both
+levels' final DEFs byte for byte equal to r19's (the GDS files differ in
+bytes; not examined). The slice's sign-off (`signoff run
+signoff/rfu_slice_min_lod.toml -j 6`) gave SIGNOFF PASS, 29 passed, in
+2,199 s, with r19's figures. The top's `signoff run
+signoff/rfu_top_min_lod.toml --release -j 6` is running at this commit; see
+runs/r20_release_1_1_top.rst.
+
+### Release 1.2, in progress
+
+Main holds release 1.2's RTL, flow and configurations. Release 1.1's bench
+patch is in `tb/` and `model/`, which are locked at that content, and the
+clamp is in `rtl/`; the ECO's patches, configurations, make targets, stage
+scripts and CI steps have left main.
+
+Closed so far (figures from synthesis and from layout trials named in
+runs/r21_release_1_2_layouts.rst; the clean run has not been made):
+
+* Synthesized cells: slice 45,968 (goal 50,000; 1.1 53,231), top 38,190
+  with the far slices' repeaters stored true (goal 42,000; 1.1 49,719).
+* Clock gates on every register of 8 bits or more that holds, with
+  flop-built enables, or a written reason at the register; the fabric's read
+  data gate no longer takes its enable from `axi_rvalid`.
+* Registers stored inverted where it saves cells, declared in the RTL
+  (`_n`); the synthesis tool's own choice was tried and is not used
+  (doc/plan.rst, Register polarity).
+* The request port's main register loads whenever it is free, with one level
+  of select and a clock gate; the request port is synthesized apart.
+* Review rows P1 to P4 and V1, V2 (doc/design_review.rst); the worst-case
+  delay of a configuration result (doc/interface.rst).
+
+Open in release 1.2:
+
+* The clean `make signoff` run, the `--release` runs, CI in a fresh clone,
+  the hand-off of 1.2 and its integration notes have not been made.
+* `signoff/pending` is absent: the sign-off command refuses two lists of
+  open items (`tb/pending` and `signoff/pending`), and `tb/pending` is locked
+  as the single row `*`. A goal or check left open would have no row of its
+  own, so such an item is listed here instead.
+
+## Targets and results
+
+All limits are the specification's, as locked in `signoff/*.limits.toml`. Release 1.0's
+figures are r18's, release 1.1's r19's unless the cell names another run.
+
+| Target | Specification | Release 1.0 | Run | Release 1.1 |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C | 1.45 GHz (689.6 ps), 3% setup and 8 ps hold uncertainty | slice: setup +8.1 ps, hold +5.2 ps; top: setup +11.6 ps, hold +3.3 ps (FF) | r18s; r18t | slice: setup +6.2 ps, hold +5.2 ps (r19s); top: setup +11.6 ps, hold +3.3 ps (FF) (r19t) |
+| Fabric clock (top) | 1.1 GHz (909 ps), asynchronous | slack check passed | r18t | slack check passed (r19t) |
+| Flat timing, top with four slices | setup and hold at both corners in both modes | registers: setup +7.6 ps (slow), hold +4.1 ps (fast); ports: setup +6.9 ps (slow), hold +3.4 ps (fast) | `make check-flat-timing` (a11c1a7) on the layouts of r18 | registers: setup +7.3 ps (slow), hold +4.1 ps (fast); ports: setup +6.9 ps, hold +3.4 ps (`make eco-checks`, r19) |
+| Scan shift | 100 MHz, 12 chains a slice, 6 at the top | 12 and 54 chains shifted on the routed netlists | `make checks`, r18 | 12 chains of 1,045 and 54 chains shifted (`make eco-checks`, r19) |
+| Hit latency | at most 8 cycles | 7 | `FIGURE hit_latency_cycles`, r18s | 7 (r19s) |
+| Beat rate, full-rate workload | 100% | 100% | `FIGURE beat_rate_pct`, r18s | 100% (r19s) |
+| Port budgets | request 280 ps, result 310 ps, fabric 455 ps | sdc passed at both levels | r18s; r18t | sdc passed: slice r19s; top r19t |
+| Static IR drop | 3% a rail: 0.75% slice, 2.25% top | slice 0.55% VDD, 0.66% VSS; top 1.60% VDD, 1.49% VSS (with the slice's, 2.15% a rail against 3%) | r18s; r18t | slice 0.55% VDD, 0.66% VSS (r19s); top 1.60% VDD, 1.49% VSS (r19t) |
+| SLVT share | at most 25% at each level | 0% (LVT 25.7% slice, 22.4% top) | `make checks`, r18 | 0% (LVT 25.6% slice, 22.4% top; `make eco-checks`, r19) |
+| Slice utilization | 63% at the floorplan | 62.9% (cells and macros over core) | `make check-floorplan` | 1.0's placement kept; cell area 9,911 to 9,983 um2 (r18s, r19s) |
+| Channels between slices | at most 12 um | 11.88, 9.72 and 11.88 um | `make check-floorplan` | unchanged (top's layout is 1.0's) |
+| Routing layers | slice M1 to M6, top M7, M8 and M9 power | routing passed at both levels | r18s; r18t | routing passed: slice r19s; top r19t |
+| Macros | 14 a slice, 8 at the top, 64 in all; no 256x64 | 64; withdrawn-shape check passed | `make check-withdrawn` | unchanged |
+| Instances as placed | about 310,000 (70,000 a slice, 30,000 top) | 324,005: slice 63,290 (4 copies), top 70,845 of its own | `make checks` (Vt share), r18 | slice 63,830 (4 copies), top 70,845 of its own (r19s, `make eco-checks`) |
+| Coverage | 90% of lines and branches | passed at both levels | r18s; r18t | passed: slice r19s; top r19t |
+| Mutants | 26 of 30, and 14 of 20 in control logic | slice: 30 of 30 caught; top: 2 survivors (21, 94) | r18s; r18t | slice: 30 of 30 and 20 of 20 (r19s); top: 29 of 30 and 19 of 20, survivors 21 and 94 (r19t) |
+| DRC, LVS | no class beyond a stock block's | passed at both levels | r18s; r18t | passed: slice r19s; top r19t |
+| Slice die | from 63%, at most 21,367 um2 | 153.36 x 139.32 um (21,366 um2) | r18s | unchanged, 21,366 um2 (r19s) |
+| Top die | the L's bounding box, at most 233,890 um2 | 388.8 x 601.56 um (233,887 um2), northeast quarter blocked | r18t | unchanged |
+
+## Release 1.1
+
+Release 1.1 adds `SET_MIN_LOD` and is made as a functional ECO on release
+1.0's routed slice (`mk/min_lod.mk`, doc/plan.rst, Minimum LOD clamp). Its
+layouts are r19's, built from commit f5bec35, and release 1.1 is commit
+29c5227, which records r19; no layout input changed between them. The files
+named here are at that commit (and at e37a980); they left main with release
+1.2. It holds:
+
+* the RTL and bench changes as patches (`eco/min_lod/rtl.patch`,
+  `eco/min_lod/bench.patch`), which `make eco-sources` applies to a copy;
+  `rtl/`, `tb/`, `model/` and `designs/` keep 1.0's content;
+* the ECO stage (`scripts/eco_cones.py`, `flow/scripts/eco_functional.tcl`),
+  which refuses any start database but 1.0's;
+* the sign-off configurations `rfu_slice_min_lod` and `rfu_top_min_lod`, with
+  1.0's locked limits, frozen tables and the ECO's own goals;
+* the hand-off views of both levels, built by `make handoff BUILD=build/min_lod
+  HANDOFF_DIR=build/handoff-1.1 HANDOFF_RELEASE=1.1 HANDOFF_RUN=r19
+  HANDOFF_COMMIT=f5bec35` in r19's clone and read back by `make
+  check-handoff` (both passed; the manifests say "f5bec35 with local changes"
+  because the run had rewritten `runs/signoff.csv`). The LEF of the slice is
+  1.0's, the bank map and the slice pin order are unchanged, and
+  doc/integration.rst (Release 1.1) says what changed for integration:
+  nothing at the pins.
+
+### Sign-off of release 1.1 (r19)
 
 Release 1.1 is signed off in one clean run, r19: `make signoff
 SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record` in a fresh clone of commit f5bec35,
@@ -55,7 +169,7 @@ verdict lines and the ECO's trials.
   (`eco/min_lod/*.sha256`), and r19 passed those checks.
 * `signoff lock` passes, and `signoff/pending` is empty.
 
-Release 1.0's figures stay in the section Release 1.0 below and in r18's
+Release 1.0's figures stay in the section Release 1.0 and in r18's
 record. Its sign-off configurations stay runnable on the rebuilt databases
 (`make signoff-1.0`), which equal r18's byte for byte, so r18's verdicts
 stand for them; that command was not run again.
@@ -160,56 +274,6 @@ Figures below name their run. r18s and r18t are the two sign-off runs of r18
 `runs/signoff.csv`); `make checks` and `make reports` figures are from the
 same layouts. runs/ gives every run with its command.
 
-## Targets and results
-
-All limits are the specification's, as locked in `signoff/*.limits.toml`. Release 1.0's
-figures are r18's, release 1.1's r19's unless the cell names another run.
-
-| Target | Specification | Release 1.0 | Run | Release 1.1 |
-|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.45 GHz (689.6 ps), 3% setup and 8 ps hold uncertainty | slice: setup +8.1 ps, hold +5.2 ps; top: setup +11.6 ps, hold +3.3 ps (FF) | r18s; r18t | slice: setup +6.2 ps, hold +5.2 ps (r19s); top: setup +11.6 ps, hold +3.3 ps (FF) (r19t) |
-| Fabric clock (top) | 1.1 GHz (909 ps), asynchronous | slack check passed | r18t | slack check passed (r19t) |
-| Flat timing, top with four slices | setup and hold at both corners in both modes | registers: setup +7.6 ps (slow), hold +4.1 ps (fast); ports: setup +6.9 ps (slow), hold +3.4 ps (fast) | `make check-flat-timing` (a11c1a7) on the layouts of r18 | registers: setup +7.3 ps (slow), hold +4.1 ps (fast); ports: setup +6.9 ps, hold +3.4 ps (`make eco-checks`, r19) |
-| Scan shift | 100 MHz, 12 chains a slice, 6 at the top | 12 and 54 chains shifted on the routed netlists | `make checks`, r18 | 12 chains of 1,045 and 54 chains shifted (`make eco-checks`, r19) |
-| Hit latency | at most 8 cycles | 7 | `FIGURE hit_latency_cycles`, r18s | 7 (r19s) |
-| Beat rate, full-rate workload | 100% | 100% | `FIGURE beat_rate_pct`, r18s | 100% (r19s) |
-| Port budgets | request 280 ps, result 310 ps, fabric 455 ps | sdc passed at both levels | r18s; r18t | sdc passed: slice r19s; top r19t |
-| Static IR drop | 3% a rail: 0.75% slice, 2.25% top | slice 0.55% VDD, 0.66% VSS; top 1.60% VDD, 1.49% VSS (with the slice's, 2.15% a rail against 3%) | r18s; r18t | slice 0.55% VDD, 0.66% VSS (r19s); top 1.60% VDD, 1.49% VSS (r19t) |
-| SLVT share | at most 25% at each level | 0% (LVT 25.7% slice, 22.4% top) | `make checks`, r18 | 0% (LVT 25.6% slice, 22.4% top; `make eco-checks`, r19) |
-| Slice utilization | 63% at the floorplan | 62.9% (cells and macros over core) | `make check-floorplan` | 1.0's placement kept; cell area 9,911 to 9,983 um2 (r18s, r19s) |
-| Channels between slices | at most 12 um | 11.88, 9.72 and 11.88 um | `make check-floorplan` | unchanged (top's layout is 1.0's) |
-| Routing layers | slice M1 to M6, top M7, M8 and M9 power | routing passed at both levels | r18s; r18t | routing passed: slice r19s; top r19t |
-| Macros | 14 a slice, 8 at the top, 64 in all; no 256x64 | 64; withdrawn-shape check passed | `make check-withdrawn` | unchanged |
-| Instances as placed | about 310,000 (70,000 a slice, 30,000 top) | 324,005: slice 63,290 (4 copies), top 70,845 of its own | `make checks` (Vt share), r18 | slice 63,830 (4 copies), top 70,845 of its own (r19s, `make eco-checks`) |
-| Coverage | 90% of lines and branches | passed at both levels | r18s; r18t | passed: slice r19s; top r19t |
-| Mutants | 26 of 30, and 14 of 20 in control logic | slice: 30 of 30 caught; top: 2 survivors (21, 94) | r18s; r18t | slice: 30 of 30 and 20 of 20 (r19s); top: 29 of 30 and 19 of 20, survivors 21 and 94 (r19t) |
-| DRC, LVS | no class beyond a stock block's | passed at both levels | r18s; r18t | passed: slice r19s; top r19t |
-| Slice die | from 63%, at most 21,367 um2 | 153.36 x 139.32 um (21,366 um2) | r18s | unchanged, 21,366 um2 (r19s) |
-| Top die | the L's bounding box, at most 233,890 um2 | 388.8 x 601.56 um (233,887 um2), northeast quarter blocked | r18t | unchanged |
-
-## Release 1.1
-
-Release 1.1 adds `SET_MIN_LOD` and is made as a functional ECO on release
-1.0's routed slice (`mk/min_lod.mk`, doc/plan.rst, Minimum LOD clamp). Its
-layouts are r19's, built from commit f5bec35, and release 1.1 is commit
-29c5227, which records r19; no layout input changed between them. It holds:
-
-* the RTL and bench changes as patches (`eco/min_lod/rtl.patch`,
-  `eco/min_lod/bench.patch`), which `make eco-sources` applies to a copy;
-  `rtl/`, `tb/`, `model/` and `designs/` keep 1.0's content;
-* the ECO stage (`scripts/eco_cones.py`, `flow/scripts/eco_functional.tcl`),
-  which refuses any start database but 1.0's;
-* the sign-off configurations `rfu_slice_min_lod` and `rfu_top_min_lod`, with
-  1.0's locked limits, frozen tables and the ECO's own goals;
-* the hand-off views of both levels, built by `make handoff BUILD=build/min_lod
-  HANDOFF_DIR=build/handoff-1.1 HANDOFF_RELEASE=1.1 HANDOFF_RUN=r19
-  HANDOFF_COMMIT=f5bec35` in r19's clone and read back by `make
-  check-handoff` (both passed; the manifests say "f5bec35 with local changes"
-  because the run had rewritten `runs/signoff.csv`). The LEF of the slice is
-  1.0's, the bank map and the slice pin order are unchanged, and
-  doc/integration.rst (Release 1.1) says what changed for integration:
-  nothing at the pins.
-
 ## Release 1.0
 
 Release 1.0 is commit 960cd10. Its layouts are
@@ -241,17 +305,11 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the flow at full size through detailed routing and the
 final stage at each level, the early sign-off on each placed level, the
 floorplan, withdrawn-shape and bump feed-point checks, equivalence of each
-level's last netlist with the RTL, and the timing and router-violation check
-of each level's reports against `signoff/pending`. For release 1.1 it then
-runs the ECO on the slice that it built (`make eco-slice`), checks the
-generated frozen table, the ECO's timing and router report and its
-equivalence with the patched RTL, and runs lock, design, bench, coverage and
-mutants on both configurations of 1.1. It ends with a line `N passed, M
-failed`. A trial of `.ci/run` in a fresh clone of a2c10c0, with an empty
-`HOME` and beside the clean run r19, took 57 minutes 9 seconds (3,429 s) and
-ended `35 passed, 0 failed`. The commits after a2c10c0 changed no step of CI
-but the top's configuration of 1.1, whose frozen table and goals CI does not
-run (`signoff validate` reads it).
+level's last netlist with the RTL (eqcheck), and the timing and
+router-violation check of each level's reports. It ends with a line `N
+passed, M failed`. Release 1.1's CI, with the ECO's steps, passed in a fresh
+clone of a2c10c0 (3,429 s, 35 passed, 0 failed); release 1.2's CI has not yet
+been run in a fresh clone.
 
 Other targets:
 
@@ -264,9 +322,8 @@ Other targets:
 | `make bump-sources` | the top's feed points under the bump pads, from the routed grid |
 | `make checks` | the project's own checks on the latest layout |
 | `make checks-selftest` | each own check on its bad input in `tests/cases/` |
-| `make signoff` | release 1.0's levels from a clean tree to GDS, the ECO, then the sign-off command on both levels of 1.1 and the own checks on 1.1's layouts |
-| `make signoff-1.0` | release 1.0's levels rebuilt and signed off with their own configurations |
-| `make eco`, `make eco-checks`, `make eco-equiv` | release 1.1's ECO on 1.0's databases (under `build/min_lod`), the own checks on its layouts, and its equivalence with the patched RTL |
+| `make signoff` | both levels from a clean tree to GDS (`make layouts`), the sign-off command on each level, the slice first, and the own checks |
+| `make cell-kinds` | cells by module and kind, gated share and scan hops of each level (part of `make checks`) |
 | `make corners` | the final timing of a level at each corner, as sign-off reads it (part of `make final`) |
 | `make handoff`, `make check-handoff` | the hand-off views of both levels from the final layouts, and their read-back |
 | `make reports` | clock insertion and skew, known-risk paths and port slack by group, from the final layouts |
