@@ -346,3 +346,14 @@ that holds the RTL that the run measured.
      - -
      - 0
      - 9,983
+   * - r20t-release
+     - top
+     - e37a980 (a clone under /var/cache)
+     - ``make eco FLOW_THREADS=8``; ``signoff run signoff/rfu_slice_min_lod.toml -j 6``; ``signoff run signoff/rfu_top_min_lod.toml --release -j 6``
+     - release bars, PASS (6,886 s)
+     - +11.6
+     - 0
+     - +3.3
+     - -
+     - 0
+     - 11,028

@@ -24,7 +24,7 @@ review (doc/design_review.rst). Runs and their records are in [runs/](runs/).
 | Release | Commit | What it is | Signed off by |
 |---|---|---|---|
 | 1.0 | 960cd10 | both levels from RTL to GDS | r18: `make signoff` in a fresh clone of a7859fe, whose layouts 960cd10 holds; `--release` on both levels |
-| 1.1 | 29c5227 | 1.0 with `SET_MIN_LOD` (opcode 5), a functional ECO on 1.0's routed slice; the top's own layout is 1.0's | r19: `make signoff` in a fresh clone of f5bec35, whose layouts 29c5227 holds; `--release`: slice on r19's build, top r20 (see below) |
+| 1.1 | 29c5227 | 1.0 with `SET_MIN_LOD` (opcode 5), a functional ECO on 1.0's routed slice; the top's own layout is 1.0's | r19: `make signoff` in a fresh clone of f5bec35, whose layouts 29c5227 holds; `--release`: slice on r19's build, top in r20 (both PASS) |
 | 1.2 | not yet released | respin from the RTL: the clamp in the RTL, registers stored inverted, one level of select in the request port, clock gates on wide holding registers, both levels laid out again | not yet signed off |
 
 Releases are named by commit; the repository keeps no tags.
@@ -51,8 +51,10 @@ levels' final DEFs byte for byte equal to r19's (the GDS files differ in
 bytes; not examined). The slice's sign-off (`signoff run
 signoff/rfu_slice_min_lod.toml -j 6`) gave SIGNOFF PASS, 29 passed, in
 2,199 s, with r19's figures. The top's `signoff run
-signoff/rfu_top_min_lod.toml --release -j 6` is running at this commit; see
-runs/r20_release_1_1_top.rst.
+signoff/rfu_top_min_lod.toml --release -j 6` gave **SIGNOFF PASS**, 30 passed
+with the release bars (lock, antenna, rebuilt and faults not applicable), in
+6,886 s, with r19's figures (runs/r20_release_1_1_top.rst). Both levels of
+release 1.1 have now passed `--release`.
 
 ### Release 1.2, in progress
 
@@ -192,9 +194,8 @@ Open and weaknesses of release 1.1:
 
 * `signoff run --release`: the slice of 1.1 passes the release bars on r19's
   build (`signoff run signoff/rfu_slice_min_lod.toml --release -j 6`, SIGNOFF
-  PASS, 30 passed with record, 1,755 s). The top's release run was not made:
-  a whole run of the top takes over an hour and a half, and the session had
-  no room for it after r19.
+  PASS, 30 passed with record, 1,755 s), and the top in r20, on a rebuild of
+  e37a980 (SIGNOFF PASS, 30 passed, 6,886 s; runs/r20_release_1_1_top.rst).
 * Sign-off's frozen check refuses a start that equals the final layout, and
   the top of 1.1 is 1.0's database unchanged. Its frozen check therefore
   starts from 1.0's routed netlist (ports, netlist, clock tree, logic), and
