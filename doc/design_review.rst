@@ -459,7 +459,10 @@ latency 7 and beat rate 100 included.
        the top's own gating check covers the path.
      - minor
      - The SDC and the plan say that ``req_ready`` meets a gate; the path is
-       timed at the top.
+       timed at the top. On r22's layout the four gates' enables meet setup
+       by +216.3 ps at SS and hold by +116.9 ps at FF (an OpenROAD session on
+       the top's final netlist and SPEF with the func SDC, through
+       ``report_checks -to`` each gate's enable pin).
      - The top's sign-off setup and ``make check-flat-timing``
 
 These cases held. The request port, by reading and with a probe that kept

@@ -45,6 +45,45 @@ HANDOFF_RELEASE=1.1 HANDOFF_RUN=r19 HANDOFF_COMMIT=COMMIT``. The rest of this
 guide describes release 1.0's layouts, and holds for 1.1 where this section
 does not say otherwise.
 
+Release 1.2
+-----------
+
+Release 1.2 is a respin from the RTL that recovers cells and power; nothing
+changes at the top's ports: names, widths, edges, budgets, and the
+behaviour of :doc:`interface`, hit latency and first ready included. Both
+levels are laid out again, and for integration:
+
+* The slice keeps 1.1's outline (153.36 x 139.32 um), its supply taps and its
+  pin order, and stands at the same origins in the top (x 17.28 um), so the
+  channels stay 11.88, 9.72 and 11.88 um. Its LEF, GDS and Liberty views are
+  new, from 1.2's layout.
+* The slice's request data pins may change while ``req_valid`` is low: the
+  top's request register now loads whenever it is free. The slice loads
+  them only with ``req_valid``. A sender that changes the top's request
+  payload while ``reqK_valid`` is low makes these pins toggle (review V1).
+* The slice's ``req_ready`` opens the clock gate of the top's request
+  register, clocked about 140 ps ahead of that register; its budget in the
+  slice's SDC is still a register's, and the gate's check is timed at the top
+  (review V2).
+* ``rst_core_n`` must reach the slices' pins within 340 ps at SS in the top's
+  layout, since each slice takes the rest of the cycle to its own
+  synchronizers; flat timing checks the whole path against one cycle.
+* The scan chains keep their number and lengths (12 of 1,045 flops a slice,
+  6 at the top, the longest of 2,912), since the flop counts did not change.
+  Complemented registers shift their stored value, so a pattern generator
+  reads each chain's polarity from the netlist, as before.
+* Power is lower with the same workload (doc/plan.rst, Release 1.2).
+* The bank map and the slice pin order, regenerated from r22's layouts
+  (``make doc-tables``), are unchanged; the table of the top's cells that face
+  the slice's pins changed with the top's new placement.
+
+The hand-off of 1.2 was built from r22's clean build by ``make handoff
+HANDOFF_RELEASE=1.2 HANDOFF_RUN=r22 HANDOFF_COMMIT=8d0c096
+HANDOFF_DIR=build/handoff-1.2`` (45 s) and read back by ``make check-handoff
+HANDOFF_DIR=build/handoff-1.2``, which passed at both levels. The rest of this
+guide describes release 1.0's layouts, and holds for 1.2 where this section
+does not say otherwise.
+
 Clocks
 ------
 

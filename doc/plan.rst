@@ -965,3 +965,112 @@ the slice's free input slot toggle with it, where 1.1 held them (review V1);
 no power run with such a sender was made. The result ports keep a
 held main register, because their ready is a pin and their payload is
 cleared in reset.
+
+Clock gates
+~~~~~~~~~~~
+
+The rule and its exceptions are in Scan and clock gating above. The slice
+gained 78 gates (33 to 111) and the top 42 (87 to 129). The share of flops
+behind a gate, in synthesis and in the final netlists alike:
+
+.. list-table:: Flops behind a clock gate
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Release 1.1 (r19)
+     - Release 1.2 (r22)
+   * - ``rfu_slice``
+     - 9,237 of 12,546 (73.6%)
+     - 11,902 of 12,546 (94.9%)
+   * - ``rfu_top``
+     - 9,702 of 16,917 (57.4%)
+     - 15,125 of 16,917 (89.4%)
+
+The flops that stay ungated are registers under 8 bits, the flag arrays, the
+result ports' main registers and the slice's output register, the fabric's
+slot data and mask, and the registers that load every cycle (pipeline
+stages, repeaters, synchronizers).
+
+Outline
+~~~~~~~
+
+At 63% from 1.2's synthesized cell area (7,448 um2 against 1.1's 8,178) and
+the macros' 4,871 um2, the slice's core would take 19,555 um2. At the
+aspect ratio of 0.86 that is 129.7 um high, below the minimum height of 137
+um, so the core stays 137.16 um high and would only grow narrower (142.7 um
+against 151.2). No 2.16 um step of height is gained, so the slice keeps 1.1's
+outline (153.36 x 139.32 um), now set in its config.mk, the top's channels
+stay 11.88, 9.72 and 11.88 um, and the slice's x origin stays 17.28 um
+(review P4). The smaller cell area in the same outline left the slice's
+placement at 0.70 too tight at its pin edges, so its density target is 0.64.
+
+Cells before and after
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both columns come from ``scripts/cell_breakdown.py`` (``make cell-kinds``) on
+the clean runs' builds: release 1.1 from r19 (commit 29c5227), release 1.2
+from r22. Kinds are those of Cell kinds at release 1.1 above.
+
+.. list-table:: Synthesized cells by kind
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Kind
+     - Slice 1.1
+     - Slice 1.2
+     - Top 1.1
+     - Top 1.2
+   * - Flops
+     - 12,546
+     - 12,546
+     - 16,917
+     - 16,917
+   * - Clock gates
+     - 33
+     - 111
+     - 87
+     - 129
+   * - Inverters at flop outputs
+     - 5,979
+     - 2,785
+     - 12,832
+     - 3,426
+   * - Hold selects
+     - 6,983
+     - 1,825
+     - 10,003
+     - 2,375
+   * - Other logic
+     - 27,690
+     - 28,687
+     - 9,880
+     - 16,521
+   * - Synthesized cells (the synthesis report)
+     - 53,231
+     - 45,968
+     - 49,719
+     - 39,380
+
+In the top, other logic grew because the request ports' selects, built
+apart, take their inverters into their gates, and those gates count as other
+logic. By module, the top's request ports went from 22,257 cells (63e401e's
+table) to 14,879; the slice's skid queue from 12,730 to 9,180 and its merger
+from 12,192 to 11,053.
+
+Size of the unit
+~~~~~~~~~~~~~~~~
+
+The requirements estimate the unit at about 310,000 placed instances, 70,000
+a slice and 30,000 at the top. Release 1.2 places 55,767 cells a slice and
+64,693 at the top (r22, ``make checks``, Vt share), 287,761 in all with the
+four copies, 7% under the estimate; release 1.1 placed 63,830 and 70,845,
+326,165 in all. The slice is under its estimate because the recovery took a
+seventh of its cells (clock gates in place of hold selects, fewer
+inverters); the top is more than twice its estimate because each request
+port keeps a skid entry so that ready comes from a flop (7,384 flops for 4
+ports of 923 bits), because every flop still needs a scan flop, and because
+the layout adds about 25,000 cells of buffering, hold and clock tree to the
+top's 39,380 synthesized cells. The plan's estimate of the top's size is
+therefore corrected to about 65,000 placed cells, and the unit's to about
+290,000.

@@ -160,3 +160,34 @@ power alone. Loading ``min_lod`` one cycle later than the RTL does was tried
 by hand and is not caught: no later beat is looked up until the packet's
 result is ready, so nothing can see it.
 
+
+Release 1.2
+-----------
+
+The bench and the reference model are release 1.1's (1.0's with the bench
+patch of 1.1 applied) and are locked; release 1.2 changes neither. Each
+level's design description lists all twelve runs, ``min_lod`` among them, and
+``make sim`` runs the twelve in both simulators (12 passed in each at every
+RTL commit of the respin). A separate reading of the RTL changes with
+simulations gave review rows V1 and V2 (:doc:`design_review`), and every
+bench run's log, END signatures included, equals 8ceec37's.
+
+Mutants on release 1.2's RTL, from the sign-off command's draws:
+
+* Slice, first draw (``signoff run signoff/rfu_slice.toml --only
+  design,bench,coverage,mutants -j 3`` in a clone of 9916578): 30 of 30
+  caught and 20 of 20 in control logic, with mutants 17 and 99 proved
+  equivalent and 102 (the slice's ``req_ready`` stuck at 0) caught as a hung
+  run.
+* Slice, second draw (the same with ``--seed 2``): 28 of 30 and 20 of 20. The
+  survivors are 13, ``u_west_reset_sync.rst_out_n`` stuck at 1, the gate on
+  the slice's own ``req_ready`` in reset, which the top's port register hides
+  (1.1's seed-2 draw left the same one), and 12, bit 12 of the constant
+  ``16'hffff`` that the RMW stage gives a field it did not merge. The merger
+  sends an evicted field only if its value is not ``FIELD_NONE``, so the
+  mutant would send a field that the RMW did not merge; the bench's runs
+  never evict such a field. Whether one can be evicted was not settled.
+
+No mutant of these draws held a clock gate's enable stuck. One that held an
+enable on would change power alone, which the bench cannot see, and would be
+listed here as a survivor for that reason.
