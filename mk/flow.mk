@@ -260,6 +260,8 @@ check-floorplan:
 	    --netlist $(BUILD)/rfu_top/synth/rfu_top.v > /dev/null
 	! $(FLOORPLAN_CHECK) tests/cases/floorplan_bad/top.def --level rfu_top --settings tests/cases/floorplan_bad/config.mk \
 	    --netlist /dev/null --lef tests/cases/floorplan_bad/rfu_slice.lef > /dev/null
+	$(FLOORPLAN_CHECK) $(BUILD)/rfu_slice/3_place.def --level rfu_slice --settings tests/cases/floorplan_bad/kept_outline.mk \
+	    --netlist $(BUILD)/rfu_slice/synth/rfu_slice.v | grep '^FAIL: kept slice outline' > /dev/null
 
 # No netlist, DEF or GDS may hold the withdrawn macro
 check-withdrawn:

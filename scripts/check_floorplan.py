@@ -8,6 +8,9 @@ import sys
 
 UTILIZATION = 63.0
 UTILIZATION_TOLERANCE = 3.0
+# A slice outline that is kept from an earlier release stands while the core that 63% would give is
+# less than one step of the top's origin grid shorter (design review P4)
+HEIGHT_STEP = 2.16
 SLICE_CHANNEL_MAX = 12.0
 PIN_CHANNEL_MIN = 5.0
 CHAINS = {"rfu_slice": 12, "rfu_top": 6}
@@ -179,7 +182,50 @@ def check_placement(design, masters, level, report):
     return die
 
 
-def check_utilization(design, masters, netlist, level, report):
+def row_box(design, masters):
+    """Bounding box of the rows in um, and the row height."""
+    dbu = design["dbu"]
+    boxes = []
+    height = 0.0
+    for words in design["rows"]:
+        site = masters.get(words[2], {}).get("size", (0.0, 0.0))
+        x, y = float(words[3]), float(words[4])
+        count_x, count_y = int(words[7]), int(words[9])
+        step_x = float(words[11]) if len(words) > 11 else 0.0
+        width = max(count_x * step_x, site[0] * dbu) if count_x > 1 else site[0] * dbu
+        boxes.append((x, y, x + width, y + site[1] * dbu * count_y))
+        height = site[1]
+    if not boxes:
+        return None, 0.0
+    return tuple(value / dbu for value in (min(b[0] for b in boxes), min(b[1] for b in boxes),
+                                           max(b[2] for b in boxes), max(b[3] for b in boxes))), height
+
+
+def check_kept_outline(design, masters, area, settings, report):
+    # The core that the floorplan script would size at 63%, against the kept one
+    box, row = row_box(design, masters)
+    report.check(box is not None and row > 0, "rows found for the kept outline")
+    if box is None or row <= 0:
+        return
+    try:
+        aspect = float(settings["CORE_ASPECT_RATIO"])
+        least = float(settings.get("CORE_MIN_HEIGHT", "0"))
+    except (KeyError, ValueError):
+        report.check(False, "CORE_ASPECT_RATIO and CORE_MIN_HEIGHT readable in the settings")
+        return
+    core = area / (UTILIZATION / 100.0)
+    width = (core / aspect) ** 0.5
+    if core / width < least:
+        width = core / least
+    height = -(-core / width // row) * row
+    kept = box[3] - box[1]
+    print(f"info: kept core height {kept:.3f} um; at {UTILIZATION}% the core would be {height:.3f} um high")
+    report.check(kept - height < HEIGHT_STEP - 1e-6,
+                 f"kept slice outline: at {UTILIZATION}% the core is less than a {HEIGHT_STEP} um step shorter "
+                 f"({kept:.3f} against {height:.3f} um)")
+
+
+def check_utilization(design, masters, netlist, level, report, settings=None):
     # Cells and macros as synthesized, over the core that the floorplan sized from them
     counts = read_netlist(netlist, masters)
     cells = 0.0
@@ -197,7 +243,11 @@ def check_utilization(design, masters, netlist, level, report):
         return
     utilization = 100.0 * (cells + blocks) / core
     print(f"info: cells {cells:.1f} um2, macros {blocks:.1f} um2, core {core:.1f} um2, utilization {utilization:.1f}%")
-    if level == "rfu_slice":
+    if level == "rfu_slice" and settings and settings.get("DIE_AREA"):
+        report.check(utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
+                     f"slice utilization {utilization:.1f}% at most {UTILIZATION} + {UTILIZATION_TOLERANCE}% in a kept outline")
+        check_kept_outline(design, masters, cells + blocks, settings, report)
+    elif level == "rfu_slice":
         report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                      f"slice utilization {utilization:.1f}% within {UTILIZATION} +/- {UTILIZATION_TOLERANCE}%")
 
@@ -393,7 +443,7 @@ def main():
         return 1
 
     die = check_placement(design, masters, args.level, report)
-    check_utilization(design, masters, args.netlist, args.level, report)
+    check_utilization(design, masters, args.netlist, args.level, report, settings)
     if die is not None:
         check_macros(design, masters, report)
         if args.level == "rfu_top":
