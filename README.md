@@ -63,57 +63,97 @@ patch is in `tb/` and `model/`, which are locked at that content, and the
 clamp is in `rtl/`; the ECO's patches, configurations, make targets, stage
 scripts and CI steps have left main.
 
-Closed so far (figures from synthesis and from layout trials named in
-runs/r21_release_1_2_layouts.rst; the clean run has not been made):
+The clean run r22 is `make signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record`
+in a fresh clone of 8d0c096 under `/work` (beside the locked limits, so
+`signoff lock` is compared); no layout input changed between 8d0c096 and this
+commit. A first start with `SIGNOFF_ARGS="--record --release"` built both
+layouts and stopped at the first sign-off step, since the sign-off command
+refuses `--record` with `--release` ("write it in a run of your own"); the
+second start rebuilt everything from a clean build. At this commit:
 
-* Synthesized cells: slice 45,968 (goal 50,000; 1.1 53,231), top 38,190
-  with the far slices' repeaters stored true (goal 42,000; 1.1 49,719).
+* `rfu_slice`: **SIGNOFF PASS** (r22s), 28 checks passed with lock (frozen,
+  antenna, rebuilt, levels, faults and record not applicable), every goal
+  met: 45,954 synthesized cells, 117.95 mW, cell area 9,234 um2, setup
+  +7.5 ps, hold +5.8 ps, hit latency 7, beat rate 100.
+* `rfu_top`: the sign-off run of r22 is running (it took 6,886 s for 1.1's
+  top in r20), and the own checks of `make signoff` follow it. It is not
+  signed off at this commit.
+* The own checks pass on layouts equal to r22's (L6: `make checks` on a
+  build of 9916578, whose final DEFs equal r22's byte for byte): SLVT 0%,
+  scan shift through 12 and 54 chains, the four-state reset run on the RTL
+  and the netlists, flat timing at both corners in both modes.
+* The hand-off of 1.2 is built from r22's build and read back (`make
+  handoff`, `make check-handoff`, both passed; doc/integration.rst, Release
+  1.2). The bank map and the slice pin order are unchanged.
+
+Closed in release 1.2 (figures from the runs named; runs/r21 gives the
+layout trials and what failed on the way):
+
+* Synthesized cells: slice 45,954 (goal 50,000; 1.1 53,231), top 39,380
+  (goal 42,000; 1.1 49,719).
 * Clock gates on every register of 8 bits or more that holds, with
-  flop-built enables, or a written reason at the register; the fabric's read
-  data gate no longer takes its enable from `axi_rvalid`.
+  flop-built enables, or a written reason at the register: 94.9% of the
+  slice's flops and 89.4% of the top's are gated (1.1: 73.6% and 57.4%); the
+  fabric's read data gate no longer takes its enable from `axi_rvalid`.
 * Registers stored inverted where it saves cells, declared in the RTL
-  (`_n`); the synthesis tool's own choice was tried and is not used
-  (doc/plan.rst, Register polarity).
+  (`_n`); the synthesis tool's own choice was tried on the top and is not
+  used (doc/plan.rst, Register polarity). The request port and the slice's
+  residency bank are synthesized apart.
 * The request port's main register loads whenever it is free, with one level
-  of select and a clock gate; the request port is synthesized apart.
+  of select and a clock gate.
+* The far slices' repeater flops are placed at the middle of their wires, and
+  `rst_core_n` gets a split of its cycle between the top and the slices.
 * Review rows P1 to P4 and V1, V2 (doc/design_review.rst); the worst-case
-  delay of a configuration result (doc/interface.rst).
+  delay of a configuration result (doc/interface.rst); the corrected size of
+  the unit (doc/plan.rst, Size of the unit).
 
 Open in release 1.2:
 
-* The clean `make signoff` run, the `--release` runs, CI in a fresh clone,
-  the hand-off of 1.2 and its integration notes have not been made.
+* The top's sign-off of r22 and the own checks at the end of r22 had not
+  finished at this commit; 1.2 is not signed off on the top.
+* `signoff run --release` on either level of 1.2 has not been run.
+* CI: the first trial in a fresh clone of f7d529e with an empty `HOME` took
+  2,386 s and ended `28 passed, 1 failed`: the floorplan check still asked
+  for 63 +/- 3% utilization in the kept outline (59.4%). The check now holds
+  a kept outline to review P4 (4741ce9); the trial of that commit is running.
 * `signoff/pending` is absent: the sign-off command refuses two lists of
   open items (`tb/pending` and `signoff/pending`), and `tb/pending` is locked
-  as the single row `*`. A goal or check left open would have no row of its
-  own, so such an item is listed here instead.
+  as the single row `*`, which the command reads as a key of the project's
+  own. Open items are therefore listed here.
+* Review V1: a sender that changes the request payload while valid is low
+  makes the request register and the slice's free slot toggle; no power run
+  with such a sender was made.
+* Second mutant draw of the slice: survivors 13 (the slice's own `req_ready`
+  gate in reset, which the top hides) and 12 (the constant of an unmerged
+  RMW field, not shown unreachable).
 
 ## Targets and results
 
-All limits are the specification's, as locked in `signoff/*.limits.toml`. Release 1.0's
-figures are r18's, release 1.1's r19's unless the cell names another run.
+All limits are the specification's, as locked in `signoff/*.limits.toml`; the
+goals of release 1.2 are in `signoff/rfu_slice.toml` and `signoff/rfu_top.toml`.
+Release 1.0's figures are r18's, release 1.1's r19's and release 1.2's r22's
+(r22s: the slice's sign-off in the clean run; L6: `make checks` on a build of
+9916578 whose final DEFs equal r22's byte for byte), unless the cell names
+another run.
 
-| Target | Specification | Release 1.0 | Run | Release 1.1 |
+| Target | Specification or goal | Release 1.0 | Release 1.1 | Release 1.2 |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.45 GHz (689.6 ps), 3% setup and 8 ps hold uncertainty | slice: setup +8.1 ps, hold +5.2 ps; top: setup +11.6 ps, hold +3.3 ps (FF) | r18s; r18t | slice: setup +6.2 ps, hold +5.2 ps (r19s); top: setup +11.6 ps, hold +3.3 ps (FF) (r19t) |
-| Fabric clock (top) | 1.1 GHz (909 ps), asynchronous | slack check passed | r18t | slack check passed (r19t) |
-| Flat timing, top with four slices | setup and hold at both corners in both modes | registers: setup +7.6 ps (slow), hold +4.1 ps (fast); ports: setup +6.9 ps (slow), hold +3.4 ps (fast) | `make check-flat-timing` (a11c1a7) on the layouts of r18 | registers: setup +7.3 ps (slow), hold +4.1 ps (fast); ports: setup +6.9 ps, hold +3.4 ps (`make eco-checks`, r19) |
-| Scan shift | 100 MHz, 12 chains a slice, 6 at the top | 12 and 54 chains shifted on the routed netlists | `make checks`, r18 | 12 chains of 1,045 and 54 chains shifted (`make eco-checks`, r19) |
-| Hit latency | at most 8 cycles | 7 | `FIGURE hit_latency_cycles`, r18s | 7 (r19s) |
-| Beat rate, full-rate workload | 100% | 100% | `FIGURE beat_rate_pct`, r18s | 100% (r19s) |
-| Port budgets | request 280 ps, result 310 ps, fabric 455 ps | sdc passed at both levels | r18s; r18t | sdc passed: slice r19s; top r19t |
-| Static IR drop | 3% a rail: 0.75% slice, 2.25% top | slice 0.55% VDD, 0.66% VSS; top 1.60% VDD, 1.49% VSS (with the slice's, 2.15% a rail against 3%) | r18s; r18t | slice 0.55% VDD, 0.66% VSS (r19s); top 1.60% VDD, 1.49% VSS (r19t) |
-| SLVT share | at most 25% at each level | 0% (LVT 25.7% slice, 22.4% top) | `make checks`, r18 | 0% (LVT 25.6% slice, 22.4% top; `make eco-checks`, r19) |
-| Slice utilization | 63% at the floorplan | 62.9% (cells and macros over core) | `make check-floorplan` | 1.0's placement kept; cell area 9,911 to 9,983 um2 (r18s, r19s) |
-| Channels between slices | at most 12 um | 11.88, 9.72 and 11.88 um | `make check-floorplan` | unchanged (top's layout is 1.0's) |
-| Routing layers | slice M1 to M6, top M7, M8 and M9 power | routing passed at both levels | r18s; r18t | routing passed: slice r19s; top r19t |
-| Macros | 14 a slice, 8 at the top, 64 in all; no 256x64 | 64; withdrawn-shape check passed | `make check-withdrawn` | unchanged |
-| Instances as placed | about 310,000 (70,000 a slice, 30,000 top) | 324,005: slice 63,290 (4 copies), top 70,845 of its own | `make checks` (Vt share), r18 | slice 63,830 (4 copies), top 70,845 of its own (r19s, `make eco-checks`) |
-| Coverage | 90% of lines and branches | passed at both levels | r18s; r18t | passed: slice r19s; top r19t |
-| Mutants | 26 of 30, and 14 of 20 in control logic | slice: 30 of 30 caught; top: 2 survivors (21, 94) | r18s; r18t | slice: 30 of 30 and 20 of 20 (r19s); top: 29 of 30 and 19 of 20, survivors 21 and 94 (r19t) |
-| DRC, LVS | no class beyond a stock block's | passed at both levels | r18s; r18t | passed: slice r19s; top r19t |
-| Slice die | from 63%, at most 21,367 um2 | 153.36 x 139.32 um (21,366 um2) | r18s | unchanged, 21,366 um2 (r19s) |
-| Top die | the L's bounding box, at most 233,890 um2 | 388.8 x 601.56 um (233,887 um2), northeast quarter blocked | r18t | unchanged |
+| Core clock, SS 0.63 V 100 C | 1.45 GHz (689.6 ps); 1.2 goal setup at least +5 ps, hold +3 ps | slice +8.1/+5.2 ps; top +11.6/+3.3 ps (r18s, r18t) | slice +6.2/+5.2 ps (r19s); top +11.6/+3.3 ps (r19t) | slice +7.5/+5.8 ps (r22s); top: run not finished at this commit |
+| Flat timing, top with four slices | setup and hold at both corners in both modes | registers +7.6/+4.1 ps, ports +6.9/+3.4 ps | registers +7.3/+4.1 ps, ports +6.9/+3.4 ps | registers setup +24.2 ps (slow), hold +4.6 ps (fast); ports setup +14.2 ps (slow), hold +5.6 ps (fast) (L6) |
+| Scan shift | 12 chains a slice, 6 at the top | 12 and 54 chains shifted | 12 of 1,045 and 54 shifted | 12 chains of 1,045 and 54 shifted (L6) |
+| Hit latency, beat rate | at most 8 cycles (1.2 goal: 7), 100% | 7, 100% | 7, 100% | 7, 100% (r22s) |
+| Synthesized cells | 1.2 goal: slice 50,000, top 42,000 | top 49,719 (slice not recorded) | slice 53,231; top 49,719 | slice 45,954 (r22s); top 39,380 (synthesis report, r22) |
+| Power, workload, same corner | 1.2 goal: slice 121.6 mW, top 582.8 mW | slice 123.9 mW; top 594.1 mW | slice 124.05; top 594.65 mW | slice 117.95 mW (r22s); top: run not finished |
+| Cell area, die area | 1.2 goal: no larger than 1.1's | slice 9,911 / 21,366 um2 | slice 9,983 / 21,366; top 11,028 / 233,887 um2 | slice 9,234 / 21,366 um2 (r22s); top: run not finished |
+| Static IR drop | 0.75% slice, 2.25% top | slice 0.55/0.66%; top 1.60/1.49% | as 1.0 | slice 0.66% (r22s); top: run not finished |
+| SLVT share | at most 25% at each level | 0% | 0% | 0% (LVT 30.8% slice, 24.0% top; L6) |
+| Flops behind a clock gate | measured (1.2) | - | slice 73.6%, top 57.4% | slice 94.9%, top 89.4% (doc/plan.rst) |
+| Slice utilization | 63% at the floorplan | 62.9% | 1.0's placement kept | 59.4% in 1.1's outline, kept by review P4 (at 63% the height would not change); `make check-floorplan` |
+| Channels between slices | at most 12 um | 11.88, 9.72, 11.88 um | unchanged | unchanged (same outline and origins) |
+| Macros | 14 a slice, 8 at the top, 64 in all; no 256x64 | 64 | unchanged | unchanged |
+| Instances as placed | about 310,000 | 324,005 | 326,165 | 287,761: slice 55,767 (4 copies), top 64,693 (r22s; L6) |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | passed; slice 30/30, top 29/30 | slice 30/30 and 20/20; top 29/30 and 19/20 | slice 99.7% lines, 99.6% branches, 30/30 and 20/20 (r22s); second slice draw 28/30 (doc/verification.rst); top: run not finished |
+| DRC, LVS | no class beyond a stock block's | passed | passed | slice passed (r22s); top: run not finished |
 
 ## Release 1.1
 
