@@ -142,7 +142,7 @@ another run.
 | Flat timing, top with four slices | setup and hold at both corners in both modes | registers +7.6/+4.1 ps, ports +6.9/+3.4 ps | registers +7.3/+4.1 ps, ports +6.9/+3.4 ps | registers setup +24.2 ps (slow), hold +4.6 ps (fast); ports setup +14.2 ps (slow), hold +5.6 ps (fast) (L6) |
 | Scan shift | 12 chains a slice, 6 at the top | 12 and 54 chains shifted | 12 of 1,045 and 54 shifted | 12 chains of 1,045 and 54 shifted (L6) |
 | Hit latency, beat rate | at most 8 cycles (1.2 goal: 7), 100% | 7, 100% | 7, 100% | 7, 100% (r22s) |
-| Synthesized cells | 1.2 goal: slice 50,000, top 42,000 | top 49,719 (slice not recorded) | slice 53,231; top 49,719 | slice 45,954 (r22s); top 39,380 (synthesis report, r22) |
+| Synthesized cells | 1.2 goal: slice 50,000, top 42,000 | slice 53,123; top 49,719 | slice 53,231; top 49,719 | slice 45,954 (r22s); top 39,380 (synthesis report, r22) |
 | Power, workload, same corner | 1.2 goal: slice 121.6 mW, top 582.8 mW | slice 123.9 mW; top 594.1 mW | slice 124.05; top 594.65 mW | slice 117.95 mW (r22s); top: run not finished |
 | Cell area, die area | 1.2 goal: no larger than 1.1's | slice 9,911 / 21,366 um2 | slice 9,983 / 21,366; top 11,028 / 233,887 um2 | slice 9,234 / 21,366 um2 (r22s); top: run not finished |
 | Static IR drop | 0.75% slice, 2.25% top | slice 0.55/0.66%; top 1.60/1.49% | as 1.0 | slice 0.66% (r22s); top: run not finished |
