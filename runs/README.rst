@@ -357,3 +357,14 @@ that holds the RTL that the run measured.
      - -
      - 0
      - 11,028
+   * - r22s
+     - slice
+     - 8d0c096 (fresh clone under /work)
+     - ``make signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record``
+     - SIGNOFF PASS, 28 passed with lock
+     - +7.5
+     - 0
+     - +5.8
+     - 1 (global route)
+     - 0
+     - 9,234
