@@ -1058,6 +1058,73 @@ logic. By module, the top's request ports went from 22,257 cells (63e401e's
 table) to 14,879; the slice's skid queue from 12,730 to 9,180 and its merger
 from 12,192 to 11,053.
 
+Cells that the layout adds
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout adds port buffers, repair, hold and clock tree cells to what
+synthesis gave. Counted in the final layouts by ``scripts/cell_breakdown.py``
+(its stage table, by the names that each stage gives its cells) on r19's
+rebuild of release 1.0's levels, whose top is 1.1's (the ECO added 606 cells
+to 1.1's slice), and on r22's:
+
+.. list-table:: Cells in the final layouts by origin
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Origin
+     - Slice 1.0
+     - Slice 1.2
+     - Top 1.1
+     - Top 1.2
+   * - synthesized, as left in the layout
+     - 52,019
+     - 45,516
+     - 49,090
+     - 38,946
+   * - port buffers
+     - 1,346
+     - 1,347
+     - 4,885
+     - 4,887
+   * - hold buffers and delay cells
+     - 3,286
+     - 3,295
+     - 4,430
+     - 9,431
+   * - rebuffering, slew, load and wire repair
+     - 5,444
+     - 4,916
+     - 11,050
+     - 10,009
+   * - rebuilt logic
+     - 661
+     - 0
+     - 580
+     - 443
+   * - clock tree buffers
+     - 521
+     - 678
+     - 789
+     - 956
+   * - tie cells and others
+     - 13
+     - 15
+     - 21
+     - 21
+   * - placed cells
+     - 63,290
+     - 55,767
+     - 70,845
+     - 64,693
+
+In the slice the layout added about as many cells as before, so the 6,503
+fewer synthesized cells came through. At the top the hold buffers doubled
+and took back about half of the 10,144 cells that synthesis saved: 7,010 of
+them end on the D pins of the request ports' flops, against 2,522 in 1.1. The
+request register now sits behind a clock gate, whose clock arrives later
+than the ungated one, so the paths from the request pins to it need more
+delay at the fast corner. The placed count of the top still fell by 6,152.
+
 Size of the unit
 ~~~~~~~~~~~~~~~~
 
