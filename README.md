@@ -126,6 +126,15 @@ Open in release 1.2:
 * Second mutant draw of the slice: survivors 13 (the slice's own `req_ready`
   gate in reset, which the top hides) and 12 (the constant of an unmerged
   RMW field, not shown unreachable).
+* At the top the layout's hold buffers rose from 4,430 to 9,431, 7,010 of
+  them on the request ports' D pins, whose register now sits behind a clock
+  gate; they take back about half of the 10,144 synthesized cells saved
+  (doc/plan.rst, Cells that the layout adds). No fix was tried.
+* `scripts/cell_breakdown.py`'s stage table (without `--no-stages`) stops on
+  the slice with four flops whose names it cannot classify
+  (`config_retire`, `retire`, `wb_ack_q`, `wb_credit_q`, named without their
+  module); `make cell-kinds` runs without the stage table, and the layout
+  counts in doc/plan.rst were read from the table that it printed first.
 
 ## Targets and results
 
