@@ -78,10 +78,12 @@ second start rebuilt everything from a clean build. At this commit:
 * `rfu_top`: the sign-off run of r22 is running (it took 6,886 s for 1.1's
   top in r20), and the own checks of `make signoff` follow it. It is not
   signed off at this commit.
-* The own checks pass on layouts equal to r22's (L6: `make checks` on a
-  build of 9916578, whose final DEFs equal r22's byte for byte): SLVT 0%,
-  scan shift through 12 and 54 chains, the four-state reset run on the RTL
-  and the netlists, flat timing at both corners in both modes.
+* The own checks pass on r22's layouts (`make checks`, run by hand in r22's
+  clone while its top was being signed off; `make signoff` runs them again
+  at its end): SLVT 0%, scan shift through 12 and 54 chains, the four-state
+  reset run on the RTL and the netlists, flat timing at both corners in both
+  modes (registers setup +24.2 ps slow, hold +4.6 ps fast; ports setup
+  +14.2 ps slow, hold +5.6 ps fast).
 * The hand-off of 1.2 is built from r22's build and read back (`make
   handoff`, `make check-handoff`, both passed; doc/integration.rst, Release
   1.2). The bank map and the slice pin order are unchanged.
@@ -141,26 +143,25 @@ Open in release 1.2:
 All limits are the specification's, as locked in `signoff/*.limits.toml`; the
 goals of release 1.2 are in `signoff/rfu_slice.toml` and `signoff/rfu_top.toml`.
 Release 1.0's figures are r18's, release 1.1's r19's and release 1.2's r22's
-(r22s: the slice's sign-off in the clean run; L6: `make checks` on a build of
-9916578 whose final DEFs equal r22's byte for byte), unless the cell names
-another run.
+(r22s: the slice's sign-off in the clean run; r22c: `make checks` run by hand
+on r22's layouts), unless the cell names another run.
 
 | Target | Specification or goal | Release 1.0 | Release 1.1 | Release 1.2 |
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 1.45 GHz (689.6 ps); 1.2 goal setup at least +5 ps, hold +3 ps | slice +8.1/+5.2 ps; top +11.6/+3.3 ps (r18s, r18t) | slice +6.2/+5.2 ps (r19s); top +11.6/+3.3 ps (r19t) | slice +7.5/+5.8 ps (r22s); top: run not finished at this commit |
-| Flat timing, top with four slices | setup and hold at both corners in both modes | registers +7.6/+4.1 ps, ports +6.9/+3.4 ps | registers +7.3/+4.1 ps, ports +6.9/+3.4 ps | registers setup +24.2 ps (slow), hold +4.6 ps (fast); ports setup +14.2 ps (slow), hold +5.6 ps (fast) (L6) |
-| Scan shift | 12 chains a slice, 6 at the top | 12 and 54 chains shifted | 12 of 1,045 and 54 shifted | 12 chains of 1,045 and 54 shifted (L6) |
+| Flat timing, top with four slices | setup and hold at both corners in both modes | registers +7.6/+4.1 ps, ports +6.9/+3.4 ps | registers +7.3/+4.1 ps, ports +6.9/+3.4 ps | registers setup +24.2 ps (slow), hold +4.6 ps (fast); ports setup +14.2 ps (slow), hold +5.6 ps (fast) (r22c) |
+| Scan shift | 12 chains a slice, 6 at the top | 12 and 54 chains shifted | 12 of 1,045 and 54 shifted | 12 chains of 1,045 and 54 shifted (r22c) |
 | Hit latency, beat rate | at most 8 cycles (1.2 goal: 7), 100% | 7, 100% | 7, 100% | 7, 100% (r22s) |
 | Synthesized cells | 1.2 goal: slice 50,000, top 42,000 | slice 53,123; top 49,719 | slice 53,231; top 49,719 | slice 45,954 (r22s); top 39,380 (synthesis report, r22) |
 | Power, workload, same corner | 1.2 goal: slice 121.6 mW, top 582.8 mW | slice 123.9 mW; top 594.1 mW | slice 124.05; top 594.65 mW | slice 117.95 mW (r22s); top: run not finished |
 | Cell area, die area | 1.2 goal: no larger than 1.1's | slice 9,911 / 21,366 um2 | slice 9,983 / 21,366; top 11,028 / 233,887 um2 | slice 9,234 / 21,366 um2 (r22s); top: run not finished |
 | Static IR drop | 0.75% slice, 2.25% top | slice 0.55/0.66%; top 1.60/1.49% | as 1.0 | slice 0.66% (r22s); top: run not finished |
-| SLVT share | at most 25% at each level | 0% | 0% | 0% (LVT 30.8% slice, 24.0% top; L6) |
+| SLVT share | at most 25% at each level | 0% | 0% | 0% (LVT 30.8% slice, 24.0% top; r22c) |
 | Flops behind a clock gate | measured (1.2) | - | slice 73.6%, top 57.4% | slice 94.9%, top 89.4% (doc/plan.rst) |
 | Slice utilization | 63% at the floorplan | 62.9% | 1.0's placement kept | 59.4% in 1.1's outline, kept by review P4 (at 63% the height would not change); `make check-floorplan` |
 | Channels between slices | at most 12 um | 11.88, 9.72, 11.88 um | unchanged | unchanged (same outline and origins) |
 | Macros | 14 a slice, 8 at the top, 64 in all; no 256x64 | 64 | unchanged | unchanged |
-| Instances as placed | about 310,000 | 324,005 | 326,165 | 287,761: slice 55,767 (4 copies), top 64,693 (r22s; L6) |
+| Instances as placed | about 310,000 | 324,005 | 326,165 | 287,761: slice 55,767 (4 copies), top 64,693 (r22s; r22c) |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | passed; slice 30/30, top 29/30 | slice 30/30 and 20/20; top 29/30 and 19/20 | slice 99.7% lines, 99.6% branches, 30/30 and 20/20 (r22s); second slice draw 28/30 (doc/verification.rst); top: run not finished |
 | DRC, LVS | no class beyond a stock block's | passed | passed | slice passed (r22s); top: run not finished |
 
