@@ -66,3 +66,13 @@ Top (r22t)
 
 ``signoff run signoff/rfu_top.toml -j 6 --record`` was running when this
 record was written.
+
+CI beside the clean run
+-----------------------
+
+``.ci/run`` in a fresh clone of 4741ce9 under ``/var/cache``, started with
+``env -i PATH=...`` (the script sets ``HOME`` to a new folder): 2,405 s,
+``29 passed, 0 failed``. A first trial of f7d529e took 2,386 s and ended
+``28 passed, 1 failed`` on ``check_floorplan`` ("FAIL: slice utilization
+59.4% within 63.0 +/- 3.0%"), which 4741ce9 changed to the rule of review P4
+for a kept outline.

@@ -105,6 +105,13 @@ layout trials and what failed on the way):
   of select and a clock gate.
 * The far slices' repeater flops are placed at the middle of their wires, and
   `rst_core_n` gets a split of its cycle between the top and the slices.
+* CI: `.ci/run` in a fresh clone of 4741ce9 under `/var/cache`, with an
+  empty environment but `PATH` (`HOME` set by the script to a new folder),
+  took 2,405 s and ended `29 passed, 0 failed`. The first trial, of f7d529e,
+  took 2,386 s and ended `28 passed, 1 failed`: the floorplan check still
+  asked for 63 +/- 3% utilization in the kept outline (59.4%); it now holds
+  a kept outline to review P4. Later commits changed documents and records
+  alone.
 * Review rows P1 to P4 and V1, V2 (doc/design_review.rst); the worst-case
   delay of a configuration result (doc/interface.rst); the corrected size of
   the unit (doc/plan.rst, Size of the unit).
@@ -114,10 +121,6 @@ Open in release 1.2:
 * The top's sign-off of r22 and the own checks at the end of r22 had not
   finished at this commit; 1.2 is not signed off on the top.
 * `signoff run --release` on either level of 1.2 has not been run.
-* CI: the first trial in a fresh clone of f7d529e with an empty `HOME` took
-  2,386 s and ended `28 passed, 1 failed`: the floorplan check still asked
-  for 63 +/- 3% utilization in the kept outline (59.4%). The check now holds
-  a kept outline to review P4 (4741ce9); the trial of that commit is running.
 * `signoff/pending` is absent: the sign-off command refuses two lists of
   open items (`tb/pending` and `signoff/pending`), and `tb/pending` is locked
   as the single row `*`, which the command reads as a key of the project's
@@ -358,9 +361,8 @@ final stage at each level, the early sign-off on each placed level, the
 floorplan, withdrawn-shape and bump feed-point checks, equivalence of each
 level's last netlist with the RTL (eqcheck), and the timing and
 router-violation check of each level's reports. It ends with a line `N
-passed, M failed`. Release 1.1's CI, with the ECO's steps, passed in a fresh
-clone of a2c10c0 (3,429 s, 35 passed, 0 failed); release 1.2's CI has not yet
-been run in a fresh clone.
+passed, M failed`. A trial of `.ci/run` in a fresh clone of 4741ce9, with an
+empty `HOME`, took 2,405 s (40 minutes) and ended `29 passed, 0 failed`.
 
 Other targets:
 
