@@ -188,6 +188,20 @@ Mutants on release 1.2's RTL, from the sign-off command's draws:
   mutant would send a field that the RMW did not merge; the bench's runs
   never evict such a field. Whether one can be evicted was not settled.
 
-No mutant of these draws held a clock gate's enable stuck. One that held an
-enable on would change power alone, which the bench cannot see, and would be
-listed here as a survivor for that reason.
+* Top (the clean run r22, ``signoff run signoff/rfu_top.toml -j 6
+  --record``, whose draw takes mutants from the whole unit's RTL): 29 of 30
+  and 19 of 20 in control logic, with 93, 95 and 96 proved equivalent and
+  108 set aside by the command. The survivors are 21,
+  ``u_slice0.u_west_reset_sync.rst_out_n`` stuck at 1, the same gate on a
+  slice's own ``req_ready`` in reset that the top's port register hides, and
+  91, ``u_slice3.u_reset_sync.rst_out_n`` stuck at 1 where it clears the
+  coalescer's ``pass_valid``. With that reset held off, ``pass_valid`` keeps
+  the value that it had before the reset; the bench's runs in the sign-off
+  command did not expose it, and why was not analyzed.
+
+Mutants 95 and 96 hold a clock gate's enable term on (``rst |
+fold_served[b]`` in the enable of the merger's ``acc_value``); the command
+proved both equivalent, since the register then reloads the value that it
+holds (doc/design_review.rst, the cases that held after V2). A mutant that held an enable on and
+changed power alone would be listed here as a survivor that the bench
+cannot see; none of these draws left one.
