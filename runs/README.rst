@@ -368,3 +368,14 @@ that holds the RTL that the run measured.
      - 1 (global route)
      - 0
      - 9,234
+   * - r22t
+     - top
+     - 8d0c096 (fresh clone under /work)
+     - ``make signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record``
+     - SIGNOFF PASS, 29 passed with lock and levels
+     - +13.6
+     - 0
+     - +3.5
+     - 5 (global route)
+     - 0
+     - 10,829

@@ -64,8 +64,57 @@ Excerpt of the log::
 Top (r22t)
 ----------
 
-``signoff run signoff/rfu_top.toml -j 6 --record`` was running when this
-record was written.
+``signoff run signoff/rfu_top.toml -j 6 --record``: **SIGNOFF PASS**, 29
+passed with lock and levels (the slice's report of this run); frozen,
+antenna, rebuilt, faults and record not applicable. Goals of 1.2, all met:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - r22t
+     - Goal
+   * - ``synth_cells``
+     - 39,368
+     - at most 42,000
+   * - ``power_mw`` (with the four slices)
+     - 565.21
+     - at most 582.8
+   * - ``cell_area_um2``
+     - 10,828.6
+     - at most 11,027.62
+   * - ``die_area_um2``
+     - 233,886.5
+     - at most 233,886.53
+   * - ``setup_slack_ns``, ``hold_slack_ns``
+     - +0.0136, +0.0035
+     - at least +0.005, +0.003
+   * - hit latency, beat rate
+     - 7, 100
+     - at most 7, at least 100
+
+Other figures: 64,693 placed cells of the top's own (222,575 with the
+slices' as the command counts them), drop 1.58%, clock power 7.75 mW (1.1:
+9.06), mutants 29 of 30 and 19 of 20 (survivors 21 and 91,
+doc/verification.rst), lines 99.7% and branches 99.5%. The run took about
+1 h 50 min, most of it in the timing audit of the ports. Excerpt::
+
+   PASS  mutants      2 of 2 items passed, 4438 s
+   PASS  drc          3 of 3 items passed, 5292 s
+   PASS  goals        11 of 11 items passed, 0 s
+   figures: bench_beat_rate_pct=100 bench_hit_latency_cycles=7 synth_cells=39368 die_area_um2=2.3389e+05
+     cell_area_um2=10829 power_mw=565.21 setup_slack_ns=0.013563 hold_slack_ns=0.003483
+   SIGNOFF PASS rfu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Own checks
+----------
+
+``make checks`` in r22's clone on its layouts, run by hand while the top was
+being signed off, passed (SLVT 0%, scan shift 12 and 54 chains, four-state
+reset on the RTL and netlists, flat timing at both corners in both modes:
+registers setup +24.2 ps slow, hold +4.6 ps fast; ports setup +14.2 ps slow,
+hold +5.6 ps fast). ``make signoff`` runs them again as its last step.
 
 CI beside the clean run
 -----------------------
