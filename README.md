@@ -10,7 +10,8 @@ copies of one hardened slice, `rfu_slice`, one per texture pipe, on ASAP7 with
 the memory release's smaller SRAM shapes, at 1.45 GHz. Release 1.1 added a per-pipe minimum LOD
 (`SET_MIN_LOD`) as a functional ECO on release 1.0's routed slice. Release 1.2
 is a respin from the RTL that takes the clamp into the RTL and recovers cells
-and power, with nothing changed at the top's ports.
+and power, with nothing changed at the top's ports; it is signed off at both
+levels (r22).
 
 ![rfu_top after routing](runs/rfu_top.png)
 
@@ -25,7 +26,7 @@ review (doc/design_review.rst). Runs and their records are in [runs/](runs/).
 |---|---|---|---|
 | 1.0 | 960cd10 | both levels from RTL to GDS | r18: `make signoff` in a fresh clone of a7859fe, whose layouts 960cd10 holds; `--release` on both levels |
 | 1.1 | 29c5227 | 1.0 with `SET_MIN_LOD` (opcode 5), a functional ECO on 1.0's routed slice; the top's own layout is 1.0's | r19: `make signoff` in a fresh clone of f5bec35, whose layouts 29c5227 holds; `--release`: slice on r19's build, top in r20 (both PASS) |
-| 1.2 | not yet released | respin from the RTL: the clamp in the RTL, registers stored inverted, one level of select in the request port, clock gates on wide holding registers, both levels laid out again | not yet signed off |
+| 1.2 | fd5657d | respin from the RTL: the clamp in the RTL, registers stored inverted, one level of select in the request port, clock gates on wide holding registers, both levels laid out again | r22: `make signoff` in a fresh clone of 8d0c096, whose layout inputs fd5657d holds unchanged; `--release` not yet run |
 
 Releases are named by commit; the repository keeps no tags.
 
@@ -56,34 +57,38 @@ with the release bars (lock, antenna, rebuilt and faults not applicable), in
 6,886 s, with r19's figures (runs/r20_release_1_1_top.rst). Both levels of
 release 1.1 have now passed `--release`.
 
-### Release 1.2, in progress
+### Release 1.2
 
-Main holds release 1.2's RTL, flow and configurations. Release 1.1's bench
-patch is in `tb/` and `model/`, which are locked at that content, and the
-clamp is in `rtl/`; the ECO's patches, configurations, make targets, stage
-scripts and CI steps have left main.
+Release 1.2 is commit fd5657d, which records the clean run r22; no layout
+input changed between 8d0c096, which r22 built, and that commit (later
+commits changed checks, documents and records). Release 1.1's bench patch is
+in `tb/` and `model/`, which are locked at that content, and the clamp is in
+`rtl/`; the ECO's patches, configurations, make targets, stage scripts and CI
+steps have left main.
 
-The clean run r22 is `make signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record`
-in a fresh clone of 8d0c096 under `/work` (beside the locked limits, so
-`signoff lock` is compared); no layout input changed between 8d0c096 and this
-commit. A first start with `SIGNOFF_ARGS="--record --release"` built both
-layouts and stopped at the first sign-off step, since the sign-off command
-refuses `--record` with `--release` ("write it in a run of your own"); the
-second start rebuilt everything from a clean build. At this commit:
+r22 is `make signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record` in a fresh
+clone of 8d0c096 under `/work` (beside the locked limits, so `signoff lock`
+is compared). A first start with `SIGNOFF_ARGS="--record --release"` built
+both layouts and stopped at the first sign-off step, since the sign-off
+command refuses `--record` with `--release` ("write it in a run of your
+own"); the second start rebuilt everything from a clean build
+(runs/r22_release_1_2_signoff.rst):
 
 * `rfu_slice`: **SIGNOFF PASS** (r22s), 28 checks passed with lock (frozen,
   antenna, rebuilt, levels, faults and record not applicable), every goal
   met: 45,954 synthesized cells, 117.95 mW, cell area 9,234 um2, setup
   +7.5 ps, hold +5.8 ps, hit latency 7, beat rate 100.
-* `rfu_top`: the sign-off run of r22 is running (it took 6,886 s for 1.1's
-  top in r20), and the own checks of `make signoff` follow it. It is not
-  signed off at this commit.
+* `rfu_top`: **SIGNOFF PASS** (r22t), 29 checks passed with lock and levels
+  (frozen, antenna, rebuilt, faults and record not applicable), every goal
+  met: 39,368 synthesized cells, 565.21 mW with the four slices, cell area
+  10,829 um2, setup +13.6 ps, hold +3.5 ps, hit latency 7, beat rate 100.
 * The own checks pass on r22's layouts (`make checks`, run by hand in r22's
-  clone while its top was being signed off; `make signoff` runs them again
-  at its end): SLVT 0%, scan shift through 12 and 54 chains, the four-state
-  reset run on the RTL and the netlists, flat timing at both corners in both
-  modes (registers setup +24.2 ps slow, hold +4.6 ps fast; ports setup
-  +14.2 ps slow, hold +5.6 ps fast).
+  clone while its top was being signed off): SLVT 0%, scan shift through 12
+  and 54 chains, the four-state reset run on the RTL and the netlists, flat
+  timing at both corners in both modes (registers setup +24.2 ps slow, hold
+  +4.6 ps fast; ports setup +14.2 ps slow, hold +5.6 ps fast). `make
+  signoff`'s own last step, the same checks, was still running when this
+  was written.
 * The hand-off of 1.2 is built from r22's build and read back (`make
   handoff`, `make check-handoff`, both passed; doc/integration.rst, Release
   1.2). The bank map and the slice pin order are unchanged.
@@ -118,9 +123,12 @@ layout trials and what failed on the way):
 
 Open in release 1.2:
 
-* The top's sign-off of r22 and the own checks at the end of r22 had not
-  finished at this commit; 1.2 is not signed off on the top.
-* `signoff run --release` on either level of 1.2 has not been run.
+* `signoff run --release` on either level of 1.2 had not been run at this
+  commit: they follow r22 on its build, one sign-off run at a time (the
+  slice's about half an hour, the top's about two hours).
+* The top's second mutant survivor, 91 (slice 3's coalescer `pass_valid`
+  kept through a reset), was not analyzed; 21 is the slice's own `req_ready`
+  gate in reset, which the top hides (doc/verification.rst).
 * `signoff/pending` is absent: the sign-off command refuses two lists of
   open items (`tb/pending` and `signoff/pending`), and `tb/pending` is locked
   as the single row `*`, which the command reads as a key of the project's
@@ -151,22 +159,22 @@ on r22's layouts), unless the cell names another run.
 
 | Target | Specification or goal | Release 1.0 | Release 1.1 | Release 1.2 |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.45 GHz (689.6 ps); 1.2 goal setup at least +5 ps, hold +3 ps | slice +8.1/+5.2 ps; top +11.6/+3.3 ps (r18s, r18t) | slice +6.2/+5.2 ps (r19s); top +11.6/+3.3 ps (r19t) | slice +7.5/+5.8 ps (r22s); top: run not finished at this commit |
+| Core clock, SS 0.63 V 100 C | 1.45 GHz (689.6 ps); 1.2 goal setup at least +5 ps, hold +3 ps | slice +8.1/+5.2 ps; top +11.6/+3.3 ps (r18s, r18t) | slice +6.2/+5.2 ps (r19s); top +11.6/+3.3 ps (r19t) | slice +7.5/+5.8 ps (r22s); top +13.6/+3.5 ps (r22t) |
 | Flat timing, top with four slices | setup and hold at both corners in both modes | registers +7.6/+4.1 ps, ports +6.9/+3.4 ps | registers +7.3/+4.1 ps, ports +6.9/+3.4 ps | registers setup +24.2 ps (slow), hold +4.6 ps (fast); ports setup +14.2 ps (slow), hold +5.6 ps (fast) (r22c) |
 | Scan shift | 12 chains a slice, 6 at the top | 12 and 54 chains shifted | 12 of 1,045 and 54 shifted | 12 chains of 1,045 and 54 shifted (r22c) |
 | Hit latency, beat rate | at most 8 cycles (1.2 goal: 7), 100% | 7, 100% | 7, 100% | 7, 100% (r22s) |
-| Synthesized cells | 1.2 goal: slice 50,000, top 42,000 | slice 53,123; top 49,719 | slice 53,231; top 49,719 | slice 45,954 (r22s); top 39,380 (synthesis report, r22) |
-| Power, workload, same corner | 1.2 goal: slice 121.6 mW, top 582.8 mW | slice 123.9 mW; top 594.1 mW | slice 124.05; top 594.65 mW | slice 117.95 mW (r22s); top: run not finished |
-| Cell area, die area | 1.2 goal: no larger than 1.1's | slice 9,911 / 21,366 um2 | slice 9,983 / 21,366; top 11,028 / 233,887 um2 | slice 9,234 / 21,366 um2 (r22s); top: run not finished |
-| Static IR drop | 0.75% slice, 2.25% top | slice 0.55/0.66%; top 1.60/1.49% | as 1.0 | slice 0.66% (r22s); top: run not finished |
+| Synthesized cells | 1.2 goal: slice 50,000, top 42,000 | slice 53,123; top 49,719 | slice 53,231; top 49,719 | slice 45,954 (r22s); top 39,368 (r22t) |
+| Power, workload, same corner | 1.2 goal: slice 121.6 mW, top 582.8 mW | slice 123.9 mW; top 594.1 mW | slice 124.05; top 594.65 mW | slice 117.95 mW (r22s); top 565.21 mW (r22t) |
+| Cell area, die area | 1.2 goal: no larger than 1.1's | slice 9,911 / 21,366 um2 | slice 9,983 / 21,366; top 11,028 / 233,887 um2 | slice 9,234 / 21,366 um2 (r22s); top 10,829 / 233,887 um2 (r22t) |
+| Static IR drop | 0.75% slice, 2.25% top | slice 0.55/0.66%; top 1.60/1.49% | as 1.0 | slice 0.66% (r22s); top 1.58% (r22t) |
 | SLVT share | at most 25% at each level | 0% | 0% | 0% (LVT 30.8% slice, 24.0% top; r22c) |
 | Flops behind a clock gate | measured (1.2) | - | slice 73.6%, top 57.4% | slice 94.9%, top 89.4% (doc/plan.rst) |
 | Slice utilization | 63% at the floorplan | 62.9% | 1.0's placement kept | 59.4% in 1.1's outline, kept by review P4 (at 63% the height would not change); `make check-floorplan` |
 | Channels between slices | at most 12 um | 11.88, 9.72, 11.88 um | unchanged | unchanged (same outline and origins) |
 | Macros | 14 a slice, 8 at the top, 64 in all; no 256x64 | 64 | unchanged | unchanged |
 | Instances as placed | about 310,000 | 324,005 | 326,165 | 287,761: slice 55,767 (4 copies), top 64,693 (r22s; r22c) |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | passed; slice 30/30, top 29/30 | slice 30/30 and 20/20; top 29/30 and 19/20 | slice 99.7% lines, 99.6% branches, 30/30 and 20/20 (r22s); second slice draw 28/30 (doc/verification.rst); top: run not finished |
-| DRC, LVS | no class beyond a stock block's | passed | passed | slice passed (r22s); top: run not finished |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | passed; slice 30/30, top 29/30 | slice 30/30 and 20/20; top 29/30 and 19/20 | slice 99.7% lines, 99.6% branches, 30/30 and 20/20 (r22s); second slice draw 28/30 (doc/verification.rst); top 99.7%, 99.5%, 29/30 and 19/20, survivors 21 and 91 (r22t) |
+| DRC, LVS | no class beyond a stock block's | passed | passed | passed at both levels (r22s, r22t) |
 
 ## Release 1.1
 
