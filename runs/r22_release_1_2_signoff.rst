@@ -114,7 +114,9 @@ Own checks
 being signed off, passed (SLVT 0%, scan shift 12 and 54 chains, four-state
 reset on the RTL and netlists, flat timing at both corners in both modes:
 registers setup +24.2 ps slow, hold +4.6 ps fast; ports setup +14.2 ps slow,
-hold +5.6 ps fast). ``make signoff`` runs them again as its last step.
+hold +5.6 ps fast). ``make signoff`` ran them again as its last step, with
+the same figures, and ended with exit 0 after 9,075 s (the second start,
+14:33 to 17:04 UTC).
 
 CI beside the clean run
 -----------------------

@@ -87,8 +87,8 @@ own"); the second start rebuilt everything from a clean build
   and 54 chains, the four-state reset run on the RTL and the netlists, flat
   timing at both corners in both modes (registers setup +24.2 ps slow, hold
   +4.6 ps fast; ports setup +14.2 ps slow, hold +5.6 ps fast). `make
-  signoff`'s own last step, the same checks, was still running when this
-  was written.
+  signoff` ran the same checks as its last step, with the same figures, and
+  ended with exit 0 after 9,075 s (2 h 31 min).
 * The hand-off of 1.2 is built from r22's build and read back (`make
   handoff`, `make check-handoff`, both passed; doc/integration.rst, Release
   1.2). The bank map and the slice pin order are unchanged.
