@@ -96,7 +96,7 @@ own"); the second start rebuilt everything from a clean build
 Closed in release 1.2 (figures from the runs named; runs/r21 gives the
 layout trials and what failed on the way):
 
-* Synthesized cells: slice 45,954 (goal 50,000; 1.1 53,231), top 39,380
+* Synthesized cells: slice 45,954 (goal 50,000; 1.1 53,231), top 39,368
   (goal 42,000; 1.1 49,719).
 * Clock gates on every register of 8 bits or more that holds, with
   flop-built enables, or a written reason at the register: 94.9% of the
