@@ -379,3 +379,14 @@ that holds the RTL that the run measured.
      - 5 (global route)
      - 0
      - 10,829
+   * - r23s-release
+     - slice
+     - 8d0c096 (r22's clone and build)
+     - ``signoff run signoff/rfu_slice.toml --release -j 6 --out build/signoff-release/rfu_slice``
+     - release bars, PASS (1,565 s)
+     - +7.5
+     - 0
+     - +5.8
+     - -
+     - 0
+     - 9,234

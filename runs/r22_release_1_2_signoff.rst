@@ -127,3 +127,16 @@ CI beside the clean run
 ``28 passed, 1 failed`` on ``check_floorplan`` ("FAIL: slice utilization
 59.4% within 63.0 +/- 3.0%"), which 4741ce9 changed to the rule of review P4
 for a kept outline.
+
+Release bars (r23)
+------------------
+
+After r22, in its clone and on its build, one sign-off run at a time:
+
+* ``signoff run signoff/rfu_slice.toml --release -j 6 --out
+  build/signoff-release/rfu_slice``: **SIGNOFF PASS**, 29 passed with lock
+  and record (17 figures compared with runs/signoff.csv); frozen, antenna,
+  rebuilt, levels and faults not applicable; 1,565 s.
+* ``signoff run signoff/rfu_top.toml --release -j 6 --out
+  build/signoff-release/rfu_top``: started at 17:31 UTC; not ended when this
+  record was written.
