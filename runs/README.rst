@@ -390,3 +390,14 @@ that holds the RTL that the run measured.
      - -
      - 0
      - 9,234
+   * - r23t-release
+     - top
+     - 8d0c096 (r22's clone and build)
+     - ``signoff run signoff/rfu_top.toml --release -j 6 --out build/signoff-release/rfu_top``
+     - release bars, PASS (4,982 s)
+     - +13.6
+     - 0
+     - +3.5
+     - -
+     - 0
+     - 10,829

@@ -138,5 +138,6 @@ After r22, in its clone and on its build, one sign-off run at a time:
   and record (17 figures compared with runs/signoff.csv); frozen, antenna,
   rebuilt, levels and faults not applicable; 1,565 s.
 * ``signoff run signoff/rfu_top.toml --release -j 6 --out
-  build/signoff-release/rfu_top``: started at 17:31 UTC; not ended when this
-  record was written.
+  build/signoff-release/rfu_top``: **SIGNOFF PASS**, 30 passed with lock,
+  levels and record (figures compared); frozen, antenna, rebuilt and faults
+  not applicable; 4,982 s (17:31 to 18:54 UTC).

@@ -26,7 +26,7 @@ review (doc/design_review.rst). Runs and their records are in [runs/](runs/).
 |---|---|---|---|
 | 1.0 | 960cd10 | both levels from RTL to GDS | r18: `make signoff` in a fresh clone of a7859fe, whose layouts 960cd10 holds; `--release` on both levels |
 | 1.1 | 29c5227 | 1.0 with `SET_MIN_LOD` (opcode 5), a functional ECO on 1.0's routed slice; the top's own layout is 1.0's | r19: `make signoff` in a fresh clone of f5bec35, whose layouts 29c5227 holds; `--release`: slice on r19's build, top in r20 (both PASS) |
-| 1.2 | fd5657d | respin from the RTL: the clamp in the RTL, registers stored inverted, one level of select in the request port, clock gates on wide holding registers, both levels laid out again | r22: `make signoff` in a fresh clone of 8d0c096, whose layout inputs fd5657d holds unchanged; `--release`: slice PASS on r22's build (r23s), top not yet run |
+| 1.2 | fd5657d | respin from the RTL: the clamp in the RTL, registers stored inverted, one level of select in the request port, clock gates on wide holding registers, both levels laid out again | r22: `make signoff` in a fresh clone of 8d0c096, whose layout inputs fd5657d holds unchanged; `--release`: both levels PASS on r22's build (r23s, r23t) |
 
 Releases are named by commit; the repository keeps no tags.
 
@@ -89,6 +89,12 @@ own"); the second start rebuilt everything from a clean build
   +4.6 ps fast; ports setup +14.2 ps slow, hold +5.6 ps fast). `make
   signoff` ran the same checks as its last step, with the same figures, and
   ended with exit 0 after 9,075 s (2 h 31 min).
+* Release bars on r22's build, one run at a time, in r22's clone (r23):
+  `signoff run signoff/rfu_slice.toml --release -j 6 --out
+  build/signoff-release/rfu_slice` **SIGNOFF PASS**, 29 passed (1,565 s);
+  `signoff run signoff/rfu_top.toml --release -j 6 --out
+  build/signoff-release/rfu_top` **SIGNOFF PASS**, 30 passed with lock,
+  levels and the record compared (4,982 s).
 * The hand-off of 1.2 is built from r22's build and read back (`make
   handoff`, `make check-handoff`, both passed; doc/integration.rst, Release
   1.2). The bank map and the slice pin order are unchanged.
@@ -123,12 +129,6 @@ layout trials and what failed on the way):
 
 Open in release 1.2:
 
-* `signoff run --release`: the slice of 1.2 passes the release bars on r22's
-  build (r23s: `signoff run signoff/rfu_slice.toml --release -j 6 --out
-  build/signoff-release/rfu_slice` in r22's clone, SIGNOFF PASS, 29 passed
-  with lock and the record compared, 1,565 s). The top's release run
-  followed it on the same build and had not ended at this commit (it takes
-  about two hours); 1.2 has not passed the top's release bars.
 * The top's second mutant survivor, 91 (slice 3's coalescer `pass_valid`
   kept through a reset), was not analyzed; 21 is the slice's own `req_ready`
   gate in reset, which the top hides (doc/verification.rst).
