@@ -7,8 +7,8 @@ cells = 140000
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 0.6896
-uncertainty_ns = [0.008, 0.0207]
+period_ns = 0.625
+uncertainty_ns = [0.008, 0.01875]
 
 [[timing.clock]]
 name = "*"
@@ -17,7 +17,7 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
 
 [limits]
-ir_drop_pct = 0.75
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M6"

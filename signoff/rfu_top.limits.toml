@@ -7,8 +7,8 @@ cells = 60000
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 0.6896
-uncertainty_ns = [0.008, 0.0207]
+period_ns = 0.625
+uncertainty_ns = [0.008, 0.01875]
 
 [[timing.clock]]
 name = "clk_fabric"
@@ -41,14 +41,14 @@ input_ns = [0.0, 0.455]
 output_ns = [0.0, 0.455]
 
 [limits]
-ir_drop_pct = 2.25
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
 
 [[goal]]
 figure = "bench_hit_latency_cycles"
-max = 8
+max = 7
 
 [[goal]]
 figure = "bench_beat_rate_pct"
