@@ -14,6 +14,10 @@ PNR_RUN = laypnr -no_init -no_splash -threads $(FLOW_THREADS) -exit
 CTS_TOOL_ARGS = -no_inverters -max_skew $(CTS_MAX_SKEW)
 export CTS_TOOL_ARGS
 
+# Setup repair before the detailed routes rebuilds logic unless the level sets SETUP_REPAIR_REBUILDS = 0.
+REPAIR_TOOL_ARGS = $(if $(filter 0,$(SETUP_REPAIR_REBUILDS)),-skip_remap)
+export REPAIR_TOOL_ARGS
+
 # Hold repair on the global routes fixes violations alone: a margin just under 0 ends the repair's own
 # padding of ends that meet hold narrowly, which took some 9,000 delay cells at the top for slacks that
 # the tree's repair had already left at its margin.

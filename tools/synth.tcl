@@ -7,6 +7,7 @@ set sources [lrange $argv 10 end]
 set_thread_count $threads
 
 # Libraries: LVT and RVT at SS, the macros' typical views last
+# Logic maps to LVT. RVT is read only for the clock gate that the RTL instantiates.
 set libs $platform/lib/NLDM
 foreach vt {L R} {
     foreach group {AO INVBUF OA SIMPLE} {
@@ -26,9 +27,9 @@ foreach block $blocks {
 # Cells
 # DFFHQx4 has no scan twin, so flops map to DFFHQN, which the floorplan
 # stage swaps for SDFH.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL* *_ASAP7_75t_R}
 unset_dont_use ICGx1_ASAP7_75t_R
-set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 
 # Registers stay as written, for the sign-off's RTL checks and the scan chains
 set_register_policy keep
