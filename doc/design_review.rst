@@ -396,17 +396,18 @@ to P4). A separate reading of the RTL changes gave the rows after them.
      - Bench (``beat_rate_pct`` 100); sign-off goal ``bench_beat_rate_pct``
    * - P3
      - The polarity trial named only the sign-off command's checks, but CI's
-       eqcheck also proves every netlist against the RTL, and a register that
-       holds its complement is said to fail the equivalence checks unless the
+       equivalence checker also proves every netlist against the RTL, and a
+       register that holds its complement is said to fail the equivalence checks unless the
        stored polarity is kept. The slice's goal rested on polarity alone.
      - serious
-     - The trial on the request port runs synthesis, eqcheck, the sign-off
-       command's ``equiv,rtl,gatesim`` and the scan-shift check; a
+     - The trial on the request port runs synthesis, the equivalence
+       checker, the sign-off command's ``equiv,rtl,gatesim`` and the
+       scan-shift check; a
        complemented register is declared in the RTL (``_n``) where the tool's
        own choice is not taken. The slice's goal is 50,000, and clock gates
        carry most of it.
-     - The polarity trial (doc/plan.rst, Release 1.2); CI's eqcheck of both
-       levels
+     - The polarity trial (doc/plan.rst, Release 1.2); CI's equivalence
+       check of both levels
    * - P4
      - The top places each slice origin on its 2.16 um grid around a 10.8 um
        nominal channel, so a channel is 10.8 - r or 12.96 - r, with r the

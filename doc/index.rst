@@ -12,3 +12,4 @@ Residency and feedback unit
    models
    verification
    design_review
+   releases

@@ -912,18 +912,18 @@ the request port of 210e555; trial folders, not kept):
    * - Stored polarity kept, request port's main register declared
        inverted in the RTL
      - 45,897
-     - eqcheck equivalent; sign-off ``equiv``, ``rtl`` and ``gatesim`` pass
+     - equivalence proved; sign-off ``equiv``, ``rtl`` and ``gatesim`` pass
        (6, 6 and 24 items); scan shift passes; routes with setup met and hold
        +4.75 ps
    * - The tool's choice, registers free
      - 42,713
-     - eqcheck equivalent and scan shift pass, but the tool joined equal
+     - equivalence and scan shift pass, but the tool joined equal
        registers: ``rsp0_valid`` came from the reset synchronizer through a
        gate, no longer from a flop of its own, and the global route missed
        by 110 ps there, so no layout was finished for the other checks
    * - The tool's choice, registers kept
      - 47,247
-     - eqcheck equivalent, scan shift, sign-off ``equiv`` and ``rtl`` pass;
+     - equivalence, scan shift, sign-off ``equiv`` and ``rtl`` pass;
        1,284 cells more than the first row's select alone (45,963)
 
 So the tool's choice is not used, and complemented registers are declared in

@@ -28,8 +28,9 @@ released; the clean run's are.
      - both port registers synthesized apart
      - top 40,233 cells; global route -72.7 ps, 5 overflow markers, on
        ``g_pipe[3].u_rsp_port.main_data`` to ``rsp3_lod``: built apart, the
-       result registers stood some 40 um further from their pins. eqcheck on
-       the placed top (``make equiv EQUIV_STAGE=4_cts``) was equivalent.
+       result registers stood some 40 um further from their pins. The
+       equivalence checker found the placed top (``make equiv
+       EQUIV_STAGE=4_cts``) equivalent.
    * - L2a
      - 2b92a5f
      - slice split gates and polarity, top polarity
