@@ -194,10 +194,40 @@ Mutants on release 1.2's RTL, from the sign-off command's draws:
   108 set aside by the command. The survivors are 21,
   ``u_slice0.u_west_reset_sync.rst_out_n`` stuck at 1, the same gate on a
   slice's own ``req_ready`` in reset that the top's port register hides, and
-  91, ``u_slice3.u_reset_sync.rst_out_n`` stuck at 1 where it clears the
-  coalescer's ``pass_valid``. With that reset held off, ``pass_valid`` keeps
-  the value that it had before the reset; the bench's runs in the sign-off
-  command did not expose it, and why was not analyzed.
+  91, which follows.
+
+* Top survivor 91 is ``u_slice3.u_reset_sync.rst_out_n`` stuck at 1 in
+  ``pass_valid <= 1'b0;`` (``rtl/rfu_coalescer.sv``, line 379), so slice 3's
+  coalescer loads ``pass_valid`` from ``issue`` at every edge, in reset as
+  well. It is equivalent, and no test can kill it. The slice's reset
+  synchronizer asserts with ``rst_core_n`` and releases on the second edge
+  after the pin rises, so every reset is seen by at least two edges. The
+  first clears ``s1_valid``, which ``issue`` needs, so from the second edge
+  on ``pass_valid`` is 0 in the mutant as in the design. Only a reset that
+  falls while the coalescer issues leaves it at 1, for one cycle. Its one
+  reader is ``in_valid`` of the skid queue, which is in reset at that second
+  edge and clears its valid flag, count and pointers. The pass does load the
+  bank stage and a skid entry, but these registers have no reset and are
+  rewritten before they become valid again. A fill that could change an
+  entry through ``same_line`` needs the miss queue's ``write_valid``, which
+  is 0 for two cycles after the release. The mutant thus leaves the slice in
+  a state that the design also reaches from power-up.
+
+  The sign-off command's proof of it logged no result
+  (``mutants/proofs/proof91.log`` is empty). To check the reasoning, we
+  built the bench at f6bfa98, whose RTL is release 1.2's, as ``make
+  sim-verilator`` builds it (the same file list and the flags of
+  ``tools/sim.mk``, 2 threads), once unchanged and twice with the reset
+  branch of ``pass_valid`` removed by hand, in slice 3 only and in all four
+  slices. A monitor bound to each coalescer and skid queue reported the
+  resets. All twelve runs of ``SIM_RUNS`` pass in every build with the same
+  END signatures. Each coalescer sees 154 resets over the twelve runs, and
+  at only two of the 616 was one issuing, both times in slice 0
+  (``reset_core.7`` and ``reset_both.9``), so these runs never set the
+  mutant off in slice 3. In the build with all four slices changed, those
+  two resets leave ``pass_valid`` at 1 at the second edge, and the runs
+  still match. A test that drops ``rst_core_n`` while slice 3 issues would
+  set the mutant off but could not tell it from the design.
 
 Mutants 95 and 96 hold a clock gate's enable term on (``rst |
 fold_served[b]`` in the enable of the merger's ``acc_value``); the command

@@ -148,8 +148,8 @@ checks-selftest: $(CHECK_CELLS)
 	$(call check_fails,bump_sources,python3 scripts/bump_sources.py tests/cases/bump_sources/grid.def \
 	    --check tests/cases/bump_sources/stale.toml)
 	$(call check_fails,cell_breakdown,python3 scripts/cell_breakdown.py tests/cases/cell_breakdown --level rfu_slice \
-	    --no-stages --expect tests/cases/cell_breakdown/miscounted.json)
-	python3 scripts/cell_breakdown.py tests/cases/cell_breakdown --level rfu_slice --no-stages \
+	    --expect tests/cases/cell_breakdown/miscounted.json)
+	python3 scripts/cell_breakdown.py tests/cases/cell_breakdown --level rfu_slice \
 	    --expect tests/cases/cell_breakdown/expected.json > /dev/null
 	$(call check_fails,flat_timing,env CORNER=slow SDC_FILE=tests/cases/flat_timing/tiny.sdc \
 	    PLATFORM_DIR=$(CHECK_PLATFORM) TOP=tiny_top TOP_NETLIST=tests/cases/flat_timing/tiny_top.v \
@@ -161,8 +161,11 @@ checks-selftest: $(CHECK_CELLS)
 	    REPORT=$(CHECKS_DIR)/selftest/flat_timing_ports.txt $(FLAT_STA_RUN) scripts/flat_timing.tcl)
 
 # Cells by module and kind, gated share and scan hops of each level (doc/plan.rst, Cell kinds)
+# A build that keeps only the final layout has no stage table
+cell_stages = $(if $(wildcard $(BUILD)/$1/1_floorplan.def),,--no-stages)
+
 .PHONY: cell-kinds
 cell-kinds:
 	@mkdir -p $(CHECKS_DIR)/cells
-	python3 scripts/cell_breakdown.py $(BUILD)/rfu_slice --no-stages --json $(CHECKS_DIR)/cells/rfu_slice.json > $(CHECKS_DIR)/cells/rfu_slice.rst
-	python3 scripts/cell_breakdown.py $(BUILD)/rfu_top --no-stages --json $(CHECKS_DIR)/cells/rfu_top.json > $(CHECKS_DIR)/cells/rfu_top.rst
+	python3 scripts/cell_breakdown.py $(BUILD)/rfu_slice $(call cell_stages,rfu_slice) --json $(CHECKS_DIR)/cells/rfu_slice.json > $(CHECKS_DIR)/cells/rfu_slice.rst
+	python3 scripts/cell_breakdown.py $(BUILD)/rfu_top $(call cell_stages,rfu_top) --json $(CHECKS_DIR)/cells/rfu_top.json > $(CHECKS_DIR)/cells/rfu_top.rst

@@ -637,7 +637,7 @@ def synthesized(netlist, level):
     table = collections.defaultdict(collections.Counter)
     for name, cell_kind in kind.items():
         table[label.get(name, "not attributed")][cell_kind] += 1
-    return table, held, clock_gating(graph)
+    return table, held, clock_gating(graph), set(cells)
 
 
 # Layout stages
@@ -665,17 +665,23 @@ def components(def_file):
     return names
 
 
-def kind_of_name(name, modules):
+def kind_of_name(name, modules, synthesized_names):
     # A tie cell split off for one load is named after that load.
     for label, pattern in KINDS:
         if pattern.search(name) if label == "tie cells" else pattern.match(name):
             return label
-    if name.startswith("_") or module_of(name, modules) or "." in name:
+
+    # A register of the level's own RTL (the slice's retire) has no module path
+    # in its name, so only the synthesized netlist tells it from a layout cell.
+    if name.startswith("_") or module_of(name, modules) or "." in name or name in synthesized_names:
         return "synthesized"
     return "other"
 
 
-def stage_changes(build, modules):
+def stage_changes(build, modules, synthesized_names):
+    def kind(name):
+        return kind_of_name(name, modules, synthesized_names)
+
     previous = None
     stage_counts = []
     for stage in STAGES:
@@ -684,14 +690,14 @@ def stage_changes(build, modules):
         removed = collections.Counter()
         if previous is not None:
             for name in names.keys() - previous.keys():
-                added[kind_of_name(name, modules)] += 1
+                added[kind(name)] += 1
             for name in previous.keys() - names.keys():
-                removed[kind_of_name(name, modules)] += 1
-        held = collections.Counter(kind_of_name(name, modules) for name in names)
-        delays = collections.Counter(kind_of_name(name, modules) for name, master in names.items() if master.startswith("HB"))
+                removed[kind(name)] += 1
+        held = collections.Counter(kind(name) for name in names)
+        delays = collections.Counter(kind(name) for name, master in names.items() if master.startswith("HB"))
         stage_counts.append({"stage": stage, "cells": len(names), "added": added, "removed": removed, "held": held, "delay cells": delays})
         previous = names
-    others = sorted(name for name in previous if kind_of_name(name, modules) == "other")
+    others = sorted(name for name in previous if kind(name) == "other")
     return stage_counts, others
 
 
@@ -753,7 +759,7 @@ def main():
         fail(f"{arguments.expect} not found")
 
     # Synthesis
-    table, held, synthesized_gating = synthesized(netlist, level)
+    table, held, synthesized_gating, synthesized_names = synthesized(netlist, level)
     totals = collections.Counter()
     for counts in table.values():
         totals.update(counts)
@@ -777,7 +783,7 @@ def main():
     # Layout stages
     others = []
     if not arguments.no_stages:
-        stage_counts, others = stage_changes(arguments.build, modules)
+        stage_counts, others = stage_changes(arguments.build, modules, synthesized_names)
         result["stages"] = {
             entry["stage"]: {
                 "cells": entry["cells"],
