@@ -29,6 +29,7 @@ $(SIM_DIR)/verilator/bench: $(SIM_DIR)/files.f $$(SIM_FILES)
 	cp $(SIM_DIR)/verilator/obj/V$(SIM_TOP) $@
 
 $(SIM_DIR)/verilator/%.log: $(SIM_DIR)/verilator/bench
+	@mkdir -p $(@D)
 	-$(SIM_DIR)/verilator/bench $(call sim_plusargs,$*) $(call verilator_random_start,$*) > $@ 2>&1
 
 sim-poppy: $$(foreach run,$$(SIM_RUNS),$(SIM_DIR)/poppy/$$(run).log)
