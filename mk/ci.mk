@@ -12,6 +12,8 @@ CI_STEP_LIMIT ?= 3600
 ci_signoff = signoff run signoff/$1.toml --only $(CI_ONLY) -j $(CI_THREADS) --out $(CI_DIR)/signoff/$1
 ci_early = signoff run signoff/$1.toml --early $(BUILD)/$1/3_place.def -j $(CI_THREADS) --out $(CI_DIR)/early/$1
 CI_BAD_TIMING = tests/cases/timing_bad --level rfu_slice --pending tests/cases/timing_bad/pending
+# The lock's bare '*' row in tb/pending lists nothing, so the bad case still fails under it
+CI_BAD_TIMING_STAR = tests/cases/timing_bad --level rfu_slice --pending tests/cases/timing_bad/pending_star
 CI_UNREAD_TIMING = tests/cases/timing_unread --level rfu_top --pending tests/cases/timing_unread/pending
 CI_UNREAD_MISS = FAIL flow_constrained/rfu_top: unconstrained endpoints: axi_rresp[1]
 
@@ -24,21 +26,21 @@ define ci_step
 endef
 
 # A step that may stand open: $(call ci_listed_step,NAME,KEY,COMMAND). It fails unless it passes or
-# signoff/pending lists KEY. A listed step that passes is reported, since its row must go.
+# tb/pending lists KEY. A listed step that passes is reported, since its row must go.
 define ci_listed_step
 	@start=$$(date +%s); \
 	if timeout $(CI_STEP_LIMIT) bash -c '$3' > $(CI_DIR)/logs/$1.log 2>&1; then ok=1; else ok=0; fi; \
-	if grep -q "^$2[[:space:]]" signoff/pending 2>/dev/null; then listed=1; else listed=0; fi; \
+	if grep -q "^$2[[:space:]]" tb/pending 2>/dev/null; then listed=1; else listed=0; fi; \
 	if [ $$ok = 1 ]; then result=pass; \
 	elif [ $$listed = 1 ]; then result=open; \
 	else result=FAIL; fi; \
-	if [ $$ok = 1 ] && [ $$listed = 1 ]; then echo "note: $2 passes; remove its row from signoff/pending"; fi; \
+	if [ $$ok = 1 ] && [ $$listed = 1 ]; then echo "note: $2 passes; remove its row from tb/pending"; fi; \
 	echo "$$result $1 $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/steps.txt; \
 	if [ $$result != pass ]; then tail -15 $(CI_DIR)/logs/$1.log; fi
 endef
 
 # A level's flow, stage by stage, as far as it goes. A stage that stops is
-# counted as failed unless signoff/pending lists flow_stage/LEVEL/STAGE, and
+# counted as failed unless tb/pending lists flow_stage/LEVEL/STAGE, and
 # the stages after it are skipped. The top takes the slice's views from the
 # last stage that the slice reached.
 define ci_flow
@@ -48,7 +50,7 @@ define ci_flow
 	    if timeout $(CI_STEP_LIMIT) $(MAKE) --no-print-directory $$stage LEVEL=$1 FLOW_THREADS=$(CI_THREADS) \
 	        $(if $(filter rfu_top,$1),$${slice_stage:+ABSTRACT_STAGE=$$slice_stage}) > $(CI_DIR)/logs/flow_$1_$$stage.log 2>&1; then \
 	        result=pass; \
-	    elif grep -q "^flow_stage/$1/$$stage[[:space:]]" signoff/pending 2>/dev/null; then \
+	    elif grep -q "^flow_stage/$1/$$stage[[:space:]]" tb/pending 2>/dev/null; then \
 	        result=open; \
 	    else \
 	        result=FAIL; \
@@ -84,6 +86,7 @@ ci:
 	$(call ci_step,timing_rfu_slice,python3 scripts/check_timing.py $(BUILD)/rfu_slice --level rfu_slice)
 	$(call ci_step,timing_rfu_top,python3 scripts/check_timing.py $(BUILD)/rfu_top --level rfu_top)
 	$(call ci_step,timing_bad_case,! python3 scripts/check_timing.py $(CI_BAD_TIMING))
+	$(call ci_step,timing_bad_case_star,! python3 scripts/check_timing.py $(CI_BAD_TIMING_STAR))
 	$(call ci_step,timing_unread_case,python3 scripts/check_timing.py $(CI_UNREAD_TIMING) | grep -x -F "$(CI_UNREAD_MISS)")
 
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a level's flow reports to its slack, constraints and routing, less what signoff/pending lists."""
+"""Hold a level's flow reports to its slack, constraints and routing, less what tb/pending lists."""
 
 import argparse
 import pathlib
@@ -16,7 +16,8 @@ def pending_rows(path):
     if path.is_file():
         for line in path.read_text().splitlines():
             words = line.split(None, 1)
-            if words and not words[0].startswith("#"):
+            # The bare '*' row is the lock's leave to list any item, and lists none itself
+            if words and not words[0].startswith("#") and words[0] != "*":
                 rows[words[0]] = words[1].strip() if len(words) > 1 else ""
     return rows
 
@@ -130,7 +131,7 @@ def main():
     parser.add_argument("build", type=pathlib.Path, help="the level's build folder")
     parser.add_argument("--level", required=True)
     parser.add_argument("--stage", help="default: the last stage with a report")
-    parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
+    parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("tb/pending"))
     parser.add_argument("--config", type=pathlib.Path, help="sign-off configuration; default: signoff/LEVEL.toml")
     args = parser.parse_args()
     config = args.config or pathlib.Path(f"signoff/{args.level}.toml")
