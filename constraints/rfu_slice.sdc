@@ -16,8 +16,8 @@ if {$mode eq "shift"} {
     set_clock_uncertainty -setup 300 [get_clocks clk_core]
     set_clock_uncertainty -hold 8 [get_clocks clk_core]
 } else {
-    create_clock -name clk_core -period 689.6 [get_ports clk_core]
-    set_clock_uncertainty -setup 20.7 [get_clocks clk_core]
+    create_clock -name clk_core -period 625.0 [get_ports clk_core]
+    set_clock_uncertainty -setup 18.75 [get_clocks clk_core]
     set_clock_uncertainty -hold 8 [get_clocks clk_core]
 }
 
@@ -44,13 +44,16 @@ set_load 4 [all_outputs]
 
 # Port budgets
 # Every port faces a register of the top with one clean cycle of wire
-# between them. The top keeps 65% of the cycle (its clock-to-output or setup,
-# and up to about 500 um of repeated wire to the far slice); the slice keeps
-# 35% (241 ps) for the wire between the pin and its own register.
+# between them. The top's share of the cycle is the delay outside the pin.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
-set top_share 448
+set top_share 406
 set hold_floor 10
+
+# rst_core_n reaches the slices through the top, whose layout bounds that
+# leg (reset_outside, from the pin's ideal edge). The slice takes the rest of
+# the cycle to its own synchronizers.
+set reset_outside 300
 
 set request_inputs [get_ports {req_valid req_kind req_tag* req_mask* req_addr* req_lod*}]
 set result_inputs [get_ports {rsp_ready}]
@@ -105,13 +108,15 @@ if {$mode ne "shift"} {
 }
 
 # Reset
-set_input_delay {*}$outside 0 [get_ports rst_core_n]
+# Like the top's reset pin, this one is referred to the ideal clock edge, not to the mean arrival at the
+# registers, which would put the slice's own tree into the bound.
+set_input_delay -clock clk_core $reset_outside [get_ports rst_core_n]
 if {$mode ne "shift"} {
     # rst_core_n is asserted at any time and released through the slice's own
     # synchronizer. Its fall must still reach the synchronizer's clear pins
     # and the gated valid and ready outputs within one cycle, so the bound
     # replaces the recovery check and no hold (removal) check applies.
-    set_max_delay 689.6 -ignore_clock_latency -from [get_ports rst_core_n]
+    set_max_delay 625.0 -ignore_clock_latency -from [get_ports rst_core_n]
     set_false_path -hold -from [get_ports rst_core_n]
 }
 

@@ -1,8 +1,8 @@
 # rfu_top, functional mode (ps, fF)
 
 # Clocks
-create_clock -name clk_core -period 689.6 [get_ports clk_core]
-set_clock_uncertainty -setup 20.7 [get_clocks clk_core]
+create_clock -name clk_core -period 625.0 [get_ports clk_core]
+set_clock_uncertainty -setup 18.75 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 create_clock -name clk_fabric -period 909 [get_ports clk_fabric]
@@ -88,9 +88,9 @@ set_false_path -setup -to [concat $scan_core_outputs $scan_fabric_outputs]
 # Clock crossings
 # The domains meet only in gray-pointer FIFOs and two-flop synchronizers. Each crossing is held to the
 # shorter period so that gray-coded bits arrive within one cycle of each other, and hold does not apply.
-set_max_delay 689.6 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_max_delay 625.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-set_max_delay 689.6 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_max_delay 625.0 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 
 # Reset pins and the scan enable
@@ -106,7 +106,7 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 # Resets
 # The reset pins assert asynchronously into the reset synchronizers and the gated readies and valids.
 # Assertion is bounded to one period of the pin's own clock, and release is synchronized, so hold does not apply.
-set_max_delay 689.6 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay 625.0 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 # In the layout, the pin's spread to the slices' pins is bounded more tightly, since each slice takes
 # the rest of the cycle to its own synchronizers (309 ps at SS to the far one in release 1.2's slice).
@@ -114,7 +114,7 @@ set_false_path -hold -from [get_ports rst_core_n]
 # a split of the cycle between the levels, not a requirement: sign-off times the cycle at this level, and
 # flat timing (make check-flat-timing) times it from the pin to the slices' synchronizers.
 if {![info exists ::env(SIGNOFF_MODE)] && [info exists ::env(RFU_SDC_MODE)] && $::env(RFU_SDC_MODE) eq "layout"} {
-  set_max_delay 340 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins {u_slice*/rst_core_n}]
+  set_max_delay 300 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins {u_slice*/rst_core_n}]
 }
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_fabric_n]
 set_false_path -hold -from [get_ports rst_fabric_n]

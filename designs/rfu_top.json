@@ -38,8 +38,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.6896,
-      "target_ns": 0.6896
+      "period_ns": 0.625,
+      "target_ns": 0.625
     },
     {
       "port": "clk_fabric",

@@ -11,7 +11,9 @@ LEVEL_SETTINGS = DESIGN_TOP MACROS BLOCKS SYNTH_SOURCES SYNTH_KEEP SDC_FILE CORE
     CORE_MIN_HEIGHT CORE_MARGIN DIE_AREA CORE_AREA MACRO_HALO_X MACRO_HALO_Y ROW_MIN_WIDTH TAP_DISTANCE \
     SCAN_CHAINS SCAN_STRIPES SCAN_FIRST_CHAIN SCAN_EXCLUDE PLACE_DENSITY CELL_PAD REPEATER_FLOPS MIN_CLOCK_LAYER \
     MAX_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENTS HOLD_MARGIN SETUP_MARGIN \
-    ECO_SETUP_MARGIN ECO_HOLD_MARGIN FAST_HOLD_ROUND DETAIL_ROUTE_MIN_SETUP
+    ECO_SETUP_MARGIN ECO_HOLD_MARGIN FAST_HOLD_ROUND SLOW_SETUP_ROUND DETAIL_ROUTE_MIN_SETUP SLVT_REPAIR \
+    SETUP_REPAIR_REBUILDS DETAIL_ROUTE_MAX_OVERFLOW \
+    HOLD_DELAY_CELLS INPUT_DELAY_CELL
 $(foreach setting,$(LEVEL_SETTINGS),$(if $(filter environment%,$(origin $(setting))),$(eval undefine $(setting))))
 
 include flow/$(LEVEL)/config.mk
@@ -22,12 +24,17 @@ LEVEL_BUILD = $(BUILD)/$(LEVEL)
 STAMPS = $(LEVEL_BUILD)/stamps
 LOGS = $(LEVEL_BUILD)/logs
 FLOW_SCRIPTS = flow/scripts
-VT_LIST ?= L R
+VT_LIST ?= L R SL
 CORNERS ?= slow fast
 # Scan flops and clock gates are left free here, unlike in synthesis, so that repair can size them. The
 # large clock gates (ICG*DC) are kept out, because their enable setup is some 35 ps longer, which the
-# gates fed from ports cannot afford.
-DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG*DC_ASAP7*
+# gates fed from ports cannot afford. Repair sizes to LVT. RVT stays loaded for the clock gate that the
+# RTL names and for the taps, and SLVT for the repair's own round below.
+SLVT_CELLS ?= *_ASAP7_75t_SL
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG*DC_ASAP7* *_ASAP7_75t_R $(SLVT_CELLS)
+# With SLVT_REPAIR = 1 each setup repair is followed by a round that may take SLVT cells, so that they
+# stand only on the paths that LVT leaves short.
+SLVT_REPAIR ?= 1
 SCAN_ENABLE_PORT ?= scan_en
 SCAN_IN_PORT ?= scan_in
 SCAN_OUT_PORT ?= scan_out
@@ -43,7 +50,7 @@ SETUP_MARGIN ?= 0
 HOLD_MARGIN ?= 10
 # The delay cells fall under the *xp* pattern above. Hold repair may use them, because one of them
 # replaces several buffers where the rows beside the port registers are full.
-HOLD_DELAY_CELLS ?= HB*xp67_ASAP7_75t_*
+HOLD_DELAY_CELLS ?= HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R
 # Input buffers that miss hold become this delay cell (about 40 ps at FF) where setup keeps this much
 # slack (ps) for its 100 ps at SS.
 INPUT_DELAY_CELL ?= HB4xp67_ASAP7_75t_R
@@ -100,7 +107,7 @@ export MACRO_HALO_X MACRO_HALO_Y ROW_MIN_WIDTH TAP_DISTANCE
 export SCAN_CHAINS SCAN_STRIPES SCAN_FIRST_CHAIN SCAN_EXCLUDE SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT
 export PLACE_DENSITY CELL_PAD REPEATER_FLOPS MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_CLOCK_LAYER MAX_ROUTING_LAYER
 export MACRO_CLOCK_PINS CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN HOLD_DELAY_CELLS
-export INPUT_DELAY_CELL INPUT_DELAY_SETUP_SLACK
+export INPUT_DELAY_CELL INPUT_DELAY_SETUP_SLACK SLVT_CELLS SLVT_REPAIR
 export ROUTE_LAYER_ADJUSTMENTS DETAIL_ROUTE_MAX_OVERFLOW DETAIL_ROUTE_MIN_SETUP DETAIL_ROUTE_MIN_HOLD FILL_CELLS
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN PORT_BUFFER_CELL
 export RFU_SDC_MODE = layout
@@ -155,7 +162,7 @@ PNR_COMMON = $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/open.tcl $(FLOW_SCRIPTS)/s
 
 define layout_stage
 $(STAMPS)/$1.sum: FORCE $3
-	$$(call stamp,$$@,$(PNR_COMMON) $(FLOW_SCRIPTS)/$2 $3 $4,$$(VT_LIST) $$(CORNERS) $$(DONT_USE_CELLS) $5)
+	$$(call stamp,$$@,$(PNR_COMMON) $(FLOW_SCRIPTS)/$2 $3 $4,$$(VT_LIST) $$(CORNERS) $$(DONT_USE_CELLS) $$(SLVT_REPAIR) $$(REPAIR_TOOL_ARGS) $5)
 $(LEVEL_BUILD)/$1.odb: $(STAMPS)/$1.sum
 	$$(call run_stage,$1,STAGE_NAME=$1 STAGE_INPUT=$3 NETLIST=$(NETLIST) $6 $$(PNR_RUN) $(FLOW_SCRIPTS)/$2)
 endef
@@ -178,9 +185,16 @@ $(eval $(call layout_stage,5_2_eco,eco.tcl,$(LEVEL_BUILD)/5_route.odb,$(FLOW_SCR
 # another register than sign-off's at the fast corner, and the ports' hold reads some picoseconds apart
 # (runs/r17). This second ECO round loads the fast corner alone and reads the constraints after its
 # parasitics.
+# Setup once more with the constraints read after the parasitics, as sign-off reads them (SLOW_SETUP_ROUND
+# = 1), ahead of that hold round. At 625 ps sign-off read the top's request inputs at -5.6 ps where the
+# first ECO round read +5.6 ps. Both corners stay loaded: at the slow corner alone the round took out the
+# hold cells that the fast corner needs.
 FAST_HOLD_ROUND ?= 0
-ECO_OUTPUT = $(LEVEL_BUILD)/$(if $(filter 1,$(FAST_HOLD_ROUND)),5_3_hold,5_2_eco).odb
-$(eval $(call layout_stage,5_3_hold,eco.tcl,$(LEVEL_BUILD)/5_2_eco.odb,$(FLOW_SCRIPTS)/port_buffers.tcl,$(ECO_SETTINGS) $(HOLD_DELAY_CELLS) fast,CLOCK_TREE_BUILT=1 CORNERS=fast SDC_AFTER_PARASITICS=1))
+SLOW_SETUP_ROUND ?= 0
+SETUP_OUTPUT = $(LEVEL_BUILD)/$(if $(filter 1,$(SLOW_SETUP_ROUND)),5_2_setup,5_2_eco).odb
+ECO_OUTPUT = $(if $(filter 1,$(FAST_HOLD_ROUND)),$(LEVEL_BUILD)/5_3_hold.odb,$(SETUP_OUTPUT))
+$(eval $(call layout_stage,5_2_setup,eco.tcl,$(LEVEL_BUILD)/5_2_eco.odb,$(FLOW_SCRIPTS)/port_buffers.tcl,$(ECO_SETTINGS) $(HOLD_DELAY_CELLS) both,CLOCK_TREE_BUILT=1 SDC_AFTER_PARASITICS=1))
+$(eval $(call layout_stage,5_3_hold,eco.tcl,$(SETUP_OUTPUT),$(FLOW_SCRIPTS)/port_buffers.tcl,$(ECO_SETTINGS) $(HOLD_DELAY_CELLS) fast,CLOCK_TREE_BUILT=1 CORNERS=fast SDC_AFTER_PARASITICS=1))
 $(eval $(call layout_stage,6_final,final.tcl,$(ECO_OUTPUT),$(FLOW_SCRIPTS)/port_buffers.tcl,$(FILL_CELLS),CLOCK_TREE_BUILT=1))
 
 floorplan: $(LEVEL_BUILD)/1_floorplan.odb

@@ -7,7 +7,7 @@ import re
 import sys
 import tomllib
 
-STAGES = ("6_final", "5_3_hold", "5_2_eco", "5_route", "5_1_grt", "4_cts", "3_place", "2_pdn", "1_floorplan")
+STAGES = ("6_final", "5_3_hold", "5_2_setup", "5_2_eco", "5_route", "5_1_grt", "4_cts", "3_place", "2_pdn", "1_floorplan")
 UNMATCHED = re.compile(r"\[WARNING STA-\d+\].*(not found|does nothing|matches nothing)")
 
 
@@ -111,7 +111,7 @@ def misses(level, build, stage, unread_names):
     # An ECO stage reroutes and writes its own report, which then counts (a functional ECO writes
     # the final stage's)
     drc_file = reports / "5_route_drc.rpt"
-    for eco in ("5_2_eco", "5_3_hold", "6_final"):
+    for eco in ("5_2_eco", "5_2_setup", "5_3_hold", "6_final"):
         if STAGES.index(stage) <= STAGES.index(eco) and (reports / f"{eco}_drc.rpt").is_file():
             drc_file = reports / f"{eco}_drc.rpt"
     if STAGES.index(stage) <= STAGES.index("5_route"):

@@ -50,14 +50,14 @@ from = ["rst_core_n"]
 reason = "the pin is asserted at any time and is released through the slice's own reset synchronizer"
 
 # Port budgets
-# Every port faces a register of the top across one cycle of wire. The slice
-# keeps 35% of the cycle on its side of the pin, so the top's share (448 ps)
-# is the delay outside, with a 10 ps hold floor on the inputs. Shift keeps
-# the same delays within its 10 ns period.
+# Every port faces a register of the top across one cycle of wire. The top's
+# share of the 625 ps cycle (406 ps, as in constraints/rfu_slice.sdc) is the
+# delay outside, with a 10 ps hold floor on the inputs; doc/plan.rst derives
+# the split. Shift keeps the same delays within its 10 ns period.
 [[timing.port]]
 name = "*"
-input_ns = [0.010, 0.448]
-output_ns = [0.0, 0.448]
+input_ns = [0.010, 0.406]
+output_ns = [0.0, 0.406]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
@@ -73,21 +73,20 @@ macro_mw.fakeregfile_128x64 = 3.0
 [routing]
 top_supply_layer = "M6"
 
-# Goals of release 1.2 (area and power recovery), besides the specification's limits.
-# Release 1.1 (clean run r19): 53,231 synthesized cells, 124.05 mW, cell area 9,982.8 um2 and die
-# area 21,366.1 um2. Power is at 98% of 1.1's, with the same workload and corner; area and
-# die area may not grow.
+# Goals of release 1.3 (1.6 GHz speed grade), besides the specification's limits.
+# Release 1.2 (clean run r22) drew 117.95 mW and had 9,234.4 um2 of cells at 689.6 ps. Power may rise with
+# the frequency and 10% more, cell area by 8%. Cells and die area keep 1.2's goals.
 [[goal]]
 figure = "synth_cells"
 max = 50000
 
 [[goal]]
 figure = "power_mw"
-max = 121.6
+max = 143.2
 
 [[goal]]
 figure = "cell_area_um2"
-max = 9982.81
+max = 9973
 
 [[goal]]
 figure = "die_area_um2"

@@ -143,21 +143,20 @@ to = ["u_slice*.scan_in"]
 modes = ["func"]
 reason = "scan data moves only in shift, where it is timed; in func scan_en holds every scan multiplexer on its functional input"
 
-# Goals of release 1.2 (area and power recovery), besides the specification's limits.
-# Release 1.1 (clean run r19): 49,719 synthesized cells, 594.65 mW, cell area 11,027.6 um2 and die
-# area 233,886.5 um2. Power is at 98% of 1.1's, with the same workload and corner; area and
-# die area may not grow.
+# Goals of release 1.3 (1.6 GHz speed grade), besides the specification's limits.
+# Release 1.2 (clean run r22) drew 565.21 mW with the slices and had 10,828.6 um2 of cells at 689.6 ps.
+# Power may rise with the frequency and 10% more, cell area by 8%. Cells and die area keep 1.2's goals.
 [[goal]]
 figure = "synth_cells"
 max = 42000
 
 [[goal]]
 figure = "power_mw"
-max = 582.8
+max = 686.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 11027.62
+max = 11695
 
 [[goal]]
 figure = "die_area_um2"

@@ -39,6 +39,10 @@ PLACE_DENSITY = 0.64
 CELL_PAD = 0
 
 # Clock tree
+# Setup repair keeps the logic as synthesized. At 625 ps its rebuilds put some 10,000 complex gates into
+# the slice at this stage, packed round the result register near the east pins, and 322 of 379 router
+# violations fell in one 10 um square there. Sizing, SLVT and buffers alone met the same paths.
+SETUP_REPAIR_REBUILDS = 0
 # Hold is repaired with 10 ps in hand, because a slice's hold reads a few ps worse in flat timing than alone.
 MIN_CLOCK_LAYER = M4
 MAX_CLOCK_LAYER = M6
@@ -48,7 +52,12 @@ HOLD_MARGIN = 10
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M6
 ROUTE_LAYER_ADJUSTMENTS = M2 0.40 M3 0.25 M4 0.20 M5 0.15 M6 0.15
+# At 625 ps the global routes leave about 20 edges one track over the adjusted capacity round the result
+# register, each with free tracks left, and the detailed router cleared them with no violation.
+DETAIL_ROUTE_MAX_OVERFLOW = 25
 
 # ECO
-# The routed slice keeps 5 ps of hold in hand for the same reason as above.
-ECO_HOLD_MARGIN = 5
+# The routed slice keeps 10 ps of hold in hand. Sign-off read the write data into a data macro 3.6 ps
+# below the flow's final report at 625 ps (+1.9 against +5.5 ps), and flat timing reads a slice's hold a
+# few ps worse than alone.
+ECO_HOLD_MARGIN = 10

@@ -47,6 +47,11 @@ CELL_PAD = 0
 MIN_CLOCK_LAYER = M4
 MAX_CLOCK_LAYER = M6
 HOLD_MARGIN = 5
+# Hold is padded with LVT delay cells. The RVT ones are 2.6 times slower at SS than at FF, so the ~60 ps
+# that a request input needs at FF took some 160 ps of its setup at SS, and sign-off read the request
+# inputs at -5.6 ps. With LVT cells the final report read +8.1 ps.
+HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_L
+INPUT_DELAY_CELL = HB4xp67_ASAP7_75t_L
 
 # Routing
 # Top wires cross the slices on M7 only; M8 and M9 carry the power mesh.
@@ -61,8 +66,15 @@ ROUTE_LAYER_ADJUSTMENTS = M2 0.45 M3 0.30 M4 0.20 M5 0.20 M6 0.20 M7 0.20
 DETAIL_ROUTE_MIN_SETUP = -75
 
 # ECO
+# Setup is repaired to 8 ps, above the goal of 5, because the sign-off read the top's ports a few ps
+# below the flow's final report in earlier releases.
+ECO_SETUP_MARGIN = 8
 # The request and result ports' hold is short (an input delay cell and a flop), so the top times it once
 # more as sign-off does, at the fast corner alone. That round read the result ports' hold 2.1 ps above
-# sign-off's (runs/r17: +2.9 against +0.8 ps at 2 ps), so the top keeps 4 ps.
+# sign-off's (runs/r17: +2.9 against +0.8 ps at 2 ps). At 625 ps it read the scan hops between the
+# result ports' and the L2's gated branches at +4.2 ps where sign-off read +1.2 ps, so the top keeps 8 ps.
 FAST_HOLD_ROUND = 1
-ECO_HOLD_MARGIN = 4
+ECO_HOLD_MARGIN = 8
+# Setup is repaired once more with the constraints read after the parasitics, as sign-off reads them
+# (mk/flow.mk).
+SLOW_SETUP_ROUND = 1

@@ -158,7 +158,7 @@ puts "cts: $delayed input buffers made delay cells"
 estimate_parasitics -placement
 
 # Repair at both corners
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_setup $::env(SETUP_MARGIN) {*}$::env(REPAIR_TOOL_ARGS)
 # Delay cells serve hold repair alone
 unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

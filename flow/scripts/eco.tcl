@@ -114,7 +114,7 @@ if {!$needed} {
     # Repair
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     if {[dict exists $short setup]} {
-        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_TOOL_ARGS)
+        repair_setup $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_TOOL_ARGS)
     }
     if {[dict exists $short hold]} {
         # Delay cells serve hold repair alone

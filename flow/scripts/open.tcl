@@ -31,5 +31,15 @@ if {!$::sdc_after_parasitics} {
 }
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Setup repair, then SLVT where LVT leaves a path short
+proc repair_setup {margin args} {
+    repair_timing -setup -setup_margin $margin {*}$args
+    if {$::env(SLVT_REPAIR)} {
+        unset_dont_use $::env(SLVT_CELLS)
+        repair_timing -setup -setup_margin $margin {*}$args
+        set_dont_use $::env(SLVT_CELLS)
+    }
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_CLOCK_LAYER)

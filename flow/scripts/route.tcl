@@ -17,7 +17,7 @@ global_route -congestion_iterations 100 -allow_congestion -congestion_report_fil
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_setup $::env(SETUP_MARGIN) {*}$::env(REPAIR_TOOL_ARGS)
 # Delay cells serve hold repair alone
 unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
