@@ -52,3 +52,42 @@ report-ports: $(foreach corner,slow fast,$(REPORTS_DIR)/ports/rfu_top_$(corner).
 
 $(REPORTS_DIR)/ports/rfu_top_%.txt: scripts/port_groups.tcl constraints/rfu_top_func.sdc $(REPORT_LAYOUTS)
 	$(call report_run,$<,$(call report_ports,$*))
+
+# Failing endpoints by class at both corners in both modes: the slice alone, the top alone with the
+# slice's views, and the top flat with its four slices, loaded as make check-flat-timing loads them
+CLASS_RUNS ?= slow-func fast-func slow-shift fast-shift
+CLASSES_DIR = $(REPORTS_DIR)/classes
+class_corner = $(word 1,$(subst -, ,$1))
+class_mode = $(word 2,$(subst -, ,$1))
+
+.PHONY: report-classes
+report-classes: $(foreach level,rfu_slice rfu_top flat,$(foreach run,$(CLASS_RUNS),$(CLASSES_DIR)/$(level)-$(run).txt))
+
+# One session: $(call class_run,SETTINGS), writing $@, its log, endpoints and paths beside it
+define class_run
+	@mkdir -p $(@D)
+	@$1 REPORT=$@ $(FLAT_STA_RUN) scripts/slack_classes.tcl > $(@:.txt=.log) 2>&1 || { tail -5 $(@:.txt=.log); rm -f $@; exit 1; }
+	@grep '^slack_classes: failing' $(@:.txt=.log)
+	@echo "$@"
+endef
+
+$(CLASSES_DIR)/rfu_slice-%.txt: scripts/slack_classes.tcl constraints/rfu_slice.sdc $(REPORT_LAYOUTS)
+	$(call class_run,CORNER=$(call class_corner,$*) RFU_SDC_MODE=$(call class_mode,$*) SDC_FILE=constraints/rfu_slice.sdc \
+	    PLATFORM_DIR=$(CHECK_PLATFORM) MACROS="$(CHECK_MACROS)" TOP=rfu_slice TOP_NETLIST=$(BUILD)/rfu_slice/6_final.v \
+	    TOP_SPEF=$(REPORT_SLICE_SPEF))
+
+$(CLASSES_DIR)/rfu_top-%.txt: scripts/slack_classes.tcl constraints/rfu_top_func.sdc constraints/rfu_top_shift.sdc $(REPORT_LAYOUTS)
+	$(call class_run,$(call flat_setting,$*) PORT_DELAYS= \
+	    BLOCK_VIEWS=$(FLAT_SLICE_VIEWS)/rfu_slice_$(call class_corner,$*).lib)
+
+# The flat session takes the port delays of the top alone, as in make check-flat-timing.
+.PRECIOUS: $(CLASSES_DIR)/ports-%.sdc
+$(CLASSES_DIR)/ports-%.sdc: scripts/flat_timing.tcl constraints/rfu_top_func.sdc constraints/rfu_top_shift.sdc $(REPORT_LAYOUTS)
+	@mkdir -p $(@D)
+	@$(call flat_setting,$*) PORT_DELAYS=$@ LEFS="$(CHECK_LEFS)" \
+	    BLOCK_VIEWS=$(FLAT_SLICE_VIEWS)/rfu_slice_$(call class_corner,$*).lib REPORT=$(@:.sdc=.txt) \
+	    $(CHECK_STA_RUN) scripts/flat_timing.tcl > $(@:.sdc=.log) 2>&1 || { tail -5 $(@:.sdc=.log); rm -f $@; exit 1; }
+
+$(CLASSES_DIR)/flat-%.txt: $(CLASSES_DIR)/ports-%.sdc scripts/slack_classes.tcl $(REPORT_LAYOUTS)
+	$(call class_run,$(call flat_setting,$*) PORT_DELAYS=$< BLOCK_NETLISTS=$(FLAT_SLICE_NETLIST) \
+	    BLOCK_SPEFS="$(foreach instance,$(SLICE_INSTANCES),$(instance) $(REPORT_SLICE_SPEF))")
