@@ -484,3 +484,75 @@ to the complement and is read through one. ``flush_index`` was 0 at each of
 217 FLUSH starts, and a slice bench that cut a FLUSH at index 100 with
 ``rst_core_n`` read it as 0 after the reset. Not checked in that reading:
 netlists, timing, power, layouts and ``LANES`` other than 16.
+
+Release 1.3, 1.6 GHz speed grade
+--------------------------------
+
+The speed grade's plan was reviewed against the requirements, the plan and
+release 1.2 as released, by scaling release 1.2's recorded slacks to 625 ps
+(each setup slack loses 62.65 ps with the port delays fixed in picoseconds).
+No RTL was changed for 1.3, so no reading of RTL changes followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The ``rst_core_n`` assertion bound moves to 625 ps at each level but
+       keeps its split: the top's layout bounds the pin to the slices' pins
+       at 340 ps and the slice takes 309 ps to its farthest synchronizer, so
+       flat timing misses the cycle by 24 ps.
+     - serious
+     - Both parts are set again. The slice's SDC now refers the pin to the
+       ideal clock edge with 300 ps outside, as the top does, instead of to
+       its mean register arrival (which put its own tree of about 250 ps into
+       the bound), and bounds the rest of the cycle to its synchronizers.
+       The top's layout bounds the pin to the slices' pins at 300 ps.
+     - ``make check-flat-timing`` (the pin to the slices' synchronizers at
+       both corners); each level's sign-off
+   * - G2
+     - A 65/35 split leaves the slice 200 ps at its pins, and its
+       ``rsp_ready`` path into the result register used about 213 ps.
+     - serious
+     - The split stays 406/219 ps, written in ``constraints/rfu_slice.sdc``
+       and ``signoff/rfu_slice.toml``. With LVT and SLVT the slice's
+       ``rsp_ready`` path meets by +15.3 ps and its request inputs by +14.7
+       ps (the slice alone at SS, ``make report-classes`` on r25's
+       layouts), and flat timing fails no endpoint at either corner in
+       either mode, so neither side needed more (doc/plan.rst, Release
+       1.3).
+     - Slice sign-off setup; ``make check-flat-timing``
+   * - G3
+     - The read-cycle budget left out about 67 ps of capture setup and clock
+       terms, and the known risks miss at 625 ps on 1.2's slacks: bank words
+       to 16 lanes -53.2 ps, the feedback register-file read -48.7 ps, the
+       tile compare -28.3 ps, the read cycle -11.1 ps, the read address -1.3
+       ps.
+     - serious
+     - Closed without RTL changes: synthesis maps to LVT, the layout's repair
+       takes SLVT only in a round after LVT sizing, and the slice's repair
+       keeps the synthesized logic (its rebuilds packed the result register
+       and did not route). Measured again in runs/known_risks.rst.
+     - ``make reports`` (known risks); slice sign-off setup
+   * - G4
+     - The port paths leave out the clock terms: the 5% derates on a tree of
+       about 570 ps with no common-path credit, and a delay cell of about
+       100 ps at SS on each input for hold at FF with a 0 ps minimum input
+       delay. The request inputs and ``rsp0_ready`` go to about -29 and -51
+       ps.
+     - serious
+     - Partly fixed, at the data side. The request inputs' hold cells are
+       LVT delay cells, whose delay grows less from FF to SS than the RVT
+       ones (about 2.6 times for RVT), and the top repairs setup once more
+       with its constraints read after the parasitics, as sign-off reads
+       them. Two trials at the clock, which moved the request ports' gates
+       to an earlier net of the tree, missed: the gates clock half of the
+       top's registers, so the mean arrival that the port budgets refer to
+       moved with them, and the result ports' inputs lost as much setup as
+       the request ports gained hold (runs/r25).
+     - The top's sign-off setup and hold; ``make check-flat-timing``

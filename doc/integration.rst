@@ -84,6 +84,33 @@ HANDOFF_DIR=build/handoff-1.2``, which passed at both levels. The rest of this
 guide describes release 1.0's layouts, and holds for 1.2 where this section
 does not say otherwise.
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1.6 GHz speed grade of release 1.2: the same RTL, ports,
+behaviour and cycle counts, laid out again at a ``clk_core`` period of 625
+ps. For integration:
+
+* ``clk_core`` runs at up to 1.6 GHz at SS, 0.63 V, 100 C. The port delays
+  are unchanged in picoseconds (280 ps in and out at the request ports, 310
+  ps at the result ports, 455 ps each way at the AXI port), so they take a
+  larger share of the shorter cycle. The fabric clock stays at 909 ps.
+* The hit latency stays 7 cycles, 4.375 ns at 625 ps (:doc:`interface`).
+* A 1.3 die also serves the 1.45 GHz grade: every port delay and bound is
+  fixed in picoseconds or is the period, so setup at 689.6 ps follows from
+  setup at 625 ps, and hold does not depend on the period.
+* The slice's Liberty views are new, from 1.3's layout. Its pins face a
+  budget of 406 ps outside the pin (65% of the cycle) with a 10 ps hold floor,
+  and ``rst_core_n`` must reach the slices' pins within 300 ps at SS in the
+  top's layout, since each slice takes the rest of the cycle to its own
+  synchronizers.
+* The slice keeps its outline, pins, pin order, supply taps and origins, and
+  the top its die, channels and bumps. Synthesis maps to LVT, and the layout
+  uses SLVT on up to a sixth of the cells (doc/plan.rst, Release 1.3), so
+  leakage is higher than 1.2's.
+* Power at 625 ps is within the goals of 143.2 mW (slice) and 686.0 mW (top);
+  the figures of the clean run are in doc/releases.rst.
+
 Clocks
 ------
 

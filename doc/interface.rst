@@ -482,9 +482,28 @@ Hit latency
 
 A lookup that enters an idle pipe and hits returns in 7 cycles, counted from
 the edge that transfers the request at the top's port to the edge that
-transfers its result, with ``rspK_ready`` held high. The limit is 8. Within
+transfers its result, with ``rspK_ready`` held high. The limit is 7. Within
 the slice the same beat takes 5 cycles from ``req`` transfer to ``rsp``
 transfer, and the top adds one register on each side.
+
+.. list-table:: Hit latency by speed grade
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Grade
+     - ``clk_core`` period
+     - Cycles
+     - Time
+   * - 1.6 GHz (release 1.3)
+     - 625.0 ps
+     - 7
+     - 4.375 ns
+   * - 1.45 GHz (releases 1.0 to 1.2)
+     - 689.6 ps
+     - 7
+     - 4.827 ns
+
+A 1.3 die serves both grades with the same cycle counts.
 
 A pipe is idle when every earlier beat on it has had its result transferred.
 A beat counts as a hit when its distinct words lie in distinct L1 banks and

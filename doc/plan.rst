@@ -1141,3 +1141,120 @@ the layout adds about 25,000 cells of buffering, hold and clock tree to the
 top's 39,380 synthesized cells. The plan's estimate of the top's size is
 therefore corrected to about 65,000 placed cells, and the unit's to about
 290,000.
+
+Release 1.3: 1.6 GHz speed grade
+--------------------------------
+
+Release 1.3 closes the design of release 1.2 at a faster grade: ``clk_core``
+at 625.0 ps at SS, 0.63 V, 100 C, with a setup uncertainty of 18.75 ps (3%)
+and 8 ps for hold. The RTL, the outlines, pins, macros, bank map, channels
+and slice origins are 1.2's, and so are the hit latency of exactly 7 cycles
+and every beat rate of 100%. A die closed at 625 ps also meets 689.6 ps,
+since every port delay and bound is fixed in picoseconds or is the period.
+
+Budgets at 625 ps
+~~~~~~~~~~~~~~~~~
+
+With the port delays fixed, every setup slack of a 1.2 layout loses 62.65 ps
+(64.6 ps of period less 1.95 ps of uncertainty). Timed at 625 ps, 1.2's
+layouts missed on 6,035 flat endpoints (runs/r24), most of them request
+inputs at the top (-48.4 ps), the known risks in the slice (-21.9 ps at
+worst) and the slice's result and configuration paths (-31 ps).
+
+.. list-table:: Budgets of release 1.3
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Budget
+     - Value
+     - Reason
+   * - Slice pins: outside the pin
+     - 406 ps (65%)
+     - On 1.2's layouts the slice needed 213 to 215 ps on its request and
+       ``rsp_ready`` inputs and 168 to 176 ps on its outputs, against
+       625 - 406 - 18.75 = 200 ps; the top used more than 406 ps only on
+       the results from ``u_slice3`` (487 ps). LVT and SLVT cover both, so
+       the split stays, and flat timing judges it.
+   * - Slice pins: hold floor on inputs
+     - 10 ps
+     - As 1.2.
+   * - ``rst_core_n``, top's pin to the slices' pins
+     - 300 ps (layout mode)
+     - 1.2's top took 340 ps with the bound, 407 ps without.
+   * - ``rst_core_n``, slice pin to its synchronizers
+     - 325 ps (the cycle less the 300 ps outside)
+     - The pin is referred to the ideal edge, not to the slice's mean
+       register arrival, which put its own tree (about 250 ps) inside the
+       bound.
+   * - Crossings between ``clk_core`` and ``clk_fabric``
+     - 625 ps
+     - The faster clock's period.
+   * - AXI port
+     - 455 ps outside, 427 ps inside
+     - Unchanged (909 - 455 - 27.3).
+
+The known risks were budgeted from their 1.2 slacks less 62.65 ps: bank
+words to 16 lanes -53.2 ps, the feedback register-file read -48.7 ps, the
+tile compare -28.3 ps, the read cycle -11.1 ps and the read address -1.3 ps.
+All five were met without RTL changes (runs/known_risks.rst).
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Synthesis maps every logic cell to LVT; RVT is read only for the clock gate
+that the RTL instantiates, which the layout's repair sizes to LVT. The
+layout's setup repair sizes to LVT first, and a second round may take SLVT
+cells on what is still short, so that SLVT stands only where LVT leaves a
+path short. The clock tree uses LVT buffers: an SLVT tree in the slice had
+about 30 ps less insertion (226 to 239 ps against 253 to 272 ps), worth about
+3 ps of derate on a port path, and the slice met its goals without it.
+
+.. list-table:: SLVT share at each stage (``scripts/vt_share.tcl``, r25 layouts)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Placed
+     - Clock tree
+     - Global route
+     - Final
+   * - ``rfu_slice``
+     - 0.0%
+     - 13.7%
+     - 11.9%
+     - 11.9%
+   * - ``rfu_top``
+     - 0.0%
+     - 18.0%
+     - 15.5%
+     - 15.2%
+
+Both stay under the limit of 25%.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The slice's tree serves 12,546 flops and 14 macros in 151 x 137 um and
+reaches its flops at 236 to 281 ps at SS (mean 247 ps). The top's tree
+reaches the slices' clock pins at about 215 ps, so the slices' flops sit at
+448 to 501 ps, and the top balances its own 14,580 flops to them (456 to 532
+ps, mean 506 ps). These are the insertion targets of each level: the slice's
+is set by its area and its gates, the top's by the distance to ``u_slice3``
+(271 um from the arbiter) plus the slice's own tree.
+
+The request and result ports' budgets count from the mean arrival with no
+common-path credit, so the 5% derates take about 50 ps of a port path at
+the top. The request inputs also need about 60 ps of delay at FF for hold
+with a minimum input delay of 0 ps. In 1.2 that delay was an RVT delay cell
+of 119 ps at SS; 1.3 pads hold with LVT delay cells, whose SS delay is less
+for the same FF delay. Clocking the request ports' gates from an earlier net
+of the tree was tried and dropped: they clock half of the top's flops, so the
+mean arrival moved with them (runs/r25).
+
+Drop
+~~~~
+
+The static drop of 3% is shared out as 1.0% in the slice and 2.0% at the top.
+At 1.45 GHz the slice dropped 0.66% and the top 1.58%. At 1.6 GHz the
+dynamic part rises by 10% and the LVT and SLVT cells add leakage, which
+would take the slice over 1.2's 0.75%.

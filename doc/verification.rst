@@ -6,7 +6,8 @@ memory, and checks every result and every fabric transaction against the
 reference model ``model/rfu_model.sv``. It was written from :doc:`interface`
 alone. The slice is tested where it stands, inside the top. ``make sim`` runs
 every run in both simulators (the four-state one and Verilator, which sign-off
-uses) and fails on any failure. Each run ends with ``BENCH PASS`` only when
+uses) at two clock periods, 625 ps (release 1.3's grade) and 689.6 ps (the
+1.45 GHz grade), and fails on any failure. Each run ends with ``BENCH PASS`` only when
 every check passed.
 
 Runs
@@ -235,3 +236,12 @@ proved both equivalent, since the register then reloads the value that it
 holds (doc/design_review.rst, the cases that held after V2). A mutant that held an enable on and
 changed power alone would be listed here as a survivor that the bench
 cannot see; none of these draws left one.
+
+Release 1.3
+-----------
+
+Release 1.3 keeps 1.2's RTL, bench and model, so no mutant was drawn on new
+RTL. ``make sim`` runs the twelve runs at 625 ps and at 689.6 ps in both
+simulators: 48 passed, 0 failed, on c4e586c's RTL (which 5657612 keeps), in
+a build folder of its own. The sign-off command's own mutant draws on the
+unchanged RTL ran in the clean run r26 and in CI.
