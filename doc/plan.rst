@@ -1258,3 +1258,67 @@ The static drop of 3% is shared out as 1.0% in the slice and 2.0% at the top.
 At 1.45 GHz the slice dropped 0.66% and the top 1.58%. At 1.6 GHz the
 dynamic part rises by 10% and the LVT and SLVT cells add leakage, which
 would take the slice over 1.2's 0.75%.
+
+Cells that the layout adds at 625 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counted by ``make cell-kinds`` (the stage table of
+``scripts/cell_breakdown.py``) on r25's layouts, which are r26's, against
+r22's:
+
+.. list-table:: Cells in the final layouts by origin
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Origin
+     - Slice 1.2
+     - Slice 1.3
+     - Top 1.2
+     - Top 1.3
+   * - synthesized, as left in the layout
+     - 45,520
+     - 46,628
+     - 38,946
+     - 39,117
+   * - port buffers
+     - 1,347
+     - 1,348
+     - 4,887
+     - 4,884
+   * - hold buffers and delay cells
+     - 3,295
+     - 8,951
+     - 9,431
+     - 15,540
+   * - rebuffering, slew, load and wire repair
+     - 4,916
+     - 5,405
+     - 10,009
+     - 11,144
+   * - rebuilt logic
+     - 0
+     - 0
+     - 443
+     - 188
+   * - clock tree buffers
+     - 678
+     - 692
+     - 956
+     - 1,126
+   * - tie cells
+     - 11
+     - 11
+     - 21
+     - 22
+   * - placed cells
+     - 55,767
+     - 63,035
+     - 64,693
+     - 72,021
+
+Hold cells are most of the growth. LVT flops have a shorter clock-to-output
+than RVT ones, so more short paths need delay at FF, and each level now keeps
+more hold in hand because sign-off read hold a few ps below the flow
+(runs/r25). At the top, 9,445 of the 15,540 end on the request ports' registers
+(7,740 of 9,431 in 1.2). The unit places 324,161 cells with its four slices,
+5% over the requirements' estimate of 310,000.

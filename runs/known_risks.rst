@@ -196,3 +196,51 @@ derate, so the read cycle and the feedback read figures are estimates. The
 fabric domain and the port paths are not among these risks. When the
 layouts are rebuilt, ``make reports`` gives the new figures and this table
 should be refreshed from them.
+
+Release 1.3 at 625 ps
+---------------------
+
+``make reports`` on the layouts of r25 (built by 5657612 with
+``FLOW_THREADS=8``; the final DEFs are byte for byte those of the clean run
+r26) measured the same risks with the 625 ps constraints. The plan's deficits
+are 1.2's slacks less 62.65 ps. No RTL changed: LVT synthesis, SLVT in the
+layout's repair and the repair keeping the synthesized logic closed all five.
+
+.. list-table:: Slice risks at 625 ps, SS, func (``rfu_slice`` alone)
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Risk
+     - Plan's deficit (ps)
+     - Slack (ps)
+     - Worst path
+   * - Read address (s1 to the macro pins)
+     - -1.3
+     - +67.9
+     - ``u_coalescer.s1_beat[140]`` to ``u_bank3.u_data_hi.u_macro/addr_in[6]``
+   * - Read cycle, bank 0 (banks 1 to 3: +54.3, +54.1, +51.7)
+     - -11.1
+     - +46.0
+     - ``u_bank0.u_tag.u_macro/rd_out[25]`` to ``u_queue.head_q[560]``
+   * - Tile compare (s1)
+     - -28.3
+     - +33.1
+     - ``u_coalescer.read_slot[13]`` to ``u_coalescer.s1_match_high[56]``
+   * - Bank words to 16 lanes (s4)
+     - -53.2
+     - +15.3
+     - ``u_queue.head_q[166]`` to ``u_result.out_q[94]``
+   * - Feedback read-modify-write, register-file read
+     - -48.7
+     - +28.8
+     - ``u_merger.u_fb_bank0.u_macro/rdata_out[37]`` to ``u_merger.u_rmw0.write_data[37]``
+   * - Feedback forwarding
+     - -
+     - +33.2
+     - ``u_merger.u_rmw1.write_word[2]`` to ``u_merger.u_rmw1.write_data[28]``
+
+At the top, flat with its four slices, the worst hand-off between a slice and
+the arbiter is ``u_slice3`` down, +73.7 ps, from a fill repeater register to
+the slice's fill register. The macros' views are typical only, so the read
+cycle and the feedback read are estimates. Hold, the other corners and the
+shift mode were not measured here; ``make check-flat-timing`` covers them.
