@@ -13,7 +13,7 @@ LEVEL_SETTINGS = DESIGN_TOP MACROS BLOCKS SYNTH_SOURCES SYNTH_KEEP SDC_FILE CORE
     MAX_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENTS HOLD_MARGIN SETUP_MARGIN \
     ECO_SETUP_MARGIN ECO_HOLD_MARGIN FAST_HOLD_ROUND SLOW_SETUP_ROUND DETAIL_ROUTE_MIN_SETUP SLVT_REPAIR \
     SETUP_REPAIR_REBUILDS DETAIL_ROUTE_MAX_OVERFLOW \
-    HOLD_DELAY_CELLS INPUT_DELAY_CELL
+    HOLD_DELAY_CELLS INPUT_DELAY_CELL CLOCK_VT_SWAP
 $(foreach setting,$(LEVEL_SETTINGS),$(if $(filter environment%,$(origin $(setting))),$(eval undefine $(setting))))
 
 include flow/$(LEVEL)/config.mk
@@ -195,14 +195,18 @@ SETUP_OUTPUT = $(LEVEL_BUILD)/$(if $(filter 1,$(SLOW_SETUP_ROUND)),5_2_setup,5_2
 ECO_OUTPUT = $(if $(filter 1,$(FAST_HOLD_ROUND)),$(LEVEL_BUILD)/5_3_hold.odb,$(SETUP_OUTPUT))
 $(eval $(call layout_stage,5_2_setup,eco.tcl,$(LEVEL_BUILD)/5_2_eco.odb,$(FLOW_SCRIPTS)/port_buffers.tcl,$(ECO_SETTINGS) $(HOLD_DELAY_CELLS) both,CLOCK_TREE_BUILT=1 SDC_AFTER_PARASITICS=1))
 $(eval $(call layout_stage,5_3_hold,eco.tcl,$(SETUP_OUTPUT),$(FLOW_SCRIPTS)/port_buffers.tcl,$(ECO_SETTINGS) $(HOLD_DELAY_CELLS) fast,CLOCK_TREE_BUILT=1 CORNERS=fast SDC_AFTER_PARASITICS=1))
-$(eval $(call layout_stage,6_final,final.tcl,$(ECO_OUTPUT),$(FLOW_SCRIPTS)/port_buffers.tcl,$(FILL_CELLS),CLOCK_TREE_BUILT=1))
+# Clock buffers swapped to SLVT on the routed design, in place (CLOCK_VT_SWAP, instance names)
+CLOCK_VT_SWAP ?=
+FINAL_INPUT = $(if $(CLOCK_VT_SWAP),$(LEVEL_BUILD)/5_4_clock.odb,$(ECO_OUTPUT))
+$(eval $(call layout_stage,5_4_clock,clock_vt.tcl,$(ECO_OUTPUT),,$(CLOCK_VT_SWAP),CLOCK_VT_SWAP="$(CLOCK_VT_SWAP)"))
+$(eval $(call layout_stage,6_final,final.tcl,$(FINAL_INPUT),$(FLOW_SCRIPTS)/port_buffers.tcl,$(FILL_CELLS),CLOCK_TREE_BUILT=1))
 
 floorplan: $(LEVEL_BUILD)/1_floorplan.odb
 pdn: $(LEVEL_BUILD)/2_pdn.odb
 place: $(LEVEL_BUILD)/3_place.odb
 cts: $(LEVEL_BUILD)/4_cts.odb
 route: $(LEVEL_BUILD)/5_route.odb
-eco: $(ECO_OUTPUT)
+eco: $(FINAL_INPUT)
 final: $(LEVEL_BUILD)/6_final.odb corners gds picture
 
 # GDS: the DEF streamed over the cells' layouts, and the blocks' own GDS
