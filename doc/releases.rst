@@ -1,7 +1,7 @@
 Releases
 ========
 
-The unit has been released three times, each time signed off at both
+The unit has been released three times, and a fourth release is open, each time signed off at both
 levels. Release 1.0 built the slice and the top from the RTL to GDS.
 Release 1.1 added a per-pipe minimum LOD (``SET_MIN_LOD``) as a functional
 ECO on 1.0's routed slice and kept 1.0's top. Release 1.2 is a respin from
@@ -9,6 +9,48 @@ the RTL that takes the clamp into the RTL and recovers cells and power, with
 nothing changed at the top's ports. A release is named by its commit, and
 the README gives how each one is rebuilt. Every figure here names the run
 that made it, and runs/ gives each run with its command.
+
+Release 1.3 (open)
+------------------
+
+Release 1.3 is the 1.6 GHz speed grade of 1.2: ``clk_core`` at 625 ps at
+SS with the same RTL, ports, cycle counts and outlines. It is not yet
+released.
+
+What changed:
+
+* Constraints at 625 ps: the slice's port split stays 406/219 ps, the
+  slice refers ``rst_core_n`` to the ideal edge with the top's 300 ps
+  outside, the top's layout bounds the pin to the slices' pins at 300 ps,
+  and the crossings take 625 ps (doc/plan.rst, Release 1.3; review G1, G2).
+* Synthesis maps to LVT. The layout's repair sizes to LVT and then takes
+  SLVT only on what is still short (SLVT 11.9% in the slice, 15.2% at the
+  top). The slice's repair keeps the synthesized logic, and its detailed
+  routing takes up to 25 edges one track over (runs/r25).
+* The top pads hold with LVT delay cells, repairs setup once more with its
+  constraints read after the parasitics, and keeps 8 ps of hold; the slice
+  keeps 10 ps.
+* A routed ECO stage swaps named clock buffers to SLVT in place; the top
+  swaps one leaf buffer (55272f7, runs/r26).
+* ``make sim`` runs every bench run at 625 ps and 689.6 ps. CI reads open
+  items from ``tb/pending``.
+
+Runs: r24 timed 1.2's layouts at 625 ps (6,035 failing flat endpoints, the
+baseline); r25 records the layout trials; r26 is the clean run of ``make
+signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record`` in a fresh clone of
+5657612. r26s: SIGNOFF PASS, every goal met (+12.8/+8.0 ps, 125.91 mW,
+9,460.9 um2, 47,369 cells). r26t: every goal met (+7.6/+3.7 ps, 604.71 mW,
+11,129.6 um2, 39,304 cells) and SIGNOFF FAIL on one item, the port
+registers' clock spread (31.32 ps against 31.25 ps). CI at 5657612: 30
+passed, 0 failed, 2,227 s. The known risks all meet at 625 ps
+(runs/known_risks.rst). The hand-off of 1.3 was built from r26's build
+(``make handoff HANDOFF_RELEASE=1.3 HANDOFF_RUN=r26 HANDOFF_COMMIT=5657612``)
+and read back by ``make check-handoff``; the bank map and the slice pin order
+were regenerated and are unchanged.
+
+Open: the top's sign-off after the ECO, ``--release`` on both levels, the
+request ports' clocking (review G4: hold cells rose to 15,540 at the top),
+the top's mutant survivor 21, and review V1 as in 1.2.
 
 Release 1.2
 -----------
@@ -197,9 +239,8 @@ signoff/rfu_slice_min_lod.toml --release -j 6``, SIGNOFF PASS, 30 passed
 with record, 1,755 s).
 
 The top's release bars were run in r20, in a clone of e37a980 under
-``/var/cache`` with no ``../shared`` beside it, so ``signoff lock`` reported
-"LOCK N/A: there is no ../shared, so nothing was compared" (r19 compared the
-lock and passed). ``make eco FLOW_THREADS=8`` took 1,317 s and rebuilt both
+``/var/cache`` with no lock folder beside it, so ``signoff lock`` compared
+nothing (LOCK N/A; r19 compared the lock and passed). ``make eco FLOW_THREADS=8`` took 1,317 s and rebuilt both
 levels' final DEFs byte for byte equal to r19's. The GDS files differ in
 bytes, which was not examined. The slice's sign-off (``signoff run
 signoff/rfu_slice_min_lod.toml -j 6``) gave SIGNOFF PASS, 29 passed, in
