@@ -401,3 +401,69 @@ that holds the RTL that the run measured.
      - -
      - 0
      - 10,829
+   * - r24
+     - both, flat
+     - 8d0c096's layouts, f6bfa98's constraints at 625 ps
+     - project's timing sessions (runs/r24), ``make report-classes``
+     - baseline at 625 ps
+     - -48.4 (flat ports), -38.5 (flat registers)
+     - -14,628 (registers)
+     - +4.6
+     - -
+     - -
+     - -
+   * - r25s
+     - slice
+     - 5657612
+     - ``make final LEVEL=rfu_slice FLOW_THREADS=8``
+     - final
+     - +13.0 (final report)
+     - 0
+     - +8.9
+     - 20 (global route)
+     - 0
+     - 9,461
+   * - r25t
+     - top
+     - 5657612
+     - ``make final LEVEL=rfu_top FLOW_THREADS=8``
+     - final
+     - +8.3 (final report)
+     - 0
+     - +7.5
+     - 2 (global route)
+     - 0
+     - 11,130
+   * - r26s
+     - slice
+     - 5657612 (fresh clone)
+     - ``make signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record``
+     - SIGNOFF PASS, 28 passed with lock
+     - +12.8
+     - 0
+     - +8.0
+     - 20 (global route)
+     - 0
+     - 9,461
+   * - r26t
+     - top
+     - 5657612 (fresh clone)
+     - ``make signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record``
+     - SIGNOFF FAIL, 28 passed; clocks failed (port clock spread 31.32 ps, at most 31.25)
+     - +7.6
+     - 0
+     - +3.7
+     - 2 (global route)
+     - 0
+     - 11,130
+   * - ci-5657612
+     - both
+     - 5657612 (fresh clone, empty ``HOME``)
+     - ``.ci/run``
+     - 30 passed, 0 failed (2,227 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
