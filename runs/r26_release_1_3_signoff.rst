@@ -154,3 +154,16 @@ the slice's estimate. These figures are estimates, not the command's.
 At the base grade the faster die costs about 0.2% of the slice's power and
 0.5% of the top's. Leakage is read at sign-off's power corner (TT), where the
 slice's is 1.93 mW at either period.
+
+After the routed ECO (r26b)
+---------------------------
+
+The clone was brought to 55272f7, which adds the ECO stage and the top's
+setting, and ``make layouts`` rebuilt the top alone (the slice's stamps did
+not change): its final DEF equals the main build's ECO'd top byte for byte.
+The slice's sign-off was run again with ``--record`` on its unchanged
+layout, because the figures that r26s had written to ``runs/signoff.csv`` in
+the clone were discarded by a checkout there before they were copied:
+**SIGNOFF PASS**, 28 passed, with the same figures as r26s. The top's
+``signoff run signoff/rfu_top.toml -j 6 --record`` in the same clone
+started at 00:55 and had not ended when this record was written.

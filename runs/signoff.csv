@@ -1,19 +1,19 @@
 name,figure,value
 rfu_slice,bench_beat_rate_pct,100
 rfu_slice,bench_hit_latency_cycles,7
-rfu_slice,cell_area_um2,9234.43
+rfu_slice,cell_area_um2,9460.89
 rfu_slice,core_area_um2,20738.6
 rfu_slice,die_area_um2,21366.1
 rfu_slice,excepted_endpoints,36
 rfu_slice,exceptions,7
-rfu_slice,hold_slack_ns,0.005845
-rfu_slice,max_delays_ns,0.6896
-rfu_slice,period_ns,0.6896
-rfu_slice,power_mw,117.949
-rfu_slice,setup_slack_ns,0.007527
-rfu_slice,synth_cells,45954
+rfu_slice,hold_slack_ns,0.008048
+rfu_slice,max_delays_ns,0.625
+rfu_slice,period_ns,0.625
+rfu_slice,power_mw,125.908
+rfu_slice,setup_slack_ns,0.012752
+rfu_slice,synth_cells,47369
 rfu_slice,timed_endpoints,52552
-rfu_slice,wire_length_um,481659
+rfu_slice,wire_length_um,506118
 rfu_slice_min_lod,bench_beat_rate_pct,100
 rfu_slice_min_lod,bench_hit_latency_cycles,7
 rfu_slice_min_lod,cell_area_um2,9982.81
