@@ -467,3 +467,14 @@ that holds the RTL that the run measured.
      - -
      - -
      - -
+   * - ci-2d725b6
+     - both
+     - 2d725b6 (fresh clone, empty ``HOME``)
+     - ``.ci/run``
+     - 30 passed, 0 failed (2,436 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

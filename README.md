@@ -79,7 +79,9 @@ Closed in 1.3:
 * `make sim` passes all twelve runs at 625 ps and at 689.6 ps in both
   simulators (48 runs).
 * CI passes: `.ci/run` in a fresh clone of 5657612 with an empty `HOME`
-  took 2,227 s (37 minutes) and ended `30 passed, 0 failed`.
+  took 2,227 s (37 minutes) and ended `30 passed, 0 failed`, and in a fresh
+  clone of 2d725b6, which builds the top with its routed ECO, 2,436 s and
+  `30 passed, 0 failed`.
 * The hand-off of 1.3 was built from r26's build and read back; the bank
   map and the slice pin order are unchanged.
 
