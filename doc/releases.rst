@@ -48,7 +48,11 @@ passed, 0 failed, 2,227 s. The known risks all meet at 625 ps
 and read back by ``make check-handoff``; the bank map and the slice pin order
 were regenerated and are unchanged.
 
-Open: the top's sign-off after the ECO, ``--release`` on both levels, the
+After the ECO, in the same clone at 55272f7 (r26b): the slice again SIGNOFF
+PASS with ``--record``, and the top SIGNOFF PASS, 29 passed, port clock
+spread 30.78 ps. CI at 2d725b6: 30 passed, 0 failed, 2,436 s.
+
+Open: ``--release`` on both levels, the
 request ports' clocking (review G4: hold cells rose to 15,540 at the top),
 the top's mutant survivor 21, and review V1 as in 1.2.
 

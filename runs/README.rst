@@ -478,3 +478,25 @@ that holds the RTL that the run measured.
      - -
      - -
      - -
+   * - r26b-s
+     - slice
+     - 55272f7 (r26's clone, layout unchanged)
+     - ``signoff run signoff/rfu_slice.toml -j 6 --record``
+     - SIGNOFF PASS, 28 passed with lock
+     - +12.8
+     - 0
+     - +8.0
+     - -
+     - 0
+     - 9,461
+   * - r26b-t
+     - top
+     - 55272f7 (r26's clone, top rebuilt with the ECO)
+     - ``signoff run signoff/rfu_top.toml -j 6 --record``
+     - SIGNOFF PASS, 29 passed with lock and levels
+     - +7.6
+     - 0
+     - +3.7
+     - 2 (global route)
+     - 0
+     - 11,130

@@ -165,5 +165,19 @@ The slice's sign-off was run again with ``--record`` on its unchanged
 layout, because the figures that r26s had written to ``runs/signoff.csv`` in
 the clone were discarded by a checkout there before they were copied:
 **SIGNOFF PASS**, 28 passed, with the same figures as r26s. The top's
-``signoff run signoff/rfu_top.toml -j 6 --record`` in the same clone
-started at 00:55 and had not ended when this record was written.
+``signoff run signoff/rfu_top.toml -j 6 --record`` in the same clone then
+gave **SIGNOFF PASS**, 29 passed with lock and levels (5,786 s, CI running
+beside it), with every figure of r26t unchanged and the clock check passed::
+
+   PASS  clocks       16 of 16 items passed, 5782 s
+           port_skew/func/SS/clk_core: 0.030783 ns (at most 0.03125),
+           g_pipe[1].u_rsp_port.main_data[64]$_DFFE_PP_/CLK at 0.5296, mean 0.4988;
+           0 of 8088 port registers over
+   figures: bench_beat_rate_pct=100 bench_hit_latency_cycles=7 synth_cells=39304
+     cell_area_um2=11130 power_mw=604.71 period_ns=0.625 setup_slack_ns=0.007568
+     hold_slack_ns=0.003657
+   SIGNOFF PASS rfu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The swapped leaf's flops now arrive before the next leaf's, which sets the
+spread at 30.78 ps, 0.47 ps inside the bound. ``runs/signoff.csv`` holds
+both levels' figures of r26b.

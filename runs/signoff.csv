@@ -31,19 +31,19 @@ rfu_slice_min_lod,timed_endpoints,52398
 rfu_slice_min_lod,wire_length_um,517109
 rfu_top,bench_beat_rate_pct,100
 rfu_top,bench_hit_latency_cycles,7
-rfu_top,cell_area_um2,10828.6
+rfu_top,cell_area_um2,11129.6
 rfu_top,core_area_um2,231752
 rfu_top,die_area_um2,233887
 rfu_top,excepted_endpoints,3700
 rfu_top,exceptions,18
-rfu_top,hold_slack_ns,0.003483
-rfu_top,max_delays_ns,11.5986
-rfu_top,period_ns,0.6896
-rfu_top,power_mw,565.21
-rfu_top,setup_slack_ns,0.013563
-rfu_top,synth_cells,39368
+rfu_top,hold_slack_ns,0.003657
+rfu_top,max_delays_ns,11.534
+rfu_top,period_ns,0.625
+rfu_top,power_mw,604.708
+rfu_top,setup_slack_ns,0.007568
+rfu_top,synth_cells,39304
 rfu_top,timed_endpoints,79556
-rfu_top,wire_length_um,793974
+rfu_top,wire_length_um,814058
 rfu_top_min_lod,bench_beat_rate_pct,100
 rfu_top_min_lod,bench_hit_latency_cycles,7
 rfu_top_min_lod,cell_area_um2,11027.6

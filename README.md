@@ -29,7 +29,7 @@ review (doc/design_review.rst) and the history of each release
 | 1.0 | 960cd10 | both levels from RTL to GDS | r18: `make signoff` in a fresh clone of a7859fe, whose layouts 960cd10 holds; `--release` on both levels |
 | 1.1 | 29c5227 | 1.0 with `SET_MIN_LOD` (opcode 5), a functional ECO on 1.0's routed slice; the top's own layout is 1.0's | r19: `make signoff` in a fresh clone of f5bec35, whose layouts 29c5227 holds; `--release`: slice on r19's build, top in r20 (both PASS) |
 | 1.2 | fd5657d | respin from the RTL: the clamp in the RTL, registers stored inverted, one level of select in the request port, clock gates on wide holding registers, both levels laid out again | r22: `make signoff` in a fresh clone of 8d0c096, whose layout inputs fd5657d holds unchanged; `--release`: both levels PASS on r22's build (r23s, r23t) |
-| 1.3 | not yet | 1.6 GHz speed grade (clk_core 625 ps): the same RTL, LVT synthesis, SLVT in the layout's repair, both levels laid out again, a routed ECO on one clock buffer of the top | open: r26 (`make signoff` in a fresh clone of 5657612) passed the slice and failed the top on one clock-spread item; the top's sign-off after the ECO (55272f7) and both `--release` runs are open |
+| 1.3 | not yet | 1.6 GHz speed grade (clk_core 625 ps): the same RTL, LVT synthesis, SLVT in the layout's repair, both levels laid out again, a routed ECO on one clock buffer of the top | r26: `make signoff` in a fresh clone of 5657612 (slice PASS, top FAIL on one clock-spread item); r26b in that clone at 55272f7, after the top's routed ECO: both levels SIGNOFF PASS with `--record`; `--release` open |
 
 Releases are named by commit, and the repository keeps no tags. What each
 release changed, its figures with their runs and its open items are in
@@ -70,9 +70,11 @@ Closed in 1.3:
 
 * `rfu_slice` gives SIGNOFF PASS at 625 ps with every goal of 1.3 met
   (r26s: +12.8/+8.0 ps, 125.91 mW, 9,460.9 um2, 47,369 cells).
-* `rfu_top` met every goal of 1.3 in r26t (+7.6/+3.7 ps, 604.71 mW with the
-  slices, 11,129.6 um2, 39,304 cells, hit latency 7, beat rate 100), and
-  every check but one passed.
+* `rfu_top` gives SIGNOFF PASS at 625 ps with every goal of 1.3 met (r26b
+  after the routed ECO of 55272f7: +7.6/+3.7 ps, 604.71 mW with the slices,
+  11,129.6 um2, 39,304 cells, hit latency 7, beat rate 100, port clock
+  spread 30.78 ps against 31.25). r26t, before the ECO, failed that item at
+  31.32 ps.
 * The project's own checks pass on r25's layouts (`make checks`: SLVT 11.9%
   and 15.2%, scan shift through 12 and 54 chains, the four-state reset run
   on the RTL and the netlists, flat timing at both corners in both modes).
@@ -87,12 +89,12 @@ Closed in 1.3:
 
 Open in 1.3:
 
-* r26t failed one item of the sign-off command's clock check: the port
-  registers' clock spread at SS was 31.32 ps against 31.25 ps (5% of 625
-  ps), on 6 of 8,088 port registers. Commit 55272f7 swaps that leaf's
-  buffer to SLVT in place (runs/r26); the top's sign-off on that layout had
-  not ended when this README was written.
-* `--release` has not been run on either level of 1.3.
+* `--release` on the top has not been run; the slice's release run on
+  r26b's build had not ended when this README was written.
+* r26 was a fresh clone's `make signoff`; the top's pass came in the same
+  clone after pulling 55272f7 and `make layouts` (the slice's layout
+  unchanged, its sign-off run again with `--record`), not in a second
+  fresh clone.
 * Clocking of the request ports (review G4): two trials at the clock missed
   and were dropped; the request inputs close through LVT delay cells
   instead. Hold cells rose to 15,540 at the top (9,445 on the request ports)
@@ -125,7 +127,7 @@ build), as each cell names.
 
 | Target | Specification or goal | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 |
 |---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.45 GHz (689.6 ps); 1.2 goal setup at least +5 ps, hold +3 ps; 1.3: 1.6 GHz (625 ps), goal setup at least +5 ps, hold +3 ps at both levels | slice +8.1/+5.2 ps; top +11.6/+3.3 ps (r18s, r18t) | slice +6.2/+5.2 ps (r19s); top +11.6/+3.3 ps (r19t) | slice +7.5/+5.8 ps (r22s); top +13.6/+3.5 ps (r22t) | slice +12.8/+8.0 ps (r26s); top +7.6/+3.7 ps (r26t, which failed the clock spread item; see Status) |
+| Core clock, SS 0.63 V 100 C | 1.45 GHz (689.6 ps); 1.2 goal setup at least +5 ps, hold +3 ps; 1.3: 1.6 GHz (625 ps), goal setup at least +5 ps, hold +3 ps at both levels | slice +8.1/+5.2 ps; top +11.6/+3.3 ps (r18s, r18t) | slice +6.2/+5.2 ps (r19s); top +11.6/+3.3 ps (r19t) | slice +7.5/+5.8 ps (r22s); top +13.6/+3.5 ps (r22t) | slice +12.8/+8.0 ps (r26s, r26b); top +7.6/+3.7 ps (r26b) |
 | Flat timing, top with four slices | setup and hold at both corners in both modes | registers +7.6/+4.1 ps, ports +6.9/+3.4 ps | registers +7.3/+4.1 ps, ports +6.9/+3.4 ps | registers setup +24.2 ps (slow), hold +4.6 ps (fast); ports setup +14.2 ps (slow), hold +5.6 ps (fast) (r22c) | registers setup +13.0 ps (slow), hold +7.5 ps (fast); ports setup +8.3 ps (slow), hold +9.1 ps (fast) (`make checks` on r25's layouts) |
 | Scan shift | 12 chains a slice, 6 at the top | 12 and 54 chains shifted | 12 of 1,045 and 54 shifted | 12 chains of 1,045 and 54 shifted (r22c) | 12 chains (1,301 shifts) and 54 chains (3,168 shifts) shifted (r25) |
 | Hit latency, beat rate | at most 8 cycles (1.2 goal and 1.3 limit: 7), 100% | 7, 100% | 7, 100% | 7, 100% (r22s) | 7 (4.375 ns), 100% (r26s, r26t) |
