@@ -52,7 +52,9 @@ After the ECO, in the same clone at 55272f7 (r26b): the slice again SIGNOFF
 PASS with ``--record``, and the top SIGNOFF PASS, 29 passed, port clock
 spread 30.78 ps. CI at 2d725b6: 30 passed, 0 failed, 2,436 s.
 
-Open: ``--release`` on both levels, the
+The slice passes the release bars on r26b's build (r27s, 29 passed).
+
+Open: ``--release`` on the top, the
 request ports' clocking (review G4: hold cells rose to 15,540 at the top),
 the top's mutant survivor 21, and review V1 as in 1.2.
 

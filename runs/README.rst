@@ -500,3 +500,14 @@ that holds the RTL that the run measured.
      - 2 (global route)
      - 0
      - 11,130
+   * - r27s-release
+     - slice
+     - 55272f7 (r26b's clone and build)
+     - ``signoff run signoff/rfu_slice.toml --release -j 6 --out build/signoff-release/rfu_slice``
+     - release bars, PASS (about 1,430 s)
+     - +12.8
+     - 0
+     - +8.0
+     - -
+     - 0
+     - 9,461

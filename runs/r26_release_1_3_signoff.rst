@@ -181,3 +181,16 @@ beside it), with every figure of r26t unchanged and the clock check passed::
 The swapped leaf's flops now arrive before the next leaf's, which sets the
 spread at 30.78 ps, 0.47 ps inside the bound. ``runs/signoff.csv`` holds
 both levels' figures of r26b.
+
+Release bars
+------------
+
+``signoff run signoff/rfu_slice.toml --release -j 6 --out
+build/signoff-release/rfu_slice`` on r26b's build in the same clone: **SIGNOFF
+PASS**, 29 passed, the record compared (17 of 17 figures) and nothing open::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rfu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run was not made: it takes about 85 minutes on this build,
+and it was not started.

@@ -29,7 +29,7 @@ review (doc/design_review.rst) and the history of each release
 | 1.0 | 960cd10 | both levels from RTL to GDS | r18: `make signoff` in a fresh clone of a7859fe, whose layouts 960cd10 holds; `--release` on both levels |
 | 1.1 | 29c5227 | 1.0 with `SET_MIN_LOD` (opcode 5), a functional ECO on 1.0's routed slice; the top's own layout is 1.0's | r19: `make signoff` in a fresh clone of f5bec35, whose layouts 29c5227 holds; `--release`: slice on r19's build, top in r20 (both PASS) |
 | 1.2 | fd5657d | respin from the RTL: the clamp in the RTL, registers stored inverted, one level of select in the request port, clock gates on wide holding registers, both levels laid out again | r22: `make signoff` in a fresh clone of 8d0c096, whose layout inputs fd5657d holds unchanged; `--release`: both levels PASS on r22's build (r23s, r23t) |
-| 1.3 | not yet | 1.6 GHz speed grade (clk_core 625 ps): the same RTL, LVT synthesis, SLVT in the layout's repair, both levels laid out again, a routed ECO on one clock buffer of the top | r26: `make signoff` in a fresh clone of 5657612 (slice PASS, top FAIL on one clock-spread item); r26b in that clone at 55272f7, after the top's routed ECO: both levels SIGNOFF PASS with `--record`; `--release` open |
+| 1.3 | not yet | 1.6 GHz speed grade (clk_core 625 ps): the same RTL, LVT synthesis, SLVT in the layout's repair, both levels laid out again, a routed ECO on one clock buffer of the top | r26: `make signoff` in a fresh clone of 5657612 (slice PASS, top FAIL on one clock-spread item); r26b in that clone at 55272f7, after the top's routed ECO: both levels SIGNOFF PASS with `--record`; `--release`: slice PASS (r27s), top not run |
 
 Releases are named by commit, and the repository keeps no tags. What each
 release changed, its figures with their runs and its open items are in
@@ -89,8 +89,8 @@ Closed in 1.3:
 
 Open in 1.3:
 
-* `--release` on the top has not been run; the slice's release run on
-  r26b's build had not ended when this README was written.
+* `--release` on the top has not been run. The slice passes the release
+  bars on r26b's build (r27s: SIGNOFF PASS, 29 passed with the record).
 * r26 was a fresh clone's `make signoff`; the top's pass came in the same
   clone after pulling 55272f7 and `make layouts` (the slice's layout
   unchanged, its sign-off run again with `--record`), not in a second
