@@ -32,9 +32,10 @@ if {$mode eq "layout"} {
     set_false_path -setup -from [get_ports scan_en]
 }
 if {$mode eq "shift"} {
-    # Shift: scan_en is high, and the reset stays released, since the
-    # synchronizer flops hold no scan data and a reset would clear the chains.
-    set_case_analysis 1 [get_ports scan_en]
+    # Shift: the reset stays released, since the synchronizer flops hold no
+    # scan data and a reset would clear the chains. scan_en stays free with its
+    # input delay below, so that its setup and hold into every SE pin and
+    # clock-gate test enable are timed at the shift period.
     set_case_analysis 1 [get_ports rst_core_n]
 }
 

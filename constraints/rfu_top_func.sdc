@@ -97,11 +97,14 @@ set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 # Each reset pin is referred to its own clock's ideal edge, not to the mean arrival at the registers,
 # which would put about 570 ps of tree into the bound; its real bound is the set_max_delay below.
 # scan_en is held by case analysis in this mode, and in the flow's layout mode it keeps this input
-# delay so that the scan-enable pins get hold repair.
+# delay so that the scan-enable pins get hold repair. It is given against both clocks, since it also
+# reaches the fabric domain's scan flops and clock gates, and hold across the clocks is not timed.
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_fabric 0 [get_ports rst_fabric_n]
 set_input_delay {*}$core_outside -max 280 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_outside -max 280 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
 
 # Resets
 # The reset pins assert asynchronously into the reset synchronizers and the gated readies and valids.

@@ -10,8 +10,9 @@ set_clock_uncertainty -setup 300 [get_clocks clk_fabric]
 set_clock_uncertainty -hold 8 [get_clocks clk_fabric]
 
 # Mode
-# Shift runs with the scan enable high and both resets released, so that every scan flop loads from its chain.
-set_case_analysis 1 [get_ports scan_en]
+# Shift runs with both resets released, so that every scan flop loads from its chain. The scan enable stays
+# free with its budget below, so that its setup and hold into every SE pin and clock-gate test enable, for
+# the change between shift and capture, are timed at the shift period.
 set_case_analysis 1 [get_ports rst_core_n]
 set_case_analysis 1 [get_ports rst_fabric_n]
 
@@ -53,6 +54,12 @@ set_input_delay {*}$core_outside -max 2000 [concat $core_inputs $scan_core_input
 set_input_delay {*}$core_outside -min 0 [concat $core_inputs $scan_core_inputs]
 set_output_delay {*}$core_outside -max 2000 [concat $core_outputs $scan_core_outputs]
 set_output_delay {*}$core_outside -min 0 [concat $core_outputs $scan_core_outputs]
+
+# scan_en reaches scan flops and clock gates of both domains, so it is given against both clocks.
+set_input_delay {*}$core_outside -max 280 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_outside -max 280 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
 
 set_input_delay {*}$fabric_outside -max 2000 [concat $fabric_inputs $scan_fabric_inputs]
 set_input_delay {*}$fabric_outside -min 0 [concat $fabric_inputs $scan_fabric_inputs]

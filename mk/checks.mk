@@ -1,4 +1,4 @@
-# The project's own checks: Vt share, scan shift, four-state reset run and flat timing
+# The project's own checks: Vt share, scan shift, four-state reset run, flat timing, floorplan and scan
 # Each reads the flow's outputs under build/ and writes only under build/checks.
 
 CHECKS_DIR = $(BUILD)/checks
@@ -10,7 +10,7 @@ SLVT_LIMIT ?= 25
 .PHONY: checks checks-selftest check-vt-share check-scan-shift check-scan-shift-rfu_slice check-scan-shift-rfu_top \
     check-reset-x check-reset-x-rtl check-reset-x-netlist check-flat-timing
 
-checks: check-vt-share check-scan-shift check-reset-x check-flat-timing cell-kinds
+checks: check-vt-share check-scan-shift check-reset-x check-flat-timing check-floorplan cell-kinds
 
 # Layout of each level
 # The final layout once it exists, else the placed one. The flow writes a netlist of the final layout

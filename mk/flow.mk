@@ -9,7 +9,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # make called from its top, whose exported settings would otherwise leak into the block's run.
 LEVEL_SETTINGS = DESIGN_TOP MACROS BLOCKS SYNTH_SOURCES SYNTH_KEEP SDC_FILE CORE_UTILIZATION CORE_ASPECT_RATIO \
     CORE_MIN_HEIGHT CORE_MARGIN DIE_AREA CORE_AREA MACRO_HALO_X MACRO_HALO_Y ROW_MIN_WIDTH TAP_DISTANCE \
-    SCAN_CHAINS SCAN_STRIPES SCAN_FIRST_CHAIN SCAN_EXCLUDE PLACE_DENSITY CELL_PAD REPEATER_FLOPS MIN_CLOCK_LAYER \
+    SCAN_CHAINS SCAN_STRIPES SCAN_FIRST_CHAIN SCAN_KEEP_MODULES PLACE_DENSITY CELL_PAD REPEATER_FLOPS MIN_CLOCK_LAYER \
     MAX_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENTS HOLD_MARGIN SETUP_MARGIN \
     ECO_SETUP_MARGIN ECO_HOLD_MARGIN FAST_HOLD_ROUND SLOW_SETUP_ROUND DETAIL_ROUTE_MIN_SETUP SLVT_REPAIR \
     SETUP_REPAIR_REBUILDS DETAIL_ROUTE_MAX_OVERFLOW \
@@ -104,7 +104,7 @@ export PLATFORM_DIR LEVEL_DIR RESULTS_DIR THREADS BLOCKS BLOCKS_DIR
 export DESIGN_TOP MACROS SYNTH_KEEP SDC_FILE VT_LIST CORNERS DONT_USE_CELLS PLACE_SITE TAP_CELL
 export CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MIN_HEIGHT CORE_MARGIN DIE_AREA CORE_AREA
 export MACRO_HALO_X MACRO_HALO_Y ROW_MIN_WIDTH TAP_DISTANCE
-export SCAN_CHAINS SCAN_STRIPES SCAN_FIRST_CHAIN SCAN_EXCLUDE SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT
+export SCAN_CHAINS SCAN_STRIPES SCAN_FIRST_CHAIN SCAN_KEEP_FILE SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT
 export PLACE_DENSITY CELL_PAD REPEATER_FLOPS MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_CLOCK_LAYER MAX_ROUTING_LAYER
 export MACRO_CLOCK_PINS CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN HOLD_DELAY_CELLS
 export INPUT_DELAY_CELL INPUT_DELAY_SETUP_SLACK SLVT_CELLS SLVT_REPAIR
@@ -156,6 +156,24 @@ $(NETLIST): $(STAMPS)/synth.sum
 	    "$(MACROS)" "$(BLOCKS)" $(BLOCKS_DIR) $(FLOW_THREADS) $(SYNTH_SOURCES))
 synth: $(NETLIST)
 
+# Synchronizer instances, by module (SCAN_KEEP_MODULES), for the scan swap and the scan check
+# The synthesizer writes no hierarchy before it maps, so the instance paths come from Yosys's
+# SystemVerilog reader with the hierarchy kept. A hardened block's synchronizers are its own level's.
+SCAN_KEEP_MODULES ?= rfu_sync rfu_reset_sync
+SCAN_KEEP_FILE = $(LEVEL_BUILD)/synth/synchronizers.txt
+SYNC_STUBS = $(sort $(wildcard tb/macros/*.v))
+$(STAMPS)/synchronizers.sum: FORCE $(PLATFORM_DIR)/.done
+	$(call stamp,$@,scripts/sync_instances.py $(SYNTH_SOURCES) $(SYNC_STUBS),$(DESIGN_TOP) $(LANES) $(BLOCKS) $(SCAN_KEEP_MODULES))
+$(SCAN_KEEP_FILE): $(STAMPS)/synchronizers.sum
+	@mkdir -p $(dir $@)
+	$(call run_stage,synchronizers,yosys -q -p "read_verilog -lib -sv $(SYNC_STUBS); \
+	    read_liberty -lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib; \
+	    read_slang --top $(DESIGN_TOP) -G LANES=$(LANES) --keep-hierarchy $(SYNTH_SOURCES); \
+	    write_json $(LEVEL_BUILD)/synth/hierarchy.json")
+	python3 scripts/sync_instances.py $(LEVEL_BUILD)/synth/hierarchy.json --top $(DESIGN_TOP) \
+	    --modules $(SCAN_KEEP_MODULES) $(if $(BLOCKS),--blocks $(BLOCKS)) > $@.new
+	mv $@.new $@
+
 # Layout stages: NAME, script, input database or netlist, level files, settings
 PNR_COMMON = $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/open.tcl $(FLOW_SCRIPTS)/save.tcl $(FLOW_SCRIPTS)/report.tcl \
              flow/$(LEVEL)/config.mk $(SDC_FILE) $(BLOCK_VIEWS)
@@ -174,7 +192,8 @@ ROUTE_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_LAYER_ADJUSTM
 ECO_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) \
                $(ECO_CAP_MARGIN) $(ECO_TOOL_ARGS) $(PORT_BUFFER_CELL)
 
-$(eval $(call layout_stage,1_floorplan,floorplan.tcl,$(NETLIST),$(FLOW_SCRIPTS)/scan_swap.tcl flow/$(LEVEL)/macros.tcl flow/$(LEVEL)/pins.tcl))
+$(eval $(call layout_stage,1_floorplan,floorplan.tcl,$(NETLIST),$(FLOW_SCRIPTS)/scan_swap.tcl $(SCAN_KEEP_FILE) flow/$(LEVEL)/macros.tcl flow/$(LEVEL)/pins.tcl))
+$(STAMPS)/1_floorplan.sum: $(SCAN_KEEP_FILE)
 $(eval $(call layout_stage,2_pdn,pdn.tcl,$(LEVEL_BUILD)/1_floorplan.odb,flow/$(LEVEL)/pdn.tcl))
 $(eval $(call layout_stage,3_place,place.tcl,$(LEVEL_BUILD)/2_pdn.odb,$(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/repeater_place.tcl,$(PLACE_DENSITY) $(SCAN_STRIPES) $(REPEATER_FLOPS)))
 $(eval $(call layout_stage,4_cts,cts.tcl,$(LEVEL_BUILD)/3_place.odb,,$(CTS_SETTINGS) $(HOLD_DELAY_CELLS)))
@@ -271,15 +290,20 @@ FLOORPLAN_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(PLATFORM_
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(foreach lef,$(FLOORPLAN_LEFS),--lef '$(lef)')
 check-floorplan:
 	$(FLOORPLAN_CHECK) $(BUILD)/rfu_slice/3_place.def --level rfu_slice --settings flow/rfu_slice/config.mk \
-	    --netlist $(BUILD)/rfu_slice/synth/rfu_slice.v
+	    --netlist $(BUILD)/rfu_slice/synth/rfu_slice.v --synchronizers $(BUILD)/rfu_slice/synth/synchronizers.txt
 	$(FLOORPLAN_CHECK) $(BUILD)/rfu_top/3_place.def --level rfu_top --settings flow/rfu_top/config.mk \
-	    --netlist $(BUILD)/rfu_top/synth/rfu_top.v
+	    --netlist $(BUILD)/rfu_top/synth/rfu_top.v --synchronizers $(BUILD)/rfu_top/synth/synchronizers.txt
 	! $(FLOORPLAN_CHECK) $(BUILD)/rfu_top/3_place.def --level rfu_slice --settings flow/rfu_slice/config.mk \
-	    --netlist $(BUILD)/rfu_top/synth/rfu_top.v > /dev/null
+	    --netlist $(BUILD)/rfu_top/synth/rfu_top.v --synchronizers $(BUILD)/rfu_top/synth/synchronizers.txt > /dev/null
 	! $(FLOORPLAN_CHECK) tests/cases/floorplan_bad/top.def --level rfu_top --settings tests/cases/floorplan_bad/config.mk \
-	    --netlist /dev/null --lef tests/cases/floorplan_bad/rfu_slice.lef > /dev/null
+	    --netlist /dev/null --lef tests/cases/floorplan_bad/rfu_slice.lef \
+	    --synchronizers tests/cases/floorplan_bad/synchronizers.txt > /dev/null
 	$(FLOORPLAN_CHECK) $(BUILD)/rfu_slice/3_place.def --level rfu_slice --settings tests/cases/floorplan_bad/kept_outline.mk \
-	    --netlist $(BUILD)/rfu_slice/synth/rfu_slice.v | grep '^FAIL: kept slice outline' > /dev/null
+	    --netlist $(BUILD)/rfu_slice/synth/rfu_slice.v --synchronizers $(BUILD)/rfu_slice/synth/synchronizers.txt \
+	    | grep '^FAIL: kept slice outline' > /dev/null
+	$(FLOORPLAN_CHECK) tests/cases/floorplan_bad/scan_sync.def --level rfu_top --settings flow/rfu_top/config.mk \
+	    --netlist /dev/null --lef tests/cases/floorplan_bad/rfu_slice.lef \
+	    --synchronizers tests/cases/floorplan_bad/synchronizers.txt | grep '^FAIL: synchronizer flops' > /dev/null
 
 # No netlist, DEF or GDS may hold the withdrawn macro
 check-withdrawn:

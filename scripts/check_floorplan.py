@@ -350,7 +350,7 @@ def check_layers(design, settings, level, report):
         report.check(not above, f"slice supply wires stay within M1 to {top} ({above})")
 
 
-def check_scan(design, settings, level, report):
+def check_scan(design, settings, level, synchronizers, report):
     counts = settings.get("SCAN_CHAINS", "").split()
     planned = sum(int(count) for count in counts[1::2])
     report.check(planned == CHAINS[level], f"SCAN_CHAINS plans {planned} chains, {CHAINS[level]} wanted")
@@ -420,6 +420,20 @@ def check_scan(design, settings, level, report):
     missing = sorted(flops - on_chains)
     report.check(not missing, f"every scan flop is on a chain ({len(missing)} not, e.g. {missing[:3]})")
 
+    # Synchronizer flops stay plain and off the chains
+    # Each listed instance must own cells here, or the list is not this level's.
+    owned = {path: [] for path in synchronizers}
+    for name in design["components"]:
+        for path in synchronizers:
+            if name.startswith(path + "."):
+                owned[path].append(name)
+    empty = sorted(path for path, names in owned.items() if not names)
+    report.check(synchronizers and not empty,
+                 f"synchronizer list applies: {len(synchronizers)} instances, {len(empty)} without cells ({empty[:3]})")
+    scanned = sorted(name for names in owned.values() for name in names
+                     if name in flops or name in on_chains)
+    report.check(not scanned, f"synchronizer flops are plain and on no chain ({len(scanned)} not, e.g. {scanned[:3]})")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -428,6 +442,7 @@ def main():
     parser.add_argument("--settings", required=True, help="flow/LEVEL/config.mk")
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the utilization")
     parser.add_argument("--lef", action="append", default=[], help="LEF files or patterns")
+    parser.add_argument("--synchronizers", required=True, help="instance paths of the level's synchronizers")
     args = parser.parse_args()
 
     lefs = [path for pattern in args.lef for path in sorted(glob.glob(pattern))]
@@ -450,7 +465,9 @@ def main():
             check_top_outline(design, masters, die, report)
         check_pins(design, args.level, die, report)
     check_layers(design, settings, args.level, report)
-    check_scan(design, settings, args.level, report)
+    with open(args.synchronizers) as handle:
+        synchronizers = [line.strip() for line in handle if line.strip()]
+    check_scan(design, settings, args.level, synchronizers, report)
 
     print(f"check_floorplan: {args.level} {'FAIL' if report.failures else 'PASS'} ({report.failures} failed)")
     return 1 if report.failures else 0

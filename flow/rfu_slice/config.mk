@@ -29,7 +29,6 @@ TAP_DISTANCE = 25
 SCAN_CHAINS = clk_core 12
 SCAN_STRIPES = rows
 SCAN_FIRST_CHAIN = 0
-SCAN_EXCLUDE = *reset_sync* *u_sync* *_sync.*
 
 # Placement
 # Release 1.2 has 7,448 um2 of synthesized cells against 1.1's 8,178 in the same outline. At 0.70 the

@@ -32,7 +32,6 @@ SCAN_CHAINS = clk_core 5 clk_fabric 1
 # The top's scan pins sit on the south edge, so its chains run up and back down columns.
 SCAN_STRIPES = columns
 SCAN_FIRST_CHAIN = 48
-SCAN_EXCLUDE = *reset_sync* *u_sync* *_sync.*
 
 # Placement
 PLACE_DENSITY = 0.60
@@ -78,10 +77,3 @@ ECO_HOLD_MARGIN = 8
 # Setup is repaired once more with the constraints read after the parasitics, as sign-off reads them
 # (mk/flow.mk).
 SLOW_SETUP_ROUND = 1
-
-# Routed ECO
-# Sign-off holds every port register's clock within 5% of the period (31.25 ps) of their mean. On r26's
-# top the 14 result-port flops of pipe 1 on one leaf arrived 31.32 ps after it (6 over). Their leaf
-# buffer is swapped to SLVT in place, which takes them about 6 ps earlier. Their setup had 43 ps in hand,
-# and the next leaf's flops, whose result-ready paths keep 15 ps, stay where they are.
-CLOCK_VT_SWAP = clkbuf_leaf_112_clk_core

@@ -1,6 +1,8 @@
 # Scan flops in place of plain ones
 # The kit's scan_replace fails on this platform, so each DFFHQN becomes the
-# SDFH of the same drive by hand. Synchronizer flops keep their plain cells.
+# SDFH of the same drive by hand. The flops of every synchronizer instance
+# (SCAN_KEEP_FILE, one instance path a line, listed by module from the RTL)
+# keep their plain cells and stay off the chains.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -11,16 +13,37 @@ if {$scan_enable eq "NULL"} {
     [$block findBTerm $::env(SCAN_ENABLE_PORT)] connect $scan_enable
 }
 
+# Synchronizer instances
+set keep_paths {}
+set channel [open $::env(SCAN_KEEP_FILE)]
+foreach line [split [read $channel] "\n"] {
+    set line [string trim $line]
+    if {$line ne ""} { lappend keep_paths $line }
+}
+close $channel
+if {![llength $keep_paths]} {
+    error "scan_swap: no synchronizer instance in $::env(SCAN_KEEP_FILE)"
+}
+
+# Instance names may carry escapes before brackets, the list does not
+proc synchronizer_of {name} {
+    global keep_paths
+    set name [string map {\\ {}} $name]
+    foreach path $keep_paths {
+        if {[string first "$path." $name] == 0} { return $path }
+    }
+    return ""
+}
+
 set swapped 0
 set kept 0
+set matched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    set path [synchronizer_of $name]
+    if {$path ne ""} { dict set matched $path 1 }
     if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} continue
-    set excluded 0
-    foreach pattern $::env(SCAN_EXCLUDE) {
-        if {[string match $pattern $name]} { set excluded 1 }
-    }
-    if {$excluded} {
+    if {$path ne ""} {
         incr kept
         continue
     }
@@ -44,4 +67,11 @@ foreach inst [$block getInsts] {
     $scan setPlacementStatus $status
     incr swapped
 }
-puts "scan_swap: $swapped flops to scan flops, $kept synchronizer flops kept"
+
+# Every listed instance must name cells of this netlist, or the list does not apply to it
+foreach path $keep_paths {
+    if {![dict exists $matched $path]} {
+        error "scan_swap: no cell of synchronizer $path in the netlist"
+    }
+}
+puts "scan_swap: $swapped flops to scan flops, $kept flops of [llength $keep_paths] synchronizers kept"
