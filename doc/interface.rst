@@ -29,8 +29,8 @@ Clocks and parameter
      - Both levels. Every port except ``axi_*`` is in this domain.
    * - ``clk_fabric``
      - 909 ps
-     - Top only, asynchronous to ``clk_core``. Only the ``axi_*`` ports are
-       in this domain.
+     - Top only, asynchronous to ``clk_core``. Either clock may run slower,
+       in any ratio. Only the ``axi_*`` ports are in this domain.
 
 The parameter ``LANES`` sets the lanes per beat. It is 16 by default and can
 be set from 8 to 16. The field of lane ``i`` in a packed port is at bits
@@ -198,7 +198,7 @@ The mask, ``req_lod[7:4]`` and every other lane are ignored.
    * - Code
      - Name
      - Effect
-     - Result beat leaves
+     - Result beat is ready
    * - 1
      - ``INVALIDATE``
      - Clears every L1 valid bit of the slice, advances the slice's epoch by
@@ -298,7 +298,7 @@ and the top's write-back table.
    * - ``INVALIDATE``
      - 8 (10 on pipes 2 and 3), plus its own ``m``
    * - ``FLUSH``
-     - 4, 6 for each of the 256 L1 indexes and one for each write-back, plus
+     - 7, 6 for each of the 256 L1 indexes and one for each write-back, plus
        its own ``m``
 
 .. list-table:: Wait ``m`` for the merger
@@ -309,7 +309,7 @@ and the top's write-back table.
      - ``m``
    * - No fill, update or write-back in progress
      - 0
-   * - Just behind a fill, or behind a lookup with ``fb_enable`` = 1
+   * - A lookup ahead took a fill, or ran with ``fb_enable`` = 1
      - 2
    * - Feedback updates still queued (``fb_enable`` = 1)
      - up to 11
@@ -484,7 +484,8 @@ A lookup that enters an idle pipe and hits returns in 7 cycles, counted from
 the edge that transfers the request at the top's port to the edge that
 transfers its result, with ``rspK_ready`` held high. The limit is 7. Within
 the slice the same beat takes 5 cycles from ``req`` transfer to ``rsp``
-transfer, and the top adds one register on each side.
+transfer, or 6 while the feedback merger still holds queued updates of earlier
+beats, and the top's two registers, one on each side, cover that cycle.
 
 .. list-table:: Hit latency by speed grade
    :header-rows: 1
@@ -538,8 +539,9 @@ its lanes asked only for mip 15.
 
 When the rule is broken the pipe still returns correct results in order, more
 slowly. A beat with ``c`` > 1 is looked up in ``c`` cycles, each bank serving
-its words in order of their lowest lane. A stream of identical hitting beats
-runs at one beat every ``max(c, u0, u1)`` cycles, provided that ``c`` = 1 or
+its words in order of their lowest lane. Once the buffers ahead of the bank
+stage are full, a stream of identical hitting beats runs at one beat every
+``max(c, u0, u1)`` cycles, provided that ``c`` = 1 or
 that each of the beat's ``c`` lookup cycles sends at most one update to each
 feedback bank. Alternating streams whose beats have equal counts run at the
 same rate. Misses, configuration beats and other mixtures run at the rate
@@ -1129,8 +1131,12 @@ transfers anything while the logic behind it is in reset.
        (``rready`` and ``bready`` stay high) and discarded. No new
        transaction starts until all of them have completed. Because the
        fabric side sees the reset through a synchronizer, an address valid
-       raised up to the fourth rising edge of ``clk_fabric`` after the pin
-       falls counts as raised before the reset.
+       raised at or before the third rising edge of ``clk_fabric`` after the
+       first rising edge of ``clk_core`` that follows the fall of the pin (so
+       sampled high by the next edge) counts as raised before the reset.
+       While ``clk_core`` has the shorter period, as at the functional
+       clocks, that is at most the fourth rising edge of ``clk_fabric`` after
+       the fall.
      - Everything in the core domain is lost: L1, L2, configuration, epochs,
        pending misses, and feedback not yet acknowledged, which may or may
        not have reached memory.
@@ -1194,10 +1200,9 @@ be taken one edge early or late.
 
 After ``rst_fabric_n`` rises, the AXI valid and ready outputs stay low at
 least until the second rising edge of ``clk_fabric``. ``rready`` and
-``bready`` are high from the sixth rising edge of ``clk_fabric`` after the
-pin rises, or, when ``rst_core_n`` was asserted too, from the sixteenth after
-both pins have risen. The subordinate must keep
-``arready``, ``awready``, ``wready``, ``rvalid`` and ``bvalid`` low while
+``bready`` rise at that second edge (the third for a rise inside the first
+stage's window), whatever the state of ``rst_core_n``. The subordinate must
+keep ``arready``, ``awready``, ``wready``, ``rvalid`` and ``bvalid`` low while
 ``rst_fabric_n`` is low. It is not reset by ``rst_core_n``.
 
 Scan

@@ -115,9 +115,9 @@ on the top's result port after edge 6 and is transferred at edge 7.
      - (port transfer)
      - 310 ps of output delay to the east pins
 
-That is 7 cycles against the limit of 8. The spare cycle is kept as margin and
-is not used by the RTL. In the slice alone the count is 5, from the transfer
-into s0 to the transfer out of s4.
+That is 7 cycles, the limit. In the slice alone the count is 5, from the transfer
+into s0 to the transfer out of s4, or 6 while the feedback merger still holds
+queued updates of earlier beats, and the top's registers cover that cycle.
 
 Full rate and holding
 ---------------------
@@ -256,7 +256,8 @@ high only when all of that fits in seven entries. No queue can overflow, and a
 beat at the bank stage waits while ``look_ready`` is low. A stream that sends
 at most one update to each feedback bank a beat keeps each queue at one entry
 and runs at full rate, and a stream of equal beats runs at one beat in
-``max(1, u0, u1)`` cycles, as the interface specification states. In the
+``max(1, u0, u1)`` cycles once the buffers ahead of the bank stage are full,
+as the interface specification states. In the
 alternating stream of words {0, 9, 18, 27} and {32, 41, 50, 59}, each beat
 puts four entries into the queue of feedback bank 0, which starts one a cycle,
 so each beat is held for three cycles and no update is lost.
