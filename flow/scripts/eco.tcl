@@ -71,6 +71,7 @@ dict for {key slack} $before {
     }
 }
 set unbuffered [unbuffered_ports $block]
+set unbuffered_before $unbuffered
 set needed [expr {[dict size $short] + [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] \
     + [llength $unbuffered] > 0}]
 puts "eco: before $before"
@@ -204,6 +205,7 @@ if {!$needed} {
 # lower than it was unless it still meets its margin.
 set violations [router_violations $drc_file]
 set failures {}
+set losses {}
 set unbuffered [unbuffered_ports $block]
 if {[llength $unbuffered]} {
     lappend failures "[llength $unbuffered] ports with no buffer: $unbuffered"
@@ -227,7 +229,7 @@ dict for {key value} $before {
     }]]
     if {$value eq "none"} continue
     if {$result eq "none" || ($result < $value && $result < [dict get $margins [lindex $key 1]])} {
-        lappend failures [format "%s slack %s, was %.1f" $key $result $value]
+        lappend losses [format "%s slack %s, was %.1f" $key $result $value]
     }
 }
 puts $table [format "%-16s %10d %10d" "router" $before_violations $violations]
@@ -237,7 +239,37 @@ dict for {kind count} $changes {
 close $table
 puts "eco: after $after, $violations router violations"
 
-source [file join [file dirname [info script]] report.tcl]
+# A round that was run for slack alone and leaves a slack lower than it found it, under its margin,
+# is dropped: the stage passes its input on, with the input's reports. Every added cell moves some
+# routes, so a hold round on endpoints just under the margin can end a fraction of a picosecond lower
+# than it began.
+set for_slack_alone [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] == 0
+    && ![llength $unbuffered_before]}]
+if {[llength $losses] && ![llength $failures] && $for_slack_alone} {
+    set input_name [file rootname [file tail $::env(STAGE_INPUT)]]
+    foreach extension {odb def spef} {
+        set source_file [file rootname $::env(STAGE_INPUT)].$extension
+        set target $results/$::env(STAGE_NAME).$extension
+        file delete $target
+        if {[file exists $source_file]} {
+            file copy $source_file $target
+            file mtime $target [clock seconds]
+        }
+    }
+    foreach suffix {_drc.rpt .txt .setup.txt .ports.txt} {
+        file delete $results/reports/$::env(STAGE_NAME)$suffix
+        if {[file exists $results/reports/$input_name$suffix]} {
+            file copy $results/reports/$input_name$suffix $results/reports/$::env(STAGE_NAME)$suffix
+        }
+    }
+    set dropped [open $results/reports/$::env(STAGE_NAME)_changes.txt a]
+    puts $dropped "dropped: [join $losses {; }]; $::env(STAGE_NAME) is a copy of $input_name"
+    close $dropped
+    puts "eco: round dropped ([join $losses {; }]), $::env(STAGE_NAME) is a copy of $input_name"
+} else {
+    source [file join [file dirname [info script]] report.tcl]
+    lappend failures {*}$losses
+}
 
 if {[llength $failures]} {
     foreach extension {odb def} {
