@@ -91,3 +91,25 @@ $(CLASSES_DIR)/ports-%.sdc: scripts/flat_timing.tcl constraints/rfu_top_func.sdc
 $(CLASSES_DIR)/flat-%.txt: $(CLASSES_DIR)/ports-%.sdc scripts/slack_classes.tcl $(REPORT_LAYOUTS)
 	$(call class_run,$(call flat_setting,$*) PORT_DELAYS=$< BLOCK_NETLISTS=$(FLAT_SLICE_NETLIST) \
 	    BLOCK_SPEFS="$(foreach instance,$(SLICE_INSTANCES),$(instance) $(REPORT_SLICE_SPEF))")
+
+# scan_en into every SE pin and clock-gate test enable, in shift mode at each corner alone, with the
+# constraints read after the parasitics as sign-off reads them. The func mode holds scan_en at 0, so a
+# run in it must fail.
+report_scan_enable = PLATFORM_DIR=$(CHECK_PLATFORM) LEVEL_BUILD=$(BUILD)/$1 LEVEL_DIR=flow/$1 DESIGN_TOP=$1 \
+    THREADS=2 VT_LIST="L R SL" MACROS="$(shell sed -n 's/^MACROS *?*= *//p' flow/$1/config.mk)" \
+    BLOCKS="$(shell sed -n 's/^BLOCKS *?*= *//p' flow/$1/config.mk)" BLOCKS_DIR=$(BUILD) SCAN_ENABLE_PORT=scan_en \
+    CORNER=$2 SDC_FILE=$(if $(filter rfu_top,$1),constraints/rfu_top_$3.sdc,constraints/rfu_slice.sdc) SIGNOFF_MODE=$3
+
+.PHONY: report-scan-enable
+report-scan-enable: $(foreach level,rfu_slice rfu_top,$(foreach corner,slow fast,$(REPORTS_DIR)/scan_enable/$(level)_$(corner).txt))
+	@$(foreach level,rfu_slice rfu_top,! $(call report_scan_enable,$(level),fast,func) REPORT=/dev/null \
+	    $(CHECK_PNR_RUN) scripts/scan_enable.tcl > $(REPORTS_DIR)/scan_enable/$(level)_func.log 2>&1 \
+	    || { echo "report-scan-enable: $(level) passed in func mode, where scan_en is held"; exit 1; };)
+	@grep -h 'FAIL' $(REPORTS_DIR)/scan_enable/*_func.log
+	@cat $^
+
+$(REPORTS_DIR)/scan_enable/rfu_slice_%.txt: scripts/scan_enable.tcl constraints/rfu_slice.sdc $(REPORT_LAYOUTS)
+	$(call report_run,$<,$(call report_scan_enable,rfu_slice,$*,shift))
+
+$(REPORTS_DIR)/scan_enable/rfu_top_%.txt: scripts/scan_enable.tcl constraints/rfu_top_shift.sdc $(REPORT_LAYOUTS)
+	$(call report_run,$<,$(call report_scan_enable,rfu_top,$*,shift))
