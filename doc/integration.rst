@@ -110,6 +110,13 @@ ps. For integration:
   leakage is higher than 1.2's.
 * Power at 625 ps is within the goals of 143.2 mW (slice) and 686.0 mW (top);
   the figures of the clean run are in doc/releases.rst.
+* The pointer synchronizers of the four crossing FIFOs (52 flops) are plain
+  flops on no chain, like every other synchronizer stage, so the top's own
+  chains hold 26 flops fewer in each domain (Scan, below). The slice's chains
+  are unchanged.
+* ``scan_en`` is timed at sign-off in shift, with 280 ps outside the pin
+  against each clock's mean arrival, into every SE pin and clock-gate test
+  enable of the top, and with the slice's port budget inside each slice.
 
 Clocks
 ------
@@ -336,9 +343,10 @@ a different flop at each corner. Hold budgets are 0 at the top.
      - the first and last flop of each chain (setup of the chain pins is
        timed in shift only)
    * - ``scan_en``
-     - ``clk_core``
+     - ``clk_core``, ``clk_fabric``
      - 280 ps
-     - scan multiplexers and clock-gate test enables (held at 0 in func)
+     - scan multiplexers and clock-gate test enables of both domains (held at
+       0 in func, timed in shift)
    * - ``scan_in[53]``, ``scan_out[53]``
      - ``clk_fabric``
      - 455 ps
@@ -395,10 +403,13 @@ Scan
 The top has 54 chains, all stitched by location after global placement. Each
 chain is in one clock domain and shifts at 10 ns with ``scan_en`` high and
 both resets held high. ``scan_en`` is 0 in functional operation and also
-works as the test enable of every clock gate. The synchronizer stages are
-not scan flops.
+works as the test enable of every clock gate. The flops of every
+``rfu_sync`` and ``rfu_reset_sync`` instance, the crossing FIFOs' pointer
+synchronizers included, are plain flops on no chain. ``scan_en`` has 280 ps
+outside the pin against either clock, and its setup and hold into every SE
+pin and clock-gate test enable are timed in shift at both corners.
 
-.. list-table:: Scan chains (``build/*/scan_chains.txt``, layouts of r18)
+.. list-table:: Scan chains (``build/*/scan_chains.txt``, layouts of r28)
    :header-rows: 1
    :widths: 22 16 18 44
 
@@ -408,18 +419,18 @@ not scan flops.
      - Pins
    * - 0 to 47 (12 in each slice, chain ``12k + j`` is slice ``k``'s chain ``j``)
      - ``clk_core``
-     - 1,044 or 1,045 (1,045 in release 1.1)
+     - 1,045
      - West edge, beside slice ``k``'s request pins
    * - 48 to 52 (the top's own)
      - ``clk_core``
-     - 2,911 or 2,912
+     - 2,906 or 2,907
      - South edge, west of the notch line
    * - 53 (the top's own)
      - ``clk_fabric``
-     - 2,331
+     - 2,305
      - South edge, west of the notch line
 
-The longest chain is 2,912 flops, so a full load takes 29.1 us at 10 ns. The
+The longest chain is 2,907 flops, so a full load takes 29.1 us at 10 ns. The
 slices' chains pass from the top's pins to the slice pins with no top flop
 between them.
 

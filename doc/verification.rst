@@ -92,9 +92,20 @@ Other checks
 * ``make checks`` runs the project's own checks on the latest layout: the SLVT
   share of cells at each level, a scan shift through every chain at both
   levels, a four-state run from an unknown state in which no control output is
-  unknown once reset has been applied, and timing of the flat hierarchy at
-  both corners in both modes. ``make checks-selftest`` shows each of them
-  failing on its bad input in ``tests/cases``.
+  unknown once reset has been applied, timing of the flat hierarchy at
+  both corners in both modes, and the floorplan and scan targets. ``make
+  checks-selftest`` shows each of the first four failing on its bad input in
+  ``tests/cases``, and ``make check-floorplan`` runs its own bad cases.
+* ``make check-floorplan`` also holds every flop of an ``rfu_sync`` or
+  ``rfu_reset_sync`` instance to a plain cell on no chain, with the instances
+  listed by module from the RTL. It fails on the bad case
+  ``tests/cases/floorplan_bad/scan_sync.def``, and it failed on the top placed
+  by the flow of 695115c, whose 52 pointer synchronizer flops of the crossing
+  FIFOs were scan flops on chains 48 to 53 (runs/r28).
+* ``make report-scan-enable`` times ``scan_en`` in shift at each corner alone
+  into every SE pin and clock-gate test enable of each level, and fails where
+  a pin is not reached or a slack is negative. It also runs each level in
+  func, where ``scan_en`` is held, and fails unless both of those runs fail.
 * Sign-off's own coverage and mutant checks run on this bench. A survivor is
   answered with a better test, never by a change of the design. Some
   mutants change nothing that :doc:`interface` fixes at the ports, and no
