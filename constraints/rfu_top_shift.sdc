@@ -55,10 +55,12 @@ set_input_delay {*}$core_outside -min 0 [concat $core_inputs $scan_core_inputs]
 set_output_delay {*}$core_outside -max 2000 [concat $core_outputs $scan_core_outputs]
 set_output_delay {*}$core_outside -min 0 [concat $core_outputs $scan_core_outputs]
 
-# scan_en reaches scan flops and clock gates of both domains, so it is given against both clocks.
-set_input_delay {*}$core_outside -max 280 [get_ports scan_en]
+# scan_en reaches scan flops and clock gates of both domains, so it is given against both clocks. The
+# tester drives it within a fifth of the shift period like every other port, which also covers its
+# functional budget of 280 ps.
+set_input_delay {*}$core_outside -max 2000 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$fabric_outside -max 280 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_outside -max 2000 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
 
 set_input_delay {*}$fabric_outside -max 2000 [concat $fabric_inputs $scan_fabric_inputs]

@@ -77,3 +77,7 @@ ECO_HOLD_MARGIN = 8
 # Setup is repaired once more with the constraints read after the parasitics, as sign-off reads them
 # (mk/flow.mk).
 SLOW_SETUP_ROUND = 1
+# The ECO rounds and the final report extract with the vias' resistance, as sign-off does. Without it
+# the top's result ports read +8 ps in the flow and +2.2 ps at sign-off (r28b). The slice meets its
+# goals without it and keeps its layout.
+EXTRACT_VIA_RESISTANCE = 1
