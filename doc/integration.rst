@@ -114,9 +114,10 @@ ps. For integration:
   flops on no chain, like every other synchronizer stage, so the top's own
   chains hold 26 flops fewer in each domain (Scan, below). The slice's chains
   are unchanged.
-* ``scan_en`` is timed at sign-off in shift, with 280 ps outside the pin
-  against each clock's mean arrival, into every SE pin and clock-gate test
-  enable of the top, and with the slice's port budget inside each slice.
+* ``scan_en`` is timed at sign-off in shift into every SE pin and clock-gate
+  test enable, at the top with 2,000 ps outside the pin against each clock's
+  mean arrival, as for every port in shift, and in the slice with its port
+  budget.
 
 Clocks
 ------
@@ -405,9 +406,10 @@ chain is in one clock domain and shifts at 10 ns with ``scan_en`` high and
 both resets held high. ``scan_en`` is 0 in functional operation and also
 works as the test enable of every clock gate. The flops of every
 ``rfu_sync`` and ``rfu_reset_sync`` instance, the crossing FIFOs' pointer
-synchronizers included, are plain flops on no chain. ``scan_en`` has 280 ps
-outside the pin against either clock, and its setup and hold into every SE
-pin and clock-gate test enable are timed in shift at both corners.
+synchronizers included, are plain flops on no chain. The setup and hold of
+``scan_en`` into every SE pin and clock-gate test enable are timed in shift
+at both corners, with 2,000 ps outside the pin against either clock, which
+covers its 280 ps of the port budgets below.
 
 .. list-table:: Scan chains (``build/*/scan_chains.txt``, layouts of r28)
    :header-rows: 1

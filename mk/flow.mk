@@ -75,6 +75,9 @@ ECO_SLEW_MARGIN ?= 5
 ECO_CAP_MARGIN ?= 5
 # Buffer for a port that has lost its own
 PORT_BUFFER_CELL ?= BUFx6f_ASAP7_75t_L
+# Extraction in the ECO rounds and the final stage takes the cut layers' resistance with
+# EXTRACT_VIA_RESISTANCE = 1 (flow/scripts/open.tcl).
+EXTRACT_VIA_RESISTANCE ?= 0
 
 # Final
 # Each threshold voltage needs its own fillers, whose implant layers match its cells.
@@ -189,8 +192,6 @@ CTS_SETTINGS = $(MIN_CLOCK_LAYER) $(MAX_CLOCK_LAYER) $(MACRO_CLOCK_PINS) $(CTS_B
                $(SETUP_MARGIN) $(HOLD_MARGIN) $(INPUT_DELAY_CELL) $(INPUT_DELAY_SETUP_SLACK)
 ROUTE_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_LAYER_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_HOLD_MARGIN) \
                  $(DETAIL_ROUTE_MAX_OVERFLOW) $(DETAIL_ROUTE_MIN_SETUP) $(DETAIL_ROUTE_MIN_HOLD)
-# Extraction takes the cut layers' resistance with EXTRACT_VIA_RESISTANCE = 1 (flow/scripts/open.tcl).
-EXTRACT_VIA_RESISTANCE ?= 0
 VIA_SETTING = $(if $(filter 1,$(EXTRACT_VIA_RESISTANCE)),via-resistance)
 ECO_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) \
                $(ECO_CAP_MARGIN) $(ECO_TOOL_ARGS) $(PORT_BUFFER_CELL) $(VIA_SETTING)
