@@ -65,9 +65,12 @@ ROUTE_LAYER_ADJUSTMENTS = M2 0.45 M3 0.30 M4 0.20 M5 0.20 M6 0.20 M7 0.20
 DETAIL_ROUTE_MIN_SETUP = -75
 
 # ECO
-# Setup is repaired to 8 ps, above the goal of 5, because the sign-off read the top's ports a few ps
-# below the flow's final report in earlier releases.
-ECO_SETUP_MARGIN = 8
+# Setup is repaired to 14 ps, against the goal of 5. The router's extraction takes resistance from the
+# extraction rules, which give the vias none, while sign-off's extraction gives them the platform's
+# values (17.2 ohm on V1 to V3). On r28b's top the result ports' buffer chains on long wires read
+# +7.5 ps in the flow's final report and +2.2 ps at sign-off. Extraction with the cut layers'
+# resistance set in the database changed no slack in the flow, so the margin carries the difference.
+ECO_SETUP_MARGIN = 14
 # The request and result ports' hold is short (an input delay cell and a flop), so the top times it once
 # more as sign-off does, at the fast corner alone. That round read the result ports' hold 2.1 ps above
 # sign-off's (runs/r17: +2.9 against +0.8 ps at 2 ps). At 625 ps it read the scan hops between the
@@ -77,7 +80,3 @@ ECO_HOLD_MARGIN = 8
 # Setup is repaired once more with the constraints read after the parasitics, as sign-off reads them
 # (mk/flow.mk).
 SLOW_SETUP_ROUND = 1
-# The ECO rounds and the final report extract with the vias' resistance, as sign-off does. Without it
-# the top's result ports read +8 ps in the flow and +2.2 ps at sign-off (r28b). The slice meets its
-# goals without it and keeps its layout.
-EXTRACT_VIA_RESISTANCE = 1

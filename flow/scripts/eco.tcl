@@ -11,7 +11,6 @@ source [file join [file dirname [info script]] port_buffers.tcl]
 
 proc read_extraction {} {
     global platform spef_file corners
-    if {$::env(EXTRACT_VIA_RESISTANCE)} { set_via_resistance }
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef_file
     foreach corner $corners {

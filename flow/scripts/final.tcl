@@ -19,7 +19,6 @@ write_verilog -remove_cells $::env(FILL_CELLS) $results/6_final.v
 write_verilog -include_pwr_gnd -remove_cells $::env(FILL_CELLS) $results/6_final_pg.v
 
 # Parasitics, read back for each corner
-if {$::env(EXTRACT_VIA_RESISTANCE)} { set_via_resistance }
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
 foreach corner $corners {

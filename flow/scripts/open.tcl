@@ -32,25 +32,6 @@ if {!$::sdc_after_parasitics} {
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Via resistance for extraction (EXTRACT_VIA_RESISTANCE = 1)
-# The tech LEF gives the cut layers no resistance, so extraction leaves the vias out. Sign-off's
-# extraction gives them the platform's set_layer_rc -via values (kilohms), and at the top it read the
-# wire-heavy result-port paths some 6 ps slower than the flow did (r28b).
-proc set_via_resistance {} {
-    global platform
-    set channel [open $platform/setRC.tcl]
-    set count 0
-    foreach line [split [read $channel] "\n"] {
-        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
-            [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000.0}]
-            incr count
-        }
-    }
-    close $channel
-    if {!$count} { error "set_via_resistance: no set_layer_rc -via line in $platform/setRC.tcl" }
-    puts "set_via_resistance: $count cut layers"
-}
-
 # Setup repair, then SLVT where LVT leaves a path short
 proc repair_setup {margin args} {
     repair_timing -setup -setup_margin $margin {*}$args
