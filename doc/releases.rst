@@ -24,39 +24,61 @@ What changed:
   outside, the top's layout bounds the pin to the slices' pins at 300 ps,
   and the crossings take 625 ps (doc/plan.rst, Release 1.3; review G1, G2).
 * Synthesis maps to LVT. The layout's repair sizes to LVT and then takes
-  SLVT only on what is still short (SLVT 11.9% in the slice, 15.2% at the
+  SLVT only on what is still short (SLVT 11.9% in the slice, 14.8% at the
   top). The slice's repair keeps the synthesized logic, and its detailed
   routing takes up to 25 edges one track over (runs/r25).
 * The top pads hold with LVT delay cells, repairs setup once more with its
-  constraints read after the parasitics, and keeps 8 ps of hold; the slice
-  keeps 10 ps.
-* A routed ECO stage swaps named clock buffers to SLVT in place; the top
-  swaps one leaf buffer (55272f7, runs/r26).
+  constraints read after the parasitics, keeps 8 ps of hold and repairs
+  setup to 14 ps, since sign-off reads the vias' resistance and the flow's
+  extraction does not (runs/r28). The slice keeps 10 ps of hold.
+* Every flop of an ``rfu_sync`` or ``rfu_reset_sync`` instance is a plain
+  flop on no chain. The flow finds them by module, and the floorplan check
+  holds them to it. The crossing FIFOs' 52 pointer synchronizer flops had
+  been scan flops on chains 48 to 53 (runs/r28).
+* Sign-off's shift mode leaves ``scan_en`` free, so its setup and hold into
+  every SE pin and clock-gate test enable are timed at both levels and both
+  corners (``make report-scan-enable``: hold +53.6 ps in the slice and
+  +16.3 ps at the top, at FF).
+* An ECO round that was run for slack alone and leaves a slack lower than it
+  began, under its margin, is dropped and its stage passes its input on.
+* A routed ECO stage can swap named clock buffers to SLVT in place. Release
+  1.3's first top ran it on one leaf buffer at 55272f7 (runs/r26); the
+  current top needs none.
 * ``make sim`` runs every bench run at 625 ps and 689.6 ps. CI reads open
   items from ``tb/pending``.
 
-Runs: r24 timed 1.2's layouts at 625 ps (6,035 failing flat endpoints, the
-baseline); r25 records the layout trials; r26 is the clean run of ``make
-signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record`` in a fresh clone of
-5657612. r26s: SIGNOFF PASS, every goal met (+12.8/+8.0 ps, 125.91 mW,
-9,460.9 um2, 47,369 cells). r26t: every goal met (+7.6/+3.7 ps, 604.71 mW,
-11,129.6 um2, 39,304 cells) and SIGNOFF FAIL on one item, the port
-registers' clock spread (31.32 ps against 31.25 ps). CI at 5657612: 30
-passed, 0 failed, 2,227 s. The known risks all meet at 625 ps
-(runs/known_risks.rst). The hand-off of 1.3 was built from r26's build
-(``make handoff HANDOFF_RELEASE=1.3 HANDOFF_RUN=r26 HANDOFF_COMMIT=5657612``)
-and read back by ``make check-handoff``; the bank map and the slice pin order
-were regenerated and are unchanged.
+Runs: r24 timed 1.2's layouts at 625 ps (the baseline); r25 records the
+layout trials; r26 was the first clean run (a fresh clone of 5657612), and
+r26b and r27s followed in its clone. r28 holds the current layouts:
 
-After the ECO, in the same clone at 55272f7 (r26b): the slice again SIGNOFF
-PASS with ``--record``, and the top SIGNOFF PASS, 29 passed, port clock
-spread 30.78 ps. CI at 2d725b6: 30 passed, 0 failed, 2,436 s.
+* r28b is ``make signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record`` in a
+  fresh clone of 9e0ca35. r28s: rfu_slice SIGNOFF PASS, 28 passed, every
+  goal met (+12.8/+8.0 ps, 125.91 mW, 9,460.9 um2, 47,369 cells), its
+  layout equal byte for byte to r26's. r28t: rfu_top SIGNOFF FAIL on the
+  shift mode's input delay of ``scan_en`` and on the setup goal (+2.2 ps).
+* r28u: in that clone at 1c48077, after ``make layouts`` (the slice's
+  outputs again equal byte for byte), ``signoff run signoff/rfu_top.toml -j
+  6 --record``: not finished. ``--only slack`` on this layout read
+  setup +11.2 ps and hold +6.7 ps.
+* The own checks pass on r28u's layouts (``make checks`` in that clone):
+  SLVT 11.9% and 14.8%, scan shift through 12 chains (1,301 shifts) and 54
+  chains (3,163 shifts), the four-state reset run on the RTL and the
+  netlists, flat timing at both corners in both modes (registers setup +13.0
+  ps slow, hold +7.7 ps fast; ports setup +24.5 ps slow, hold +9.4 ps fast),
+  the floorplan and scan targets.
+* The hand-off of 1.3 was built from r28u's build (``make handoff
+  HANDOFF_RELEASE=1.3 HANDOFF_RUN_rfu_slice=r28s HANDOFF_COMMIT_rfu_slice=9e0ca35
+  HANDOFF_RUN_rfu_top=r28u HANDOFF_COMMIT_rfu_top=1c48077``) and read back by
+  ``make check-handoff``. The bank map and the slice pin order were
+  regenerated and are unchanged.
 
-The slice passes the release bars on r26b's build (r27s, 29 passed).
+The slice passed the release bars on r26b's build (r27s, 29 passed), whose
+slice layout r28's equals; its sign-off configuration has changed since in
+the shift mode's ``scan_en``.
 
-Open: ``--release`` on the top, the
-request ports' clocking (review G4: hold cells rose to 15,540 at the top),
-the top's mutant survivor 21, and review V1 as in 1.2.
+Open: ``--release`` on both levels with the current configuration, the
+top's pass from a second fresh clone, the request ports' clocking (review
+G4), the top's mutant survivor 21, and review V1 as in 1.2.
 
 Release 1.2
 -----------

@@ -511,3 +511,47 @@ that holds the RTL that the run measured.
      - -
      - 0
      - 9,461
+   * - r28a
+     - top
+     - 1fa1494 (fresh clone)
+     - ``make signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record``
+     - stopped in ``5_3_hold`` (hold +7.49 ps after the round, +7.6 before)
+     - +7.8 (5_2_setup)
+     - 0
+     - +7.6
+     - -
+     - 0
+     - -
+   * - r28s
+     - slice
+     - 9e0ca35 (fresh clone)
+     - ``make signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record``
+     - SIGNOFF PASS, 28 passed with lock; layout equal to r26's
+     - +12.8
+     - 0
+     - +8.0
+     - -
+     - 0
+     - 9,461
+   * - r28t
+     - top
+     - 9e0ca35 (fresh clone)
+     - ``make signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record``
+     - SIGNOFF FAIL, 27 passed; sdc (``scan_en`` in shift) and goals (setup +2.2 ps) failed
+     - +2.2 (sign-off)
+     - 0
+     - +6.7
+     - -
+     - 0
+     - 10,743
+   * - r28u
+     - top
+     - 1c48077 (r28b's clone, ``make layouts``)
+     - ``signoff run signoff/rfu_top.toml -j 6 --record``
+     - ``--only slack``: setup +11.2, hold +6.7 ps; full run not finished
+     - +13.5 (final report)
+     - 0
+     - +7.7
+     - -
+     - 0
+     - -
