@@ -555,3 +555,14 @@ that holds the RTL that the run measured.
      - -
      - 0
      - -
+   * - ci-2304447
+     - both
+     - 2304447 (fresh clone, empty ``HOME``)
+     - ``.ci/run``
+     - 30 passed, 0 failed (2,717 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

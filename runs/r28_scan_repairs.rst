@@ -194,6 +194,5 @@ Not run or not checked
   the current configuration.
 * The top's layout of r28u is from r28b's clone after a pull and ``make
   layouts``, not from a second fresh clone.
-* CI was not run on the commits of r28.
 * The flow's extraction still gives the vias no resistance; the top's
   setup margin carries the difference, which was measured on one path.

@@ -85,6 +85,8 @@ Closed in 1.3:
   clone: SLVT 11.9% and 14.8%, scan shift through 12 and 54 chains, the
   four-state reset run on the RTL and the netlists, flat timing at both
   corners in both modes, the floorplan and scan targets).
+* CI passes: `.ci/run` in a fresh clone of 2304447 with an empty `HOME`
+  took 2,717 s and ended `30 passed, 0 failed`.
 * `make sim` passes all twelve runs at 625 ps and at 689.6 ps in both
   simulators (48 runs, at 5657612; the RTL and bench have not changed since).
 * The hand-off of 1.3 was built from r28u's build and read back; the bank
@@ -103,7 +105,6 @@ Open in 1.3:
   (`signoff run --only slack`); its whole sign-off has not finished.
 * The top's pass, when it comes, is from r28b's clone after pulling
   1c48077 and `make layouts`, not from a second fresh clone.
-* CI has not been run on the commits of r28 (last: 2d725b6, 30 passed).
 * Clocking of the request ports (review G4): two trials at the clock missed
   and were dropped; the request inputs close through LVT delay cells
   instead (runs/r25, doc/plan.rst).
