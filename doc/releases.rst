@@ -58,8 +58,11 @@ r26b and r27s followed in its clone. r28 holds the current layouts:
   shift mode's input delay of ``scan_en`` and on the setup goal (+2.2 ps).
 * r28u: in that clone at 1c48077, after ``make layouts`` (the slice's
   outputs again equal byte for byte), ``signoff run signoff/rfu_top.toml -j
-  6 --record``: not finished. ``--only slack`` on this layout read
-  setup +11.2 ps and hold +6.7 ps.
+  6 --record``: **SIGNOFF PASS**, 29 passed with lock and levels,
+  every goal met (+11.2/+6.7 ps, 604.24 mW with the slices, 10,743 um2,
+  39,304 cells, drop 1.66%, hit latency 7, beat rate 100, port clock spread
+  20.9 ps), with no routed ECO. Both levels' figures are in
+  ``runs/signoff.csv``.
 * The own checks pass on r28u's layouts (``make checks`` in that clone):
   SLVT 11.9% and 14.8%, scan shift through 12 chains (1,301 shifts) and 54
   chains (3,163 shifts), the four-state reset run on the RTL and the

@@ -548,13 +548,13 @@ that holds the RTL that the run measured.
      - top
      - 1c48077 (r28b's clone, ``make layouts``)
      - ``signoff run signoff/rfu_top.toml -j 6 --record``
-     - ``--only slack``: setup +11.2, hold +6.7 ps; full run not finished
+     - SIGNOFF PASS, 29 passed with lock and levels (sign-off +11.2/+6.7 ps)
      - +13.5 (final report)
      - 0
      - +7.7
      - -
      - 0
-     - -
+     - 10,743
    * - ci-2304447
      - both
      - 2304447 (fresh clone, empty ``HOME``)

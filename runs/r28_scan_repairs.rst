@@ -135,8 +135,51 @@ ps (fast), 5_2_setup at +14.0 and +7.6 ps, and the fast-corner hold round
 hold +7.7 ps. ``signoff run signoff/rfu_top.toml --only slack -j 6`` (its
 own folder, 251 s) read setup +11.2 ps and hold +6.7 ps.
 
-``signoff run signoff/rfu_top.toml -j 6 --record`` on this layout had not
-finished when this record was written.
+``signoff run signoff/rfu_top.toml -j 6 --record``: **SIGNOFF PASS**, 29
+passed with lock and levels; frozen, antenna, rebuilt, faults and record
+not applicable (7,596 s)::
+
+   PASS  sdc          21 of 21 items passed, 7584 s
+   PASS  clocks       16 of 16 items passed, 7579 s
+   PASS  goals        11 of 11 items passed, 0 s
+   figures: bench_beat_rate_pct=100 bench_hit_latency_cycles=7 synth_cells=39304
+     cell_area_um2=10743 power_mw=604.24 period_ns=0.625 setup_slack_ns=0.011152
+     hold_slack_ns=0.00665 timed_endpoints=96418 exceptions=17 excepted_endpoints=37640
+   SIGNOFF PASS rfu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - r28u
+     - Goal of 1.3
+     - r26b-t
+   * - setup, hold (ns)
+     - +0.0112, +0.0067
+     - at least +0.005, +0.003
+     - +0.0076, +0.0037
+   * - ``power_mw`` (with the slices)
+     - 604.24
+     - at most 686.0
+     - 604.71
+   * - ``cell_area_um2``
+     - 10,743
+     - at most 11,695
+     - 11,130
+   * - ``synth_cells``
+     - 39,304
+     - at most 42,000
+     - 39,304
+   * - drop, port clock spread
+     - 1.66%, 20.9 ps
+     - at most 2.0%, 31.25 ps
+     - 1.67%, 30.8 ps
+
+Placed cells 67,061 (hold buffers 10,467 by ``make cell-kinds``), SLVT
+14.8%, lines 99.7%, branches 99.5%, mutants 29 of 30 and 19 of 20
+(survivors 21 and 91, as before). The figures of both levels are in
+``runs/signoff.csv``.
 
 scan_en
 -------
@@ -190,8 +233,7 @@ with the top's new placement.
 Not run or not checked
 ----------------------
 
-* The top's whole sign-off of r28u, and ``--release`` on either level with
-  the current configuration.
+* ``--release`` on either level with the current configuration.
 * The top's layout of r28u is from r28b's clone after a pull and ``make
   layouts``, not from a second fresh clone.
 * The flow's extraction still gives the vias no resistance; the top's
