@@ -61,9 +61,17 @@ r26b and r27s followed in its clone. r28 holds the current layouts:
   6 --record``: **SIGNOFF PASS**, 29 passed with lock and levels,
   every goal met (+11.2/+6.7 ps, 604.24 mW with the slices, 10,743 um2,
   39,304 cells, drop 1.66%, hit latency 7, beat rate 100, port clock spread
-  20.9 ps), with no routed ECO. Both levels' figures are in
-  ``runs/signoff.csv``.
-* The own checks pass on r28u's layouts (``make checks`` in that clone):
+  in func 14.8 ps against 31.25), with no routed ECO. Both levels' figures
+  are in ``runs/signoff.csv``.
+* r29 is ``make signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record`` in a
+  fresh clone of d35eae2, whose flow inputs are 1c48077's. Both final
+  layouts equal r28u's byte for byte. r29s: rfu_slice **SIGNOFF PASS**, 28
+  passed with lock; r29t: rfu_top **SIGNOFF PASS**, 29 passed with lock and
+  levels (8,939 s); every figure equals r28s's and r28u's, so
+  ``runs/signoff.csv`` did not change. r29c, the own checks that end the
+  run, pass (runs/r29_fresh_clone.rst).
+* The own checks pass on r28u's layouts (``make checks`` in that clone, and
+  again as r29c):
   SLVT 11.9% and 14.8%, scan shift through 12 chains (1,301 shifts) and 54
   chains (3,163 shifts), the four-state reset run on the RTL and the
   netlists, flat timing at both corners in both modes (registers setup +13.0
@@ -76,12 +84,13 @@ r26b and r27s followed in its clone. r28 holds the current layouts:
   regenerated and are unchanged.
 
 The slice passed the release bars on r26b's build (r27s, 29 passed), whose
-slice layout r28's equals; its sign-off configuration has changed since in
+slice layout r29's equals; its sign-off configuration has changed since in
 the shift mode's ``scan_en``.
 
 Open: ``--release`` on both levels with the current configuration, the
-top's pass from a second fresh clone, the request ports' clocking (review
-G4), the top's mutant survivor 21, and review V1 as in 1.2.
+request ports' clocking (review G4), the top's mutant survivor 21, the vias'
+resistance in the flow's extraction (carried by the top's 14 ps setup
+margin), and review V1 as in 1.2.
 
 Release 1.2
 -----------

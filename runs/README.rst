@@ -566,3 +566,36 @@ that holds the RTL that the run measured.
      - -
      - -
      - -
+   * - r29s
+     - slice
+     - d35eae2 (fresh clone)
+     - ``make signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record``
+     - SIGNOFF PASS, 28 passed with lock; layout equal to r28's
+     - +12.8
+     - 0
+     - +8.0
+     - -
+     - 0
+     - 9,461
+   * - r29t
+     - top
+     - d35eae2 (fresh clone)
+     - ``make signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record``
+     - SIGNOFF PASS, 29 passed with lock and levels; layout equal to r28u's
+     - +11.2 (sign-off)
+     - 0
+     - +6.7
+     - -
+     - 0
+     - 10,743
+   * - r29c
+     - both
+     - d35eae2 (fresh clone)
+     - ``make checks``, the end of r29's ``make signoff``
+     - all own checks pass (flat timing of the top with four slices)
+     - +13.0 (flat)
+     - 0
+     - +7.7
+     - -
+     - -
+     - -

@@ -171,15 +171,17 @@ not applicable (7,596 s)::
      - 39,304
      - at most 42,000
      - 39,304
-   * - drop, port clock spread
-     - 1.66%, 20.9 ps
+   * - drop, port clock spread (func, SS, ``clk_core``)
+     - 1.66%, 14.8 ps
      - at most 2.0%, 31.25 ps
      - 1.67%, 30.8 ps
 
 Placed cells 67,061 (hold buffers 10,467 by ``make cell-kinds``), SLVT
 14.8%, lines 99.7%, branches 99.5%, mutants 29 of 30 and 19 of 20
 (survivors 21 and 91, as before). The figures of both levels are in
-``runs/signoff.csv``.
+``runs/signoff.csv``. The port clock spread is the clocks check's
+``port_skew/func/SS/clk_core`` item (14.8 ps); an earlier edit of this table
+gave 20.9 ps, which is the shift mode's spread at FF, bound at 500 ps.
 
 scan_en
 -------

@@ -1,0 +1,88 @@
+r29: release 1.3's configuration signed off from a fresh clone
+===============================================================
+
+Command
+-------
+
+``make signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record`` in a fresh clone
+of d35eae2 beside the locked limits, with ``build/`` a link to an empty
+folder under ``/var/cache``. The command lays out both levels from the RTL
+(``make layouts``, eight flow threads), runs the sign-off command on the
+slice and then on the top, and then the project's own checks
+(``make checks``). The flow's inputs at d35eae2 are those of 1c48077.
+
+Layouts
+-------
+
+``make layouts`` took about 15 minutes. Both final DEFs are equal byte for
+byte to r28u's (sha256 of ``6_final.def``: ``bf3008c7...`` for the slice,
+``bd13c50d...`` for the top), so the layouts that r28u signed off rebuild
+from committed files.
+
+Sign-off
+--------
+
+Slice (r29s): ``signoff run signoff/rfu_slice.toml -j 6 --record``:
+**SIGNOFF PASS**, 28 passed with lock; frozen, antenna, rebuilt, levels,
+faults and record not applicable; its last check, mutants, ended at 2,247 s::
+
+   figures: bench_beat_rate_pct=100 bench_hit_latency_cycles=7 synth_cells=47369
+     die_area_um2=21366 core_area_um2=20739 cell_area_um2=9460.9 wire_length_um=5.0612e+05
+     power_mw=125.91 period_ns=0.625 setup_slack_ns=0.012752 hold_slack_ns=0.008048
+     timed_endpoints=65203 exceptions=6 excepted_endpoints=36 max_delays_ns=0.625
+   SIGNOFF PASS rfu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Top (r29t): ``signoff run signoff/rfu_top.toml -j 6 --record``:
+**SIGNOFF PASS**, 29 passed with lock and levels; frozen, antenna,
+rebuilt, faults and record not applicable (8,939 s)::
+
+   PASS  mutants      2 of 2 items passed, 5445 s
+   PASS  drc          3 of 3 items passed, 6578 s
+   PASS  exceptions   3 of 3 items passed, 8928 s
+   PASS  clocks       16 of 16 items passed, 8929 s
+   PASS  constrained  19 of 19 items passed, 8930 s
+   PASS  sdc          21 of 21 items passed, 8939 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        11 of 11 items passed, 0 s
+   figures: bench_beat_rate_pct=100 bench_hit_latency_cycles=7 synth_cells=39304
+     die_area_um2=2.3389e+05 core_area_um2=2.3175e+05 cell_area_um2=10743
+     wire_length_um=8.1226e+05 power_mw=604.24 period_ns=0.625 setup_slack_ns=0.011152
+     hold_slack_ns=0.00665 timed_endpoints=96418 exceptions=17 excepted_endpoints=37640
+     max_delays_ns=11.534
+   SIGNOFF PASS rfu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure of both levels equals r28s's and r28u's, so ``--record`` left
+``runs/signoff.csv`` unchanged. The top's mutant survivors are 21 and 91,
+as in r28u.
+
+Own checks
+----------
+
+``make checks`` ran at the end of the command (r29c) and passed; the
+command ended with status 0 after 13,935 s (18:05 to 21:58 by the
+machine's clock)::
+
+   PASS build/rfu_slice/6_final.def: 63035 cells, SLVT 7511 (11.9%) LVT 47349 (75.1%) RVT 8175 (13.0%)
+   PASS build/rfu_top/6_final.def: 67061 cells, SLVT 9902 (14.8%) LVT 57159 (85.2%) RVT 0 (0.0%)
+   scan_shift: PASS, 12 chains, 1301 shifts, 256 bits checked at each scan_out
+   scan_shift: rfu_top, 54 chains, 1045 to 2907 flops, 51 inverting
+   scan_shift: PASS, 54 chains, 3163 shifts, 256 bits checked at each scan_out
+   reset_x: PASS, 3022 core and 2292 fabric cycles checked from the fall of the resets   (RTL)
+   reset_x: PASS, 3022 core and 2292 fabric cycles checked from the fall of the resets   (netlists)
+   PASS slow rfu_top_func: registers setup WNS 13.0 TNS 0.0, hold WNS 11.6 TNS 0.0; ports setup WNS 24.5, hold WNS 25.2 (ps)
+   PASS slow rfu_top_shift: registers setup WNS 8909.0 TNS 0.0, hold WNS 11.6 TNS 0.0; ports setup WNS 5756.0, hold WNS 25.2 (ps)
+   PASS fast rfu_top_func: registers setup WNS 172.5 TNS 0.0, hold WNS 7.7 TNS 0.0; ports setup WNS 142.2, hold WNS 9.4 (ps)
+   PASS fast rfu_top_shift: registers setup WNS 9263.3 TNS 0.0, hold WNS 7.7 TNS 0.0; ports setup WNS 6664.4, hold WNS 9.4 (ps)
+   pass: synchronizer list applies: 3 instances, 0 without cells ([])
+   check_floorplan: rfu_slice PASS (0 failed)
+   pass: synchronizer list applies: 20 instances, 0 without cells ([])
+   check_floorplan: rfu_top PASS (0 failed)
+
+``make cell-kinds`` (part of the checks): flops behind a clock gate 11,902
+(94.9%) in the slice and 15,125 (89.4%) at the top; scan flops 12,540 and
+16,837. The figures equal those of ``make checks`` on r28u's layouts.
+
+Not run
+-------
+
+* ``--release`` on either level with this configuration.

@@ -13,7 +13,7 @@ SRAM macros in the memory release's smaller shapes. Release 1.2 runs at
 
 <img src="runs/rfu_top.png" alt="rfu_top after routing" width="260">
 
-*`rfu_top` of release 1.3 after routing, from r28u's build (commit 1c48077, in the clone of r28b).*
+*`rfu_top` of release 1.3 after routing, from r28u's build (commit 1c48077, in the clone of r28b); r29's fresh clone of d35eae2 rebuilt the same layout byte for byte.*
 
 The specification is in [doc/](doc/index.rst): the plan with its floorplan
 and clocking (doc/plan.rst), the interface (doc/interface.rst), the protocol
@@ -29,7 +29,7 @@ review (doc/design_review.rst) and the history of each release
 | 1.0 | 960cd10 | both levels from RTL to GDS | r18: `make signoff` in a fresh clone of a7859fe, whose layouts 960cd10 holds; `--release` on both levels |
 | 1.1 | 29c5227 | 1.0 with `SET_MIN_LOD` (opcode 5), a functional ECO on 1.0's routed slice; the top's own layout is 1.0's | r19: `make signoff` in a fresh clone of f5bec35, whose layouts 29c5227 holds; `--release`: slice on r19's build, top in r20 (both PASS) |
 | 1.2 | fd5657d | respin from the RTL: the clamp in the RTL, registers stored inverted, one level of select in the request port, clock gates on wide holding registers, both levels laid out again | r22: `make signoff` in a fresh clone of 8d0c096, whose layout inputs fd5657d holds unchanged; `--release`: both levels PASS on r22's build (r23s, r23t) |
-| 1.3 | not yet | 1.6 GHz speed grade (clk_core 625 ps): the same RTL, LVT synthesis, SLVT in the layout's repair, both levels laid out again, synchronizer flops off the scan chains, `scan_en` timed in shift | r28b: `make signoff` in a fresh clone of 9e0ca35 (slice PASS, top FAIL on two items); r28u: the top laid out again at 1c48077 in that clone, SIGNOFF PASS; `--release` not run on the current configuration |
+| 1.3 | not yet | 1.6 GHz speed grade (clk_core 625 ps): the same RTL, LVT synthesis, SLVT in the layout's repair, both levels laid out again, synchronizer flops off the scan chains, `scan_en` timed in shift | r29: `make signoff` in a fresh clone of d35eae2, whose layout inputs are 1c48077's (both levels SIGNOFF PASS, own checks pass); `--release` not run on the current configuration |
 
 Releases are named by commit, and the repository keeps no tags. What each
 release changed, its figures with their runs and its open items are in
@@ -64,32 +64,35 @@ lock folder stands beside the clone.
 ## Status
 
 Release 1.2 is closed (doc/releases.rst). Release 1.3, the 1.6 GHz speed
-grade, is open. Its figures come from r28: r28b, the clean run of `make
-signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record` in a fresh clone of
-9e0ca35, and r28u, the top laid out again in that clone at 1c48077 and
-signed off there with `signoff run signoff/rfu_top.toml -j 6 --record`
-(runs/r28_scan_repairs.rst).
+grade, signs off at both levels and is open, since its release bars have
+not been run on the current configuration. Its figures come from r29, the
+clean run of `make signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record` in a
+fresh clone of d35eae2 (runs/r29_fresh_clone.rst): r29s and r29t are its
+sign-off of the slice and of the top, r29c its own checks. The flow's inputs
+at d35eae2 are those of 1c48077, and both final layouts equal r28u's byte for
+byte (runs/r28_scan_repairs.rst gives the repairs and the runs before).
 
 Closed in 1.3:
 
 * `rfu_slice` gives SIGNOFF PASS at 625 ps with every goal of 1.3 met
-  (r28s: +12.8/+8.0 ps, 125.91 mW, 9,460.9 um2, 47,369 cells). Its layout
-  is r26's, byte for byte.
-* `rfu_top` gives SIGNOFF PASS at 625 ps with every goal of 1.3 met (r28u:
+  (r29s: 28 passed with lock, +12.8/+8.0 ps, 125.91 mW, 9,460.9 um2, 47,369
+  cells). Its layout is r26's, byte for byte.
+* `rfu_top` gives SIGNOFF PASS at 625 ps with every goal of 1.3 met (r29t:
   29 passed with lock and levels, +11.2/+6.7 ps, 604.24 mW with the slices,
   10,743 um2, 39,304 cells, drop 1.66%, hit latency 7, beat rate 100, port
-  clock spread 20.9 ps against 31.25). It needs no routed ECO.
+  clock spread in func 14.8 ps against 31.25). It needs no routed ECO.
 * Synchronizer flops stay off the scan chains at both levels: the flow
   lists every `rfu_sync` and `rfu_reset_sync` instance by module, and
   `make check-floorplan` fails where one of their flops is a scan flop or on
   a chain (it failed on the top of 695115c with 52 such flops).
 * `scan_en` is timed at sign-off in shift into every SE pin and clock-gate
-  test enable (`make report-scan-enable` on r28u's layouts: hold +53.6 ps in
-  the slice and +16.3 ps at the top at FF, setup +6.0 ns at the top at SS).
-* The project's own checks pass on r28u's layouts (`make checks` in r28b's
-  clone: SLVT 11.9% and 14.8%, scan shift through 12 and 54 chains, the
-  four-state reset run on the RTL and the netlists, flat timing at both
-  corners in both modes, the floorplan and scan targets).
+  test enable (`make report-scan-enable` on r28u's layouts, which r29
+  rebuilt byte for byte: hold +53.6 ps in the slice and +16.3 ps at the top
+  at FF, setup +6.0 ns at the top at SS).
+* The project's own checks pass on r29's layouts (r29c, the `make checks`
+  that ends `make signoff`: SLVT 11.9% and 14.8%, scan shift through 12 and
+  54 chains, the four-state reset run on the RTL and the netlists, flat
+  timing at both corners in both modes, the floorplan and scan targets).
 * CI passes: `.ci/run` in a fresh clone of 2304447 with an empty `HOME`
   took 2,717 s and ended `30 passed, 0 failed`.
 * `make sim` passes all twelve runs at 625 ps and at 689.6 ps in both
@@ -101,12 +104,7 @@ Open in 1.3:
 
 * `--release` has not been run on the current configuration of either
   level. The slice passed the release bars on r26b's build (r27s), whose
-  slice layout r28's equals, before the shift mode's `scan_en` changed.
-* The top's pass is from r28b's clone after pulling 1c48077 and `make
-  layouts`, not from a second fresh clone's `make signoff`. In r28b itself
-  the top's first layout (r28t) failed two items, the shift mode's input
-  delay of `scan_en` and the setup goal (+2.2 ps against +5), which
-  62db624 and 1c48077 mend.
+  slice layout r29's equals, before the shift mode's `scan_en` changed.
 * The flow's extraction gives the vias no resistance where sign-off's gives
   them the platform's values; the top's 14 ps setup margin carries the
   difference, measured on one path (runs/r28).
@@ -137,27 +135,27 @@ and 2.0% at the top, hit latency at most 7). A release's goals are in
 run. rNs and rNt are a run's sign-off of the slice and of the top (`signoff
 run signoff/NAME.toml -j 6 --record`, recorded in `runs/signoff.csv`), and
 r22c is `make checks` run by hand on r22's layouts. Release 1.3's figures
-are r28's, as each cell names: r28s and r28t from a fresh clone of 9e0ca35,
-r28u from the top laid out again in that clone at 1c48077.
+are r29's (a fresh clone of d35eae2), as each cell names; r29c is the `make
+checks` that ends its `make signoff`.
 
 | Target | Specification or goal | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 |
 |---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.45 GHz (689.6 ps); 1.2 goal setup at least +5 ps, hold +3 ps; 1.3: 1.6 GHz (625 ps), goal setup at least +5 ps, hold +3 ps at both levels | slice +8.1/+5.2 ps; top +11.6/+3.3 ps (r18s, r18t) | slice +6.2/+5.2 ps (r19s); top +11.6/+3.3 ps (r19t) | slice +7.5/+5.8 ps (r22s); top +13.6/+3.5 ps (r22t) | slice +12.8/+8.0 ps (r28s); top +11.2/+6.7 ps (r28u) |
-| Flat timing, top with four slices | setup and hold at both corners in both modes | registers +7.6/+4.1 ps, ports +6.9/+3.4 ps | registers +7.3/+4.1 ps, ports +6.9/+3.4 ps | registers setup +24.2 ps (slow), hold +4.6 ps (fast); ports setup +14.2 ps (slow), hold +5.6 ps (fast) (r22c) | registers setup +13.0 ps (slow), hold +7.7 ps (fast); ports setup +24.5 ps (slow), hold +9.4 ps (fast) (`make checks` on r28u's layouts) |
-| Scan shift | 12 chains a slice, 6 at the top | 12 and 54 chains shifted | 12 of 1,045 and 54 shifted | 12 chains of 1,045 and 54 shifted (r22c) | 12 chains (1,301 shifts) and 54 chains (3,163 shifts) shifted, no synchronizer flop on a chain (r28u's layouts) |
-| Hit latency, beat rate | at most 8 cycles (1.2 goal and 1.3 limit: 7), 100% | 7, 100% | 7, 100% | 7, 100% (r22s) | 7 (4.375 ns), 100% (r28s); top 7, 100% (r28u) |
-| Synthesized cells | 1.2 and 1.3 goal: slice 50,000, top 42,000 | slice 53,123; top 49,719 | slice 53,231; top 49,719 | slice 45,954 (r22s); top 39,368 (r22t) | slice 47,369 (r28s); top 39,304 (r28t) |
-| Power, workload, same corner | 1.2 goal: slice 121.6 mW, top 582.8 mW; 1.3 goal at 625 ps: slice 143.2 mW, top 686.0 mW | slice 123.9 mW; top 594.1 mW | slice 124.05; top 594.65 mW | slice 117.95 mW (r22s); top 565.21 mW (r22t) | slice 125.91 mW (r28s); top 604.24 mW with the slices (r28u) at 625 ps; at 689.6 ps, estimated on r26's layouts: 118.23 and 568.07 mW (runs/r26) |
-| Cell area, die area | 1.2 goal: no larger than 1.1's; 1.3 goal: cell area slice 9,973 um2, top 11,695 um2, die area unchanged | slice 9,911 / 21,366 um2 | slice 9,983 / 21,366; top 11,028 / 233,887 um2 | slice 9,234 / 21,366 um2 (r22s); top 10,829 / 233,887 um2 (r22t) | slice 9,461 / 21,366 um2 (r28s); top 10,743 / 233,887 um2 (r28u) |
-| Static IR drop | 0.75% slice, 2.25% top (1.3: 1.0% and 2.0%) | slice 0.55/0.66%; top 1.60/1.49% | as 1.0 | slice 0.66% (r22s); top 1.58% (r22t) | slice 0.71% (r28s); top 1.66% (r28u) |
-| SLVT share | at most 25% at each level | 0% | 0% | 0% (LVT 30.8% slice, 24.0% top; r22c) | slice 11.9%, top 14.8% (LVT 75.1% and 85.2%; r28u's layouts) |
-| Flops behind a clock gate | measured (1.2) | - | slice 73.6%, top 57.4% | slice 94.9%, top 89.4% (doc/plan.rst) | slice 94.9%, top 89.4% (r28u's layouts) |
+| Core clock, SS 0.63 V 100 C | 1.45 GHz (689.6 ps); 1.2 goal setup at least +5 ps, hold +3 ps; 1.3: 1.6 GHz (625 ps), goal setup at least +5 ps, hold +3 ps at both levels | slice +8.1/+5.2 ps; top +11.6/+3.3 ps (r18s, r18t) | slice +6.2/+5.2 ps (r19s); top +11.6/+3.3 ps (r19t) | slice +7.5/+5.8 ps (r22s); top +13.6/+3.5 ps (r22t) | slice +12.8/+8.0 ps (r29s); top +11.2/+6.7 ps (r29t) |
+| Flat timing, top with four slices | setup and hold at both corners in both modes | registers +7.6/+4.1 ps, ports +6.9/+3.4 ps | registers +7.3/+4.1 ps, ports +6.9/+3.4 ps | registers setup +24.2 ps (slow), hold +4.6 ps (fast); ports setup +14.2 ps (slow), hold +5.6 ps (fast) (r22c) | registers setup +13.0 ps (slow), hold +7.7 ps (fast); ports setup +24.5 ps (slow), hold +9.4 ps (fast) (r29c) |
+| Scan shift | 12 chains a slice, 6 at the top | 12 and 54 chains shifted | 12 of 1,045 and 54 shifted | 12 chains of 1,045 and 54 shifted (r22c) | 12 chains (1,301 shifts) and 54 chains (3,163 shifts) shifted, no synchronizer flop on a chain (r29c) |
+| Hit latency, beat rate | at most 8 cycles (1.2 goal and 1.3 limit: 7), 100% | 7, 100% | 7, 100% | 7, 100% (r22s) | 7 (4.375 ns), 100% (r29s); top 7, 100% (r29t) |
+| Synthesized cells | 1.2 and 1.3 goal: slice 50,000, top 42,000 | slice 53,123; top 49,719 | slice 53,231; top 49,719 | slice 45,954 (r22s); top 39,368 (r22t) | slice 47,369 (r29s); top 39,304 (r29t) |
+| Power, workload, same corner | 1.2 goal: slice 121.6 mW, top 582.8 mW; 1.3 goal at 625 ps: slice 143.2 mW, top 686.0 mW | slice 123.9 mW; top 594.1 mW | slice 124.05; top 594.65 mW | slice 117.95 mW (r22s); top 565.21 mW (r22t) | slice 125.91 mW (r29s); top 604.24 mW with the slices (r29t) at 625 ps; at 689.6 ps, estimated on r26's layouts: 118.23 and 568.07 mW (runs/r26) |
+| Cell area, die area | 1.2 goal: no larger than 1.1's; 1.3 goal: cell area slice 9,973 um2, top 11,695 um2, die area unchanged | slice 9,911 / 21,366 um2 | slice 9,983 / 21,366; top 11,028 / 233,887 um2 | slice 9,234 / 21,366 um2 (r22s); top 10,829 / 233,887 um2 (r22t) | slice 9,461 / 21,366 um2 (r29s); top 10,743 / 233,887 um2 (r29t) |
+| Static IR drop | 0.75% slice, 2.25% top (1.3: 1.0% and 2.0%) | slice 0.55/0.66%; top 1.60/1.49% | as 1.0 | slice 0.66% (r22s); top 1.58% (r22t) | slice 0.71% (r29s); top 1.66% (r29t) |
+| SLVT share | at most 25% at each level | 0% | 0% | 0% (LVT 30.8% slice, 24.0% top; r22c) | slice 11.9%, top 14.8% (LVT 75.1% and 85.2%; r29c) |
+| Flops behind a clock gate | measured (1.2) | - | slice 73.6%, top 57.4% | slice 94.9%, top 89.4% (doc/plan.rst) | slice 94.9%, top 89.4% (r29c) |
 | Slice utilization | 63% at the floorplan | 62.9% | 1.0's placement kept | 59.4% in 1.1's outline, kept by review P4 (at 63% the height would not change); `make check-floorplan` | 59.4%, outline kept |
 | Channels between slices | at most 12 um | 11.88, 9.72, 11.88 um | unchanged | unchanged (same outline and origins) | unchanged |
 | Macros | 14 a slice, 8 at the top, 64 in all; no 256x64 | 64 | unchanged | unchanged | unchanged |
-| Instances as placed | about 310,000 | 324,005 | 326,165 | 287,761: slice 55,767 (4 copies), top 64,693 (r22s; r22c) | 319,201: slice 63,035 (4 copies), top 67,061 (r28u's layouts) |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | passed; slice 30/30, top 29/30 | slice 30/30 and 20/20; top 29/30 and 19/20 | slice 99.7% lines, 99.6% branches, 30/30 and 20/20 (r22s); second slice draw 28/30 (doc/verification.rst); top 99.7%, 99.5%, 29/30 and 19/20, survivors 21 and 91 (r22t) | slice 99.7% lines, 99.6% branches, 30/30 and 20/20 (r28s); top 99.7% lines, 99.5% branches, 29/30 and 19/20, survivors 21 and 91 (r28u) |
-| DRC, LVS | no class beyond a stock block's | passed | passed | passed at both levels (r22s, r22t) | passed in the slice (r28s); top passed (r28u) |
+| Instances as placed | about 310,000 | 324,005 | 326,165 | 287,761: slice 55,767 (4 copies), top 64,693 (r22s; r22c) | 319,201: slice 63,035 (4 copies), top 67,061 (r29c) |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | passed; slice 30/30, top 29/30 | slice 30/30 and 20/20; top 29/30 and 19/20 | slice 99.7% lines, 99.6% branches, 30/30 and 20/20 (r22s); second slice draw 28/30 (doc/verification.rst); top 99.7%, 99.5%, 29/30 and 19/20, survivors 21 and 91 (r22t) | slice 99.7% lines, 99.6% branches, 30/30 and 20/20 (r29s); top 99.7% lines, 99.5% branches, 29/30 and 19/20, survivors 21 and 91 (r29t) |
+| DRC, LVS | no class beyond a stock block's | passed | passed | passed at both levels (r22s, r22t) | passed at both levels (r29s, r29t) |
 
 ## Building and testing
 
