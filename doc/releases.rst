@@ -83,11 +83,12 @@ r26b and r27s followed in its clone. r28 holds the current layouts:
   ``make check-handoff``. The bank map and the slice pin order were
   regenerated and are unchanged.
 
-The slice passed the release bars on r26b's build (r27s, 29 passed), whose
-slice layout r29's equals; its sign-off configuration has changed since in
-the shift mode's ``scan_en``.
+The slice passes the release bars on r29's build (r29s-release: ``signoff
+run signoff/rfu_slice.toml --release -j 6 --out
+build/signoff-release/rfu_slice``, **SIGNOFF PASS**, 29 passed, the record
+check's 17 items equal to ``runs/signoff.csv``).
 
-Open: ``--release`` on both levels with the current configuration, the
+Open: ``--release`` on the top with the current configuration, the
 request ports' clocking (review G4), the top's mutant survivor 21, the vias'
 resistance in the flow's extraction (carried by the top's 14 ps setup
 margin), and review V1 as in 1.2.

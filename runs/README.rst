@@ -599,3 +599,14 @@ that holds the RTL that the run measured.
      - -
      - -
      - -
+   * - r29s-release
+     - slice
+     - d35eae2 (r29's clone and build)
+     - ``signoff run signoff/rfu_slice.toml --release -j 6 --out build/signoff-release/rfu_slice``
+     - release bars, PASS, 29 passed (2,132 s)
+     - +12.8
+     - 0
+     - +8.0
+     - -
+     - 0
+     - 9,461

@@ -82,7 +82,22 @@ machine's clock)::
 (94.9%) in the slice and 15,125 (89.4%) at the top; scan flops 12,540 and
 16,837. The figures equal those of ``make checks`` on r28u's layouts.
 
+Release bars of the slice (r29s-release)
+-----------------------------------------
+
+In r29's clone and build, after ``make signoff`` had passed:
+``signoff run signoff/rfu_slice.toml --release -j 6 --out
+build/signoff-release/rfu_slice`` (its own folder; started while the own
+checks of r29c were running): **SIGNOFF PASS**, 29 passed with lock and
+record; frozen, antenna, rebuilt, levels and faults not applicable. The
+record check compared 17 figures with ``runs/signoff.csv`` and passed
+them all. Its last check, mutants, ended at 2,132 s::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rfu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not run
 -------
 
-* ``--release`` on either level with this configuration.
+* ``--release`` on the top with this configuration; a sign-off run of the
+  top took 8,939 s here.

@@ -29,7 +29,7 @@ review (doc/design_review.rst) and the history of each release
 | 1.0 | 960cd10 | both levels from RTL to GDS | r18: `make signoff` in a fresh clone of a7859fe, whose layouts 960cd10 holds; `--release` on both levels |
 | 1.1 | 29c5227 | 1.0 with `SET_MIN_LOD` (opcode 5), a functional ECO on 1.0's routed slice; the top's own layout is 1.0's | r19: `make signoff` in a fresh clone of f5bec35, whose layouts 29c5227 holds; `--release`: slice on r19's build, top in r20 (both PASS) |
 | 1.2 | fd5657d | respin from the RTL: the clamp in the RTL, registers stored inverted, one level of select in the request port, clock gates on wide holding registers, both levels laid out again | r22: `make signoff` in a fresh clone of 8d0c096, whose layout inputs fd5657d holds unchanged; `--release`: both levels PASS on r22's build (r23s, r23t) |
-| 1.3 | not yet | 1.6 GHz speed grade (clk_core 625 ps): the same RTL, LVT synthesis, SLVT in the layout's repair, both levels laid out again, synchronizer flops off the scan chains, `scan_en` timed in shift | r29: `make signoff` in a fresh clone of d35eae2, whose layout inputs are 1c48077's (both levels SIGNOFF PASS, own checks pass); `--release` not run on the current configuration |
+| 1.3 | not yet | 1.6 GHz speed grade (clk_core 625 ps): the same RTL, LVT synthesis, SLVT in the layout's repair, both levels laid out again, synchronizer flops off the scan chains, `scan_en` timed in shift | r29: `make signoff` in a fresh clone of d35eae2, whose layout inputs are 1c48077's (both levels SIGNOFF PASS, own checks pass); `--release`: slice PASS on r29's build (r29s-release), top not run on the current configuration |
 
 Releases are named by commit, and the repository keeps no tags. What each
 release changed, its figures with their runs and its open items are in
@@ -64,8 +64,8 @@ lock folder stands beside the clone.
 ## Status
 
 Release 1.2 is closed (doc/releases.rst). Release 1.3, the 1.6 GHz speed
-grade, signs off at both levels and is open, since its release bars have
-not been run on the current configuration. Its figures come from r29, the
+grade, signs off at both levels and is open, since the top's release bars
+have not been run on the current configuration. Its figures come from r29, the
 clean run of `make signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record` in a
 fresh clone of d35eae2 (runs/r29_fresh_clone.rst): r29s and r29t are its
 sign-off of the slice and of the top, r29c its own checks. The flow's inputs
@@ -102,9 +102,11 @@ Closed in 1.3:
 
 Open in 1.3:
 
-* `--release` has not been run on the current configuration of either
-  level. The slice passed the release bars on r26b's build (r27s), whose
-  slice layout r29's equals, before the shift mode's `scan_en` changed.
+* `--release` has not been run on the top's current configuration (a run
+  of the top takes about 2.5 hours). The slice passes the release bars on
+  r29's build (r29s-release: `signoff run signoff/rfu_slice.toml --release
+  -j 6 --out build/signoff-release/rfu_slice`, SIGNOFF PASS, 29 passed, its
+  figures equal to those in `runs/signoff.csv`).
 * The flow's extraction gives the vias no resistance where sign-off's gives
   them the platform's values; the top's 14 ps setup margin carries the
   difference, measured on one path (runs/r28).
