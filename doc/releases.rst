@@ -37,8 +37,8 @@ What changed:
   been scan flops on chains 48 to 53 (runs/r28).
 * Sign-off's shift mode leaves ``scan_en`` free, so its setup and hold into
   every SE pin and clock-gate test enable are timed at both levels and both
-  corners (``make report-scan-enable``: hold +53.6 ps in the slice and
-  +16.3 ps at the top, at FF).
+  corners (``make report-scan-enable`` on r29's layouts: hold +53.6 ps in
+  the slice and +16.3 ps at the top, at FF).
 * An ECO round that was run for slack alone and leaves a slack lower than it
   began, under its margin, is dropped and its stage passes its input on.
 * A routed ECO stage can swap named clock buffers to SLVT in place. Release

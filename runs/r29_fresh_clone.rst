@@ -82,6 +82,21 @@ machine's clock)::
 (94.9%) in the slice and 15,125 (89.4%) at the top; scan flops 12,540 and
 16,837. The figures equal those of ``make checks`` on r28u's layouts.
 
+scan_en
+-------
+
+``make report-scan-enable -j 4`` in r29's clone, on its layouts, gave the
+same figures as on r28u's, and both levels failed in func as they must::
+
+   rfu_slice slow   setup     7798.1 ps   12651 of  12651 test-enable pins timed
+   rfu_slice slow   hold        97.3 ps   12651 of  12651 test-enable pins timed
+   rfu_slice fast   setup     8493.4 ps   12651 of  12651 test-enable pins timed
+   rfu_slice fast   hold        53.6 ps   12651 of  12651 test-enable pins timed
+   rfu_top   slow   setup     6022.8 ps   16966 of  16966 test-enable pins timed
+   rfu_top   slow   hold        45.7 ps   16966 of  16966 test-enable pins timed
+   rfu_top   fast   setup     6881.6 ps   16966 of  16966 test-enable pins timed
+   rfu_top   fast   hold        16.3 ps   16966 of  16966 test-enable pins timed
+
 Release bars of the slice (r29s-release)
 -----------------------------------------
 

@@ -86,9 +86,9 @@ Closed in 1.3:
   `make check-floorplan` fails where one of their flops is a scan flop or on
   a chain (it failed on the top of 695115c with 52 such flops).
 * `scan_en` is timed at sign-off in shift into every SE pin and clock-gate
-  test enable (`make report-scan-enable` on r28u's layouts, which r29
-  rebuilt byte for byte: hold +53.6 ps in the slice and +16.3 ps at the top
-  at FF, setup +6.0 ns at the top at SS).
+  test enable (`make report-scan-enable -j 4` on r29's layouts: hold +53.6
+  ps in the slice and +16.3 ps at the top at FF, setup +6.0 ns at the top at
+  SS; the same figures as on r28u's).
 * The project's own checks pass on r29's layouts (r29c, the `make checks`
   that ends `make signoff`: SLVT 11.9% and 14.8%, scan shift through 12 and
   54 chains, the four-state reset run on the RTL and the netlists, flat
