@@ -610,3 +610,14 @@ that holds the RTL that the run measured.
      - -
      - 0
      - 9,461
+   * - ci-3cfffad
+     - both
+     - 3cfffad (fresh clone, empty ``HOME``)
+     - ``.ci/run``
+     - 30 passed, 0 failed (3,026 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
