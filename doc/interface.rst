@@ -299,7 +299,8 @@ and the top's write-back table.
      - 8 (10 on pipes 2 and 3), plus its own ``m``
    * - ``FLUSH``
      - 7, 6 for each of the 256 L1 indexes and one for each write-back, plus
-       its own ``m``
+       its own ``m``, and up to ``B`` + 4 while write-backs sent at the end of
+       the walk await their acknowledgement
 
 .. list-table:: Wait ``m`` for the merger
    :header-rows: 1
