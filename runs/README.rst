@@ -621,3 +621,14 @@ that holds the RTL that the run measured.
      - -
      - -
      - -
+   * - ci-cb29417
+     - both
+     - cb29417 (fresh clone, empty ``HOME``)
+     - ``.ci/run``
+     - 30 passed, 0 failed (3,693 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -93,8 +93,8 @@ Closed in 1.3:
   that ends `make signoff`: SLVT 11.9% and 14.8%, scan shift through 12 and
   54 chains, the four-state reset run on the RTL and the netlists, flat
   timing at both corners in both modes, the floorplan and scan targets).
-* CI passes: `.ci/run` in a fresh clone of 3cfffad with an empty `HOME`
-  took 3,026 s and ended `30 passed, 0 failed`.
+* CI passes: `.ci/run` in a fresh clone of cb29417 with an empty `HOME`
+  took 3,693 s and ended `30 passed, 0 failed`.
 * `make sim` passes all twelve runs at 625 ps and at 689.6 ps in both
   simulators (48 runs, at 5657612; the RTL and bench have not changed since).
 * The hand-off of 1.3 was built from r28u's build and read back; the bank
