@@ -1,7 +1,7 @@
 Releases
 ========
 
-The unit has been released three times, and a fourth release is open, each time signed off at both
+The unit has been released four times, each time signed off at both
 levels. Release 1.0 built the slice and the top from the RTL to GDS.
 Release 1.1 added a per-pipe minimum LOD (``SET_MIN_LOD``) as a functional
 ECO on 1.0's routed slice and kept 1.0's top. Release 1.2 is a respin from
@@ -10,12 +10,15 @@ nothing changed at the top's ports. A release is named by its commit, and
 the README gives how each one is rebuilt. Every figure here names the run
 that made it, and runs/ gives each run with its command.
 
-Release 1.3 (open)
-------------------
+Release 1.3
+-----------
 
 Release 1.3 is the 1.6 GHz speed grade of 1.2: ``clk_core`` at 625 ps at
-SS with the same RTL, ports, cycle counts and outlines. It is not yet
-released.
+SS with the same RTL, ports, cycle counts and outlines. Release 1.3 is
+commit cb29417. Its layout inputs are those that r29 built (d35eae2, and
+1c48077 before it); later commits change only documents and records. CI
+passed at cb29417 (``.ci/run`` in a fresh clone with an empty ``HOME``: 30
+passed, 0 failed, 3,693 s).
 
 What changed:
 
@@ -83,15 +86,30 @@ r26b and r27s followed in its clone. r28 holds the current layouts:
   ``make check-handoff``. The bank map and the slice pin order were
   regenerated and are unchanged.
 
-The slice passes the release bars on r29's build (r29s-release: ``signoff
-run signoff/rfu_slice.toml --release -j 6 --out
-build/signoff-release/rfu_slice``, **SIGNOFF PASS**, 29 passed, the record
-check's 17 items equal to ``runs/signoff.csv``).
+Both levels pass the release bars on r29's build, one run at a time
+(runs/r29_fresh_clone.rst):
 
-Open: ``--release`` on the top with the current configuration, the
-request ports' clocking (review G4), the top's mutant survivor 21, the vias'
-resistance in the flow's extraction (carried by the top's 14 ps setup
-margin), and review V1 as in 1.2.
+* r29s-release, in r29's clone: ``signoff run signoff/rfu_slice.toml
+  --release -j 6 --out build/signoff-release/rfu_slice``, **SIGNOFF PASS**,
+  29 passed, 2,132 s.
+* r29t-release, in a clone of cb29417 whose ``build/`` links to r29's build
+  (``make layouts`` reran no flow stage): ``signoff run
+  signoff/rfu_top.toml --release -j 6 --out build/signoff-release/rfu_top``,
+  **SIGNOFF PASS**, 30 passed with lock, levels and record, 11,086 s.
+
+Each record check found its 17 figures equal to ``runs/signoff.csv``.
+
+The hand-off of 1.3 was built again from r29's build in that clone (``make
+handoff HANDOFF_RELEASE=1.3`` with r29s, r29t and d35eae2 as origins, then
+``make check-handoff``, both passed in 82 s). Its files equal those built
+from r28u's build, apart from the GDS files' time stamps and the manifests'
+origins. ``make doc-tables`` left the bank map and the slice pin order
+unchanged.
+
+Open after the release: the request ports' clocking (review G4), the top's
+mutant survivor 21, the vias' resistance in the flow's extraction (carried
+by the top's 14 ps setup margin), review V1 as in 1.2, and power at 689.6 ps
+estimated on r26's layouts only.
 
 Release 1.2
 -----------

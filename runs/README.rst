@@ -610,6 +610,17 @@ that holds the RTL that the run measured.
      - -
      - 0
      - 9,461
+   * - r29t-release
+     - top
+     - cb29417 (new clone on r29's build; layouts r29's)
+     - ``signoff run signoff/rfu_top.toml --release -j 6 --out build/signoff-release/rfu_top``
+     - release bars, PASS, 30 passed (11,086 s)
+     - +11.2
+     - 0
+     - +6.7
+     - -
+     - 0
+     - 10,743
    * - ci-3cfffad
      - both
      - 3cfffad (fresh clone, empty ``HOME``)

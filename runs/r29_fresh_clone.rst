@@ -111,8 +111,52 @@ them all. Its last check, mutants, ended at 2,132 s::
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS rfu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Not run
--------
+Release bars of the top (r29t-release)
+---------------------------------------
 
-* ``--release`` on the top with this configuration; a sign-off run of the
-  top took 8,939 s here.
+On r29's build, in a new clone of cb29417 under ``/work`` (beside the
+locked limits) whose ``build/`` links to r29's build folder. cb29417 differs
+from d35eae2 only in documents and run records. ``make layouts`` there
+reran no flow stage (31 s: the layout pictures and the bump-source check),
+and both final DEFs kept r29's sha256. Then ``signoff run
+signoff/rfu_top.toml --release -j 6 --out build/signoff-release/rfu_top``,
+alone among sign-off runs (CI of cb29417 ran beside it for its first hour):
+**SIGNOFF PASS**, 30 passed with lock, levels and record; frozen, antenna,
+rebuilt and faults not applicable. The record check compared 17 figures
+with ``runs/signoff.csv`` and passed them all. Its last check, sdc, ended
+at 11,086 s (185 min wall)::
+
+   PASS  mutants      2 of 2 items passed, 6876 s
+   PASS  drc          3 of 3 items passed, 7800 s
+           note: the deck ran on 476 of the die's 2379 windows; --seed draws others
+   PASS  exceptions   3 of 3 items passed, 11078 s
+   PASS  clocks       16 of 16 items passed, 11079 s
+   PASS  constrained  19 of 19 items passed, 11080 s
+   PASS  sdc          21 of 21 items passed, 11086 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_beat_rate_pct=100 bench_hit_latency_cycles=7 synth_cells=39304
+     cell_area_um2=10743 power_mw=604.24 period_ns=0.625 setup_slack_ns=0.011152
+     hold_slack_ns=0.00665 timed_endpoints=96418 exceptions=17
+   SIGNOFF PASS rfu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure equals r29t's. As in r29t, the drc check ran the deck on a
+sample of the die's windows (476 of 2,379), as the command draws them; the
+other windows were not run.
+
+Hand-off from r29's build
+-------------------------
+
+In the same clone of cb29417, after r29t-release: ``make handoff
+HANDOFF_DIR=/var/cache/handoff-1.3-r29 HANDOFF_RELEASE=1.3
+HANDOFF_RUN_rfu_slice=r29s HANDOFF_COMMIT_rfu_slice=d35eae2
+HANDOFF_RUN_rfu_top=r29t HANDOFF_COMMIT_rfu_top=d35eae2``, then ``make
+check-handoff`` on that folder: both passed, 82 s in all
+(``check_handoff: .../rfu_slice passed``, ``.../rfu_top passed``). Each
+level's LEF, Liberty at three corners, netlists, SPEF, SDC and database are
+equal byte for byte to those of the hand-off built from r28u's build. The
+GDS files differ only in the time stamps of their library and structure
+records (every other record compared equal), and the manifests in the
+origins that they name. ``make doc-tables`` then left
+doc/bank_map_instances.rst and doc/slice_pins.rst unchanged.

@@ -29,7 +29,7 @@ review (doc/design_review.rst) and the history of each release
 | 1.0 | 960cd10 | both levels from RTL to GDS | r18: `make signoff` in a fresh clone of a7859fe, whose layouts 960cd10 holds; `--release` on both levels |
 | 1.1 | 29c5227 | 1.0 with `SET_MIN_LOD` (opcode 5), a functional ECO on 1.0's routed slice; the top's own layout is 1.0's | r19: `make signoff` in a fresh clone of f5bec35, whose layouts 29c5227 holds; `--release`: slice on r19's build, top in r20 (both PASS) |
 | 1.2 | fd5657d | respin from the RTL: the clamp in the RTL, registers stored inverted, one level of select in the request port, clock gates on wide holding registers, both levels laid out again | r22: `make signoff` in a fresh clone of 8d0c096, whose layout inputs fd5657d holds unchanged; `--release`: both levels PASS on r22's build (r23s, r23t) |
-| 1.3 | not yet | 1.6 GHz speed grade (clk_core 625 ps): the same RTL, LVT synthesis, SLVT in the layout's repair, both levels laid out again, synchronizer flops off the scan chains, `scan_en` timed in shift | r29: `make signoff` in a fresh clone of d35eae2, whose layout inputs are 1c48077's (both levels SIGNOFF PASS, own checks pass); `--release`: slice PASS on r29's build (r29s-release), top not run on the current configuration |
+| 1.3 | cb29417 | 1.6 GHz speed grade (clk_core 625 ps): the same RTL, LVT synthesis, SLVT in the layout's repair, both levels laid out again, synchronizer flops off the scan chains, `scan_en` timed in shift | r29: `make signoff` in a fresh clone of d35eae2, whose layout inputs cb29417 holds unchanged (both levels SIGNOFF PASS, own checks pass); `--release`: both levels PASS on r29's build (r29s-release, r29t-release) |
 
 Releases are named by commit, and the repository keeps no tags. What each
 release changed, its figures with their runs and its open items are in
@@ -51,9 +51,9 @@ lock folder stands beside the clone.
   the ECO applied), `signoff run signoff/rfu_slice_min_lod.toml -j 6` and
   `signoff run signoff/rfu_top_min_lod.toml -j 6`. `make signoff` at that
   commit does all of these and the own checks.
-* 1.3 (work in progress): `make signoff SIGNOFF_THREADS=6` at the commit
-  that this README names, beside the lock. Its first top, with the routed
-  clock-buffer swap, rebuilds at 382f7c0 (`CLOCK_VT_SWAP =
+* 1.3: `git checkout cb29417` beside the lock, then `make signoff
+  SIGNOFF_THREADS=6` and `make handoff` for its views. Its first top, with
+  the routed clock-buffer swap, rebuilds at 382f7c0 (`CLOCK_VT_SWAP =
   clkbuf_leaf_112_clk_core`); the stage stays in the flow and no level
   names a buffer now.
 * 1.2: release 1.2 stays buildable from fd5657d. Clone it where no
@@ -63,14 +63,13 @@ lock folder stands beside the clone.
 
 ## Status
 
-Release 1.2 is closed (doc/releases.rst). Release 1.3, the 1.6 GHz speed
-grade, signs off at both levels and is open, since the top's release bars
-have not been run on the current configuration. Its figures come from r29, the
-clean run of `make signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record` in a
-fresh clone of d35eae2 (runs/r29_fresh_clone.rst): r29s and r29t are its
-sign-off of the slice and of the top, r29c its own checks. The flow's inputs
-at d35eae2 are those of 1c48077, and both final layouts equal r28u's byte for
-byte (runs/r28_scan_repairs.rst gives the repairs and the runs before).
+Release 1.3, the 1.6 GHz speed grade, is closed at cb29417
+(doc/releases.rst). Its figures come from r29, the clean run of `make
+signoff SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record` in a fresh clone of
+d35eae2 (runs/r29_fresh_clone.rst): r29s and r29t are its sign-off of the
+slice and of the top, r29c its own checks. The flow's inputs at d35eae2 are
+those of 1c48077 and of cb29417, and both final layouts equal r28u's byte
+for byte (runs/r28_scan_repairs.rst gives the repairs and the runs before).
 
 Closed in 1.3:
 
@@ -93,20 +92,24 @@ Closed in 1.3:
   that ends `make signoff`: SLVT 11.9% and 14.8%, scan shift through 12 and
   54 chains, the four-state reset run on the RTL and the netlists, flat
   timing at both corners in both modes, the floorplan and scan targets).
+* Both levels pass the release bars on r29's build, the slice in r29's
+  clone (r29s-release, 29 passed, 2,132 s) and the top in a clone of
+  cb29417 (r29t-release: `signoff run signoff/rfu_top.toml --release -j 6
+  --out build/signoff-release/rfu_top`, SIGNOFF PASS, 30 passed, 11,086 s).
+  Each record check found its 17 figures equal to `runs/signoff.csv`.
 * CI passes: `.ci/run` in a fresh clone of cb29417 with an empty `HOME`
   took 3,693 s and ended `30 passed, 0 failed`.
 * `make sim` passes all twelve runs at 625 ps and at 689.6 ps in both
   simulators (48 runs, at 5657612; the RTL and bench have not changed since).
-* The hand-off of 1.3 was built from r28u's build and read back; the bank
-  map and the slice pin order are unchanged.
+* The hand-off of 1.3 was built from r29's build in the clone of cb29417
+  and read back (`make handoff HANDOFF_RELEASE=1.3` with r29s, r29t and
+  d35eae2 as origins, then `make check-handoff`; both passed). Its files
+  equal those built earlier from r28u's build, apart from the GDS files'
+  time stamps and the manifests' origins. The bank map and the slice pin
+  order, regenerated by `make doc-tables`, are unchanged.
 
-Open in 1.3:
+Open after 1.3:
 
-* `--release` has not been run on the top's current configuration (a run
-  of the top takes about 2.5 hours). The slice passes the release bars on
-  r29's build (r29s-release: `signoff run signoff/rfu_slice.toml --release
-  -j 6 --out build/signoff-release/rfu_slice`, SIGNOFF PASS, 29 passed, its
-  figures equal to those in `runs/signoff.csv`).
 * The flow's extraction gives the vias no resistance where sign-off's gives
   them the platform's values; the top's 14 ps setup margin carries the
   difference, measured on one path (runs/r28).
