@@ -108,8 +108,9 @@ unchanged.
 
 Open after the release: the request ports' clocking (review G4), the top's
 mutant survivor 21, the vias' resistance in the flow's extraction (carried
-by the top's 14 ps setup margin), review V1 as in 1.2, and power at 689.6 ps
-estimated on r26's layouts only.
+by the top's 14 ps setup margin), review V1 as in 1.2, and the top's power at
+689.6 ps, estimated on r26's top only (the slice's layout is r26's, so its
+estimate holds).
 
 Release 1.2
 -----------

@@ -121,8 +121,10 @@ Open after 1.3:
   and 13 and 12 of the slice's second draw in 1.2.
 * Review V1: no power run was made with a sender that changes the request
   payload while valid is low.
-* Power at 689.6 ps on the 1.3 layouts is our own estimate, made on r26's
-  layouts (runs/r26).
+* Power at 689.6 ps is our own estimate, made on r26's layouts
+  (runs/r26). The slice's layout is r26's byte for byte, so its 118.23 mW
+  holds for 1.3's slice; the top's 568.07 mW was made on r26's top, whose
+  layout r28u replaced, and has not been made again on 1.3's top.
 
 `signoff/pending` is absent, because the sign-off command refuses it beside
 the locked `tb/pending`, so open items are kept here and in
